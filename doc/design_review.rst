@@ -1,0 +1,178 @@
+================================================
+DFB Doppler Filter-Bank Processor: Design Review
+================================================
+
+1 Results
+=========
+
+The architecture plan was reviewed against the requirements before design
+work, by reviewers with no part in it, who worked concrete cases through it
+and recomputed its budgets. A second review of the corrected plan followed.
+Cases R1 to R10 are from the first review and S1 to S5 from the second. Every
+fix is part of ``doc/specification.rst`` and ``doc/interface.rst``. The
+covering runs are testbench runs of ``tb/dfb_tb.sv``, selected by plusarg, or
+floorplan runs recorded in ``runs/``. They are specified here, and their
+results are recorded in ``runs/``. The results are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset held for 10 us during a CTRL write keeps ``apb_pready``
+       low for 250 APB cycles, and after the reset the core performs the
+       write with OKAY. A TABLE write acknowledged just before a core reset
+       is performed twice.
+     - serious
+     - The core reset is synchronized into the APB domain, and core
+       transfers complete at once with ``apb_pslverr`` while it is asserted.
+       The core ignores ``req`` after its reset until it has seen it low. A
+       write in flight leaves the old or the new word, and each reset lasts
+       at least 6 APB cycles.
+     - ``+test=resets``, ``+test=reset_sweep`` (core reset starting in each
+       APB cycle of a transfer, access in the first cycle after each reset)
+   * - R2
+     - With CTRL.enable low the flagged pulse is dropped and the cut-through
+       readout never starts. A flagged beam-7 pulse gives 7N words. A pulse
+       of 64k + 63 samples has bins 0 to 24 of its last spectrum summed
+       before the flag is known. A second flag two cycles after the first
+       swaps the banks again before the first readout starts.
+     - serious
+     - Cut-through only when a spectrum of the finished pair is still in
+       flight, otherwise a wait for the accumulator and reads from port 1.
+       Busy counts from the honoured flag, and beams 6 and 7 are never
+       sent.
+     - ``+test=flags``, ``+test=errors`` (disabled pulse, beam 7, remainders
+       1, 37, 38 and 63, two close flags, each checked for 6N words, order,
+       values and latency)
+   * - R3
+     - One row of three 256x32 and two 512x32 macros with 60 um channels is
+       3 x 479.78 + 2 x 683.1 + 6 x 60 = 3,166 um against a 2,973 um core.
+       Rotating the macros turns their met4 supply rings parallel to the met5
+       straps.
+     - serious
+     - Each row holds two 256x32 and two 512x32 macros, 2,626 um in a
+       3,004 um core. The tracking table is stacked outboard of the
+       north-west filter macro.
+     - first floorplan run (channel widths, clean placement check),
+       floorplan check in CI
+   * - R4
+     - CTRL.det_shift and NOISE_SCALE took effect at once, so a write in a
+       pulse splits one spectrum between two shifts and a write in a readout
+       splits one beam between two scales.
+     - minor
+     - CTRL is sampled at pulse start and travels with the pulse.
+       NOISE_SCALE is sampled at readout start.
+     - ``+test=config``
+   * - R5
+     - A COEF read in the last gap cycle is overwritten by the next pulse's
+       filter read before the acknowledge crosses.
+     - minor
+     - APB read data has its own held register in the core.
+     - ``+test=coef``
+   * - R6
+     - A clock gate that closes the FFT when the pulse's samples end stops
+       the last frame from draining.
+     - minor
+     - The FFT gate follows the FFT's own valid pipeline.
+     - ``+test=model`` (one-frame pulses with long gaps, every spectrum
+       checked)
+   * - R7
+     - With N = 32 and minimum-gap pulses the pipeline is never empty, so a
+       COEF access held until no pulse is in flight never completes.
+     - minor
+     - Port 0 of the coefficient bank serves APB in any cycle without a
+       filter read.
+     - ``+test=coef`` (COEF write during minimum-gap traffic completes
+       within one gap)
+   * - R8
+     - An integration of two short pulses ends while the previous readout
+       runs, its flag is ignored, and no cell follows within 96 clocks.
+     - minor
+     - Flags must be at least 8N clocks apart, and a closer flag that meets
+       a busy readout is an overrun.
+     - ``+test=flags`` (flag 6N clocks after the previous one sets
+       STATUS.overrun, and the integration goes on)
+   * - R9
+     - Unsigned 32-bit sums above 2^31 - 1 cannot reach the signed 32-bit
+       output.
+     - minor
+     - Sums saturate at 2^31 - 1.
+     - ``+test=saturate`` (a saturating integration gives 0x7FFFFFFF)
+   * - R10
+     - The utilization arithmetic left out the tap cells, 47.1% instead of
+       46%.
+     - minor
+     - The core is sized with taps, (2.09 + 0.45 + 0.06) / 0.46 = 5.66 mm2.
+     - first floorplan run (utilization on the placed design), floorplan
+       check in CI
+   * - S1
+     - The filter equation h[kN + p] x[(m - k)N + p] met the newest frame
+       with the start of the prototype, so an asymmetric prototype gave a
+       time-reversed response in every channel.
+     - serious
+     - Tap k of branch p uses h[(3 - k)N + p], so the oldest frame meets
+       the start of the prototype. The COEF layout follows.
+     - ``+test=model`` (asymmetric prototype against the reference model),
+       ``+test=coef``
+   * - S2
+     - The core reset reached the APB slave through a reset synchronizer,
+       which asserts asynchronously. Its output is data to the slave's state
+       machine, so a reset edge near an ``apb_pclk`` edge could split the
+       machine's next state.
+     - serious
+     - A two-flop synchronizer carries the core reset into the APB domain,
+       with both edges synchronized.
+     - ``+test=reset_sweep`` (core reset of minimum length in each APB cycle
+       of a transfer), sign-off crossing check
+   * - S3
+     - A flagged pulse of 64k + 1 samples took the waiting path. Its last
+       complete spectrum is written about N + 42 clocks after the frame
+       ended, so the first word leaves about 112 clocks after the flag,
+       against 96.
+     - serious
+     - Cut-through whenever a complete spectrum of the finished pair has not
+       reached the accumulator when the flag is honoured. The worst case is
+       then 76 clocks for N = 64 and 49 for N = 32.
+     - ``+test=flags`` (remainders on both sides of the cut-through boundary,
+       latency checked on every honoured flag), ``+test=workload``
+   * - S4
+     - An APB reset during a COEF write held for a free port leaves the core
+       waiting. It later performs the stale write and raises ``ack``, which
+       completes the first transfer after the APB reset with the wrong
+       result.
+     - serious
+     - The core cancels a waiting access when the synchronized ``req``
+       falls. An access already issued completes entirely.
+     - ``+test=resets`` (APB reset during a held COEF access, then an access
+       in the first cycle after the reset)
+   * - S5
+     - A core reset asserted just before a rising edge, in the cycle in which
+       a TABLE or COEF write is presented, changes ``csb0`` or ``web0``
+       inside the macro's setup window and can corrupt the word.
+     - serious
+     - The write side of port 0 of ``u_table`` and ``u_coef`` is reset
+       synchronously by ``srst_n``, so its pins change only at clock edges.
+     - ``+test=reset_sweep`` (core reset in each cycle of a TABLE and COEF
+       write, word old or new, with an assertion that those pins change only
+       at rising edges), setup and hold at sign-off
+
+2 Notes
+=======
+
+The SRAMs' Liberty sets a 0.04 ns maximum transition on address and mask
+pins, which no ordinary driver meets. The flow is specified to use a run-time
+copy of that view without the limit, with the block's own transition limit set
+on those pins by the constraints, and to list the pins with this reason.
+
+The reviews also checked these points and found no fault: one access per SRAM
+port per cycle in steady pulses and readout, no read and write at one address
+in one cycle, the 41-bit readout arithmetic, the latency budget against 96
+clocks, the half-cycle SRAM read, the port budgets, the hold margin on the
+FFT shift paths and the static IR drop of an edge-fed met5 grid. The figures
+are derived in ``doc/specification.rst``.

@@ -1,0 +1,1014 @@
+================================================
+DFB Doppler Filter-Bank Processor: Specification
+================================================
+
+1 Design
+========
+
+DFB is the Doppler processor of the scatterometer's digital processing ASIC.
+It takes dechirped complex samples from the receiver front end on its west
+edge, one per core clock, and mixes each pulse down by a tracking frequency
+read from a table of one entry per beam and orbit-angle bin. A four-tap
+polyphase filter and a streaming FFT split the pulse into N Doppler channels,
+one spectrum every N clocks. The detector squares each bin, and the
+accumulator sums echo power and receive-only (noise) power per beam and bin in
+ping-pong SRAM banks. At the end of an integration the readout streams one
+signed cell power per beam and channel east on a 32-bit valid-only link. All
+six fan beams share the one data path, one pulse at a time. Configuration is
+over APB on a separate, asynchronous clock.
+
+The data flow is shown below. Every unit is one module, and the data path runs
+west to east.
+
+.. code-block:: text
+
+   smp_* --> dfb_in --> dfb_mix --> dfb_pfb --> dfb_fft --+
+               |           |          |                   |
+            dfb_seq     u_table    u_hist0..2, u_coef     |
+                                                          |
+         +------------------------------------------------+
+         |
+         +--> dfb_det --> dfb_acc --> dfb_rd --> cel_*
+                             |           |
+                   u_sig0, u_sig1, u_noise0, u_noise1
+
+   apb_* <--> dfb_apb (apb_pclk) <-- req, ack --> dfb_regs (core_clk)
+
+The channel count N is the main sizing parameter. It is planned at 64, and
+every figure in this document is given for N = 64 unless N = 32 is named. The
+first synthesis decides between 32 and 64, whichever comes nearer the
+estimate of 37,000 cells, and its run record in ``runs/`` states the cell
+counts. N is set in ``rtl/dfb_pkg.sv`` only, and PARAMS reads it back.
+
+The block is implemented flat, as one level named ``dfb``, in sky130 with the
+sky130_fd_sc_hd cells and nine sky130 SRAM macros. About 37,000 cells and nine
+macros fit one flat run, and a partition would add abstract and flat-timing
+work with no gain.
+
+2 Ports
+=======
+
+The ports are grouped by interface in the table below. Every port, its width
+and its timing is listed in ``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 44 30
+
+   * - Interface
+     - Side
+     - Ports
+     - Timing
+   * - Samples
+     - west
+     - ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``, ``smp_beam[2:0]``,
+       ``smp_orbit[4:0]``, ``smp_rxonly``, ``smp_intend``
+     - ``core_clk``, input delay 4.7 ns
+   * - Cells
+     - east
+     - ``cel_valid``, ``cel_data[31:0]``, ``cel_beam[2:0]``, ``cel_bin[5:0]``
+     - ``core_clk``, output delay 6.7 ns, from flops
+   * - APB
+     - north
+     - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_pclk``, 18 ns in and out
+   * - Core clock and reset
+     - north
+     - ``core_clk``, ``core_rst_n``
+     - reset asynchronous, active low
+   * - Test
+     - north
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 40% of the clock period
+
+A sample is taken in every cycle with ``smp_valid`` high, and a pulse is an
+unbroken run of valid samples. Legal input leaves at least 2N idle cycles
+between pulses, holds a whole number of N-sample frames in every pulse, uses
+beams 0 to 5, and raises ``smp_intend`` on the last sample of the last pulse
+of an integration. Integration-end flags are at least 8N clocks apart.
+``smp_beam``, ``smp_orbit`` and ``smp_rxonly`` are taken from the first
+sample of a pulse. ``cel_bin`` carries the channel number, so its top bit is 0
+when N is 32.
+
+3 Clocks, Resets and Modes
+==========================
+
+3.1 Clocks
+----------
+
+Two clocks are used, and they are asynchronous in every mode. ``core_clk``
+runs at 75 MHz and ``apb_pclk`` at 25 MHz. The constraints give their periods
+as exactly 13.333 ns and 40 ns, because sign-off compares periods to 1e-5 and
+1000/75 would read as longer than 13.333 ns. The only paths between the
+domains are the request and acknowledge handshake of section 3.4 with its held
+buses, and the core reset level, which a two-flop synchronizer clocked by
+``apb_pclk`` carries into the APB domain.
+
+The core clock enters on the north edge above the middle channel and is
+distributed from the spine. Its leaves are the core flops, the four groups of
+clock gates of section 9 and the clock pins of the nine macros. The clock
+pins of each macro and the capture flops beside its read pins are placed on
+one short branch, because the half-cycle read of section 13.3 depends on the
+skew between them. ``apb_pclk`` feeds only the APB slave and its
+synchronizers, which sit below the north pins.
+
+3.2 Resets
+----------
+
+Each reset port is asynchronous and active low. Its assertion reaches the
+flops of its domain at once, and its release passes a two-flop reset
+synchronizer (``dfb_reset_sync``) in that domain, so every flop leaves reset
+at a clock edge. Configuration registers, status, counters, state machines and
+every pipeline valid bit are reset. Data registers and SRAM contents are not,
+and no output depends on them before they are written. The flops that drive
+the write side of port 0 of ``u_table`` and ``u_coef``, with their request
+and select logic, use a second output of the same synchronizer
+(``srst_n``) that is asserted and released synchronously. Section 8.3 gives
+the reason.
+
+A core reset alone stops the data path and the readout. ``cel_valid`` goes low
+at once, samples are ignored, and the sequencer returns to idle with signal
+and noise pair 0 active and every first-touch flag clear. A readout cut by
+the reset is not resumed. The APB slave sees the core reset through its own
+two-flop synchronizer, with both edges synchronized. While the reset reads as
+asserted there, every transfer to a core address completes in its first
+access cycle with ``apb_pslverr`` high, and a transfer that is waiting for the
+core ends the same way and lowers its request. After its own reset the core
+ignores the request until it has seen it low once, so no transfer is
+performed twice. ``doc/interface.rst`` gives the outcome for a transfer in
+each phase.
+
+An APB reset alone clears the APB slave and lowers the request. The core, its
+registers and any pulse or readout in flight are untouched. If the core is
+still waiting to perform a held TABLE or COEF access when it sees the request
+fall, it cancels the access. An access that the core has already issued
+completes entirely. A write aborted by either reset therefore takes effect
+completely or not at all, and a memory word is old or new, never mixed.
+
+Each reset must be held low for at least 6 ``apb_pclk`` cycles (240 ns, which
+is 18 core cycles). The next table lists what each reset must clear and the
+time that it takes, with a reset that starts at an arbitrary phase of both
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Must be cleared or seen
+     - Worst case
+     - Time
+   * - Core flops with asynchronous reset
+     - at assertion
+     - 0 ns
+   * - ``srst_n`` flops of the TABLE and COEF write side (two synchronizer
+       stages, then the flop itself)
+     - 3 core edges
+     - 40 ns
+   * - Core reset seen by the APB slave (first edge may be lost to
+       metastability, then two stages)
+     - 3 APB edges
+     - 120 ns
+   * - APB slave ends the waiting transfer and lowers the request
+     - 1 more APB edge
+     - 160 ns
+   * - APB request low at the core before the core's synchronizer leaves
+       reset
+     - request low by 160 ns, core released after 240 ns
+     - 80 ns to spare
+   * - APB reset, request falls and the core sees it (two stages, first edge
+       lost)
+     - 3 core edges
+     - 40 ns
+   * - Core cancels a waiting access, or finishes an issued one, and lowers
+       its acknowledge
+     - 2 more core edges
+     - 67 ns
+   * - Acknowledge low before the APB slave's synchronizer leaves reset
+     - acknowledge low by 67 ns, slave released after 240 ns
+     - 173 ns to spare
+
+The core reset sets the length. The APB slave must have lowered the request
+before the core's request synchronizer, which is cleared during the reset,
+starts sampling again. Otherwise the core would read its cleared synchronizer
+as the request having been low and perform the waiting transfer a second
+time. With 6 APB cycles the request is low 2 APB cycles before the core
+leaves reset. A reset of 6 APB cycles also gives 18 core edges, against the 3
+that the core's own synchronous reset path needs. No pipeline needs more,
+because every valid bit is reset asynchronously and no data register is read
+before it is written again.
+
+After the core reset is released, the core leaves reset at the second
+``core_clk`` edge. Samples at the west pins are taken from the third edge on.
+The gap counter starts at 0, so a pulse that starts less than 2N cycles after
+that edge, or runs across the release, is dropped with STATUS.gap. The APB
+slave still reads the core as in reset for 2 or 3 ``apb_pclk`` edges after
+the release, which is longer than the core's own 2 edges, so no transfer
+reaches the core while it is in reset.
+
+3.3 Modes
+---------
+
+The timing modes are listed in the next table. The test modes drive both
+clock ports from the tester at 20 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 16 16 30
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+     - ``apb_pclk``
+     - Purpose
+   * - ``func``
+     - 0
+     - 0
+     - 13.333 ns
+     - 40 ns
+     - mission operation
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns
+     - 50 ns
+     - scan load and unload
+   * - ``capture``
+     - 1
+     - 0
+     - 50 ns
+     - 50 ns
+     - stuck-at capture
+
+With ``test_mode`` high both reset synchronizers are bypassed, so each reset
+port drives its flops directly and the tester controls reset. Every clock gate
+takes ``scan_en`` on its test enable, so all clocks run during shift.
+
+3.4 Configuration Crossing
+--------------------------
+
+APB registers live in the core domain and follow the request and acknowledge
+handshake of the reference document "Synchronous Sequential Machines",
+sections "Asynchronous Inputs" and "Asynchronous Communication
+(Handshaking)". ``dfb_apb`` raises ``req`` with ``req_addr``, ``req_write``
+and ``req_wdata`` held stable. ``dfb_regs`` sees ``req`` through a two-flop
+synchronizer, performs the access, loads its read-data register
+(``ack_rdata``) and raises ``ack``. ``dfb_apb`` sees ``ack`` through its own
+synchronizer, completes the transfer and lowers ``req``, and ``dfb_regs``
+lowers ``ack`` once it sees ``req`` low. The slave raises no new request
+while its synchronized ``ack`` is high. The held buses are only sampled while
+the synchronized level that qualifies them is high, which is at least one
+full period of the receiving clock after they settle (section 13.5). Address
+errors are decided in the APB domain without a crossing.
+
+4 Units and Pipeline
+====================
+
+The units are listed in the next table with their latency budget in core
+clocks. A budget is a maximum, and the RTL may use fewer stages. The pulse
+sequencer follows the registered-output style of the reference document
+"State Machine Design", section 10.5 (Unused States in State Machines). Every
+output is a flop, and every unused state code returns to IDLE. Its states are
+at least IDLE, ACCEPT and DROP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 52 16
+
+   * - Unit
+     - Module
+     - Function
+     - Clocks
+   * - Input
+     - ``dfb_in``
+     - west port registers, gap counter
+     - 1
+   * - Sequencer
+     - ``dfb_seq``
+     - pulse and frame framing, drop decisions, integration end, pair select
+     - control
+   * - Tracking mixer
+     - ``dfb_mix``
+     - table lookup at pulse start, 24-bit NCO, quarter-wave sine table,
+       complex multiply
+     - 6
+   * - Polyphase filter
+     - ``dfb_pfb``
+     - three history banks, coefficient bank, eight 16 x 16 multipliers,
+       tap sum
+     - 6
+   * - FFT
+     - ``dfb_fft``
+     - N-point radix-2 single-path delay feedback FFT, bit-reversed output
+     - 24
+   * - Detector
+     - ``dfb_det``
+     - squared magnitude, right shift by ``det_shift``
+     - 3
+   * - Accumulator
+     - ``dfb_acc``
+     - read-modify-write of the signal or noise bank, first-touch flags
+     - 3
+   * - Readout
+     - ``dfb_rd``
+     - scaled noise subtraction, saturation, east link
+     - 6
+   * - APB slave
+     - ``dfb_apb``
+     - APB3 state machine, request and acknowledge crossing
+     - ``apb_pclk``
+   * - Registers
+     - ``dfb_regs``
+     - control and status, APB access to the table and coefficient SRAMs
+     - control
+
+The FFT budget runs from the last sample of a frame at its input to the first
+bin of that frame at its output. Its delay lines hold N/2 + N/4 + ... + 1,
+that is N - 1 complex words (63 for N = 64), so the frame's earlier samples
+are already inside it, and the 24 clocks are its pipeline registers. The sum
+of the budgets from the west pins to the east pins is
+1 + 6 + 6 + 24 + 3 + 3 + 6 = 49 clocks.
+
+The block takes one sample per clock within a pulse and produces one spectrum
+per N clocks. No unit stalls, and the FFT keeps running on zeros after a
+pulse until its last complete frame has left. SRAMs, clock gates and
+synchronizers are used only through the wrappers ``dfb_sram_256x32``,
+``dfb_sram_512x32``, ``dfb_clock_gate``, ``dfb_sync2`` and
+``dfb_reset_sync``. Every multiplication of 16 x 16 bits or wider is split
+into two registered halves that are summed in the next stage (section 13.4).
+
+5 Arithmetic
+============
+
+The reference model and the RTL agree on every bit. Signed values are two's
+complement, ``>>>`` is an arithmetic (floor) shift, and "low k bits" is a
+truncation that the stated ranges make exact.
+
+5.1 Tracking Mixer
+------------------
+
+Sample n of a pulse (n = 0 for its first sample) uses the phase
+phase_n = (n x F) mod 2^24, where F is bits [23:0] of the table word at
+address {beam, orbit} of the pulse. Let a = phase_n[23:16], q = a[7:6] and
+i = a[5:0]. The quarter-wave table holds Q[i] = round(32767 sin(2 pi i/256))
+for i = 0 to 64, so Q[64] = 32767. The pair (cos, sin) is taken by quadrant
+as given in the next table.
+
+======  ==============  ==============
+q       cos             sin
+======  ==============  ==============
+0       Q[64 - i]       Q[i]
+1       -Q[i]           Q[64 - i]
+2       -Q[64 - i]      -Q[i]
+3       Q[i]            -Q[64 - i]
+======  ==============  ==============
+
+The sample (xi, xq) is 12-bit signed. The mixer multiplies by
+e^(-j 2 pi a/256) and gives 16-bit signed outputs.
+
+* yi = (xi cos + xq sin + 2048) >>> 12
+* yq = (xq cos - xi sin + 2048) >>> 12
+
+The products are 28 bits. The inputs are at most 2048 in magnitude and
+abs(cos) + abs(sin) is at most 46341, so abs(y) is below
+2048 x 46341 / 4096 + 1 < 23172 and the low 16 bits are exact.
+
+5.2 Polyphase Filter
+--------------------
+
+Frame f = 0, 1, 2 and so on counts the N-sample frames of a pulse, and branch
+p = 0 to N - 1 is the position in the frame. x_f[p] is the mixer output of
+sample fN + p. Tap k runs from 0 (newest frame) to 3 (oldest frame), and its
+coefficient in set s is
+
+   c_k[p] = h_s[(3 - k) N + p]
+
+where h_s is the 4N-tap prototype filter of set s, so the oldest frame meets
+the start of the prototype. For I and for Q alike,
+
+   acc = sum over k = 0 to min(3, f) of c_k[p] x_(f-k)[p]
+
+with 32-bit products and a 34-bit sum. Taps with k > f read as zero, so no
+sample of an earlier pulse enters. The output is
+y = saturate to [-32768, 32767] of ((acc + 2^14) >>> 15).
+
+The coefficients are 16-bit signed (Q1.15), two per COEF word. The word at
+address s 2N + pair N + p, with pair = k >> 1, holds tap 2 pair in bits
+[15:0] and tap 2 pair + 1 in bits [31:16]. Port 0 of ``u_coef`` reads pair 0
+and port 1 reads pair 1, in the same cycle, once per sample.
+
+The history banks ``u_hist0..2`` hold a ring of four pages of N words,
+page = frame mod 4. A word holds I in bits [31:16] and Q in bits [15:0]. All
+three banks are written with the same word at {f mod 4, p}, and ``u_hist(k-1)``
+reads tap k at page (f - k) mod 4 for k = 1 to 3. Tap 0 comes straight from
+the mixer.
+
+5.3 FFT
+-------
+
+The FFT is a radix-2 decimation-in-frequency, single-path delay feedback
+design with log2 N stages, natural-order input and bit-reversed output. It
+is defined on the frame's N complex 18-bit values v, the filter outputs sign
+extended to 18 bits.
+
+.. code-block:: text
+
+   for s in 0 .. log2(N)-1:   M = N >> s,  H = M/2
+     for each block base b (a multiple of M) and n = 0 .. H-1:
+       a = v[b+n],  c = v[b+n+H]
+       top  = (a + c) >>> 1            per component, 19-bit sum, 18-bit result
+       diff = (a - c) >>> 1
+       v'[b+n]   = top
+       v'[b+n+H] = diff                if n = 0
+                 = rot(diff, n << s)   otherwise
+     v = v'
+   output index j = 0 .. N-1 carries v[j], the channel k = bitrev(j) over log2(N) bits
+
+The rotation rot(d, e) uses wc = round(32767 cos(2 pi e/N)) and
+ws = round(32767 sin(2 pi e/N)), both 16-bit signed, rounded to the nearest
+integer, and gives re = (d.re wc + d.im ws + 2^14) >>> 15 and
+im = (d.im wc - d.re ws + 2^14) >>> 15, kept to the low 18 bits. Magnitudes stay below 2^15 sqrt(2) + 8, so nothing
+overflows. The halving in every stage scales the transform by 1/N, so no
+input overflows.
+
+5.4 Detector
+------------
+
+P = (re^2 + im^2) >> det_shift, unsigned with a 37-bit intermediate, and
+then P = min(P, 2^31 - 1). det_shift is CTRL.det_shift (0 to 15) as sampled at
+the start of the spectrum's pulse.
+
+5.5 Accumulator
+---------------
+
+Each bank is addressed by {beam[2:0], bin[5:0]}, where bin is the channel k.
+With N = 32, bin[5] is 0. Pair 0 is ``u_sig0`` with ``u_noise0`` and pair 1 is
+``u_sig1`` with ``u_noise1``. An echo spectrum goes to the signal bank and a
+receive-only spectrum to the noise bank of the pair in its tag. The new word
+is P on the first spectrum of that beam in that bank in the integration, and
+min(old + P, 2^31 - 1) otherwise, so bit 31 of a stored word is always 0. One
+first-touch flag is kept per pair, bank type and beam (2 x 2 x 6 = 24 flags),
+so no bank is ever cleared. A pulse of beam 6 or 7 never reaches the FFT.
+
+5.6 Readout
+-----------
+
+Each cell word is
+
+   word = sat32(S - ((scale x Nz) >> 8))
+
+where S and Nz are the beam's echo and noise sums for the bin, each taken as
+0 where the beam's bank was not touched in the integration. scale is
+NOISE_SCALE for the beam (unsigned Q8.8) as sampled at the readout start, and
+sat32 saturates to [-2^31, 2^31 - 1]. The word is never clamped at 0, since
+ground processing averages negative estimates. The product is at most
+2^16 x 2^31, so the shifted term is below 2^39 and the difference is computed
+in 41 bits. ``cel_data`` carries the word, ``cel_beam`` the beam and
+``cel_bin`` the channel.
+
+6 Pulses, Frames, Errors and Flags
+==================================
+
+The gap counter counts idle cycles since the last valid sample and saturates
+at 2N. Its reset value is 0. At the first sample of a pulse the sequencer
+drops the whole pulse if any of these conditions holds, and each condition
+that holds sets its own sticky STATUS bit:
+
+* the gap is below 2N cycles (STATUS.gap),
+* the beam is 6 or 7 (STATUS.beam),
+* CTRL.enable is 0 (STATUS.disabled).
+
+Otherwise the pulse is accepted. CTRL.enable, CTRL.coef_set, CTRL.det_shift
+and the active pair are sampled into the pulse's tag, so a pulse never mixes
+two settings. A complete frame, whose sample p = N - 1 is accepted, becomes
+one spectrum. An accepted pulse that ends with a partial frame sets
+STATUS.partial, and the partial frame makes no spectrum.
+
+Each spectrum carries a 9-bit tag with the beam in bits [8:6], rxonly in bit
+5, the pair in bit 4 and det_shift in bits [3:0].
+
+An integration-end flag on any valid sample of a pulse, accepted or dropped,
+is honoured at the end of that pulse, in the first cycle after its last
+sample. If the readout is busy then, the flag is ignored, STATUS.overrun is
+set and the integration goes on in the same pair. Otherwise the active pair
+toggles, later pulses are tagged with the other pair, the first-touch flags of
+the new active pair are cleared and the readout of the finished pair starts.
+
+7 Readout and Latency
+=====================
+
+7.1 Readout Order
+-----------------
+
+When a flag is honoured, C is the number of complete spectra of the finished
+pair that have left the sequencer but whose first bin has not yet reached the
+accumulator. All of them belong to one pulse, because the frame ends of two
+accepted pulses are at least 3N clocks apart (a gap of 2N and one frame), more
+than the 40 clocks from the west pins to the accumulator.
+
+* If C > 0, the last of these spectra is read out by cut-through. Its beam
+  comes first, bin by bin in FFT output order. Each word is taken from the
+  accumulator's adder as the bin is summed, and the other bank type is read
+  from port 1 of its SRAM at the same address in the same cycle. The other
+  five beams follow in ascending beam order, each in FFT output order, read
+  from port 1 of both banks.
+* If C = 0, the readout waits until no spectrum of the finished pair is in the
+  accumulator, then reads beams 0 to 5 in ascending order, each in FFT output
+  order, from port 1.
+
+The normal case of legal input has C > 0. Every readout sends 6N words, one
+per clock, with ``cel_valid`` high throughout, and beams 6 and 7 are never
+sent. The readout is busy from the honoured flag to its last word.
+INTEGRATIONS counts readouts whose last word has been sent.
+
+7.2 Latency Bound
+-----------------
+
+The first cell word must reach the east pins at most 96 core clocks after the
+last sample of the flagged pulse is at the west pins, for every honoured flag,
+legal or not. For legal input that sample carries the flag. The east
+neighbor slots cell data into telemetry frames at a fixed offset from the
+flag, so the data path may not gain stages beyond the budgets of section 4.
+Latency is counted from the clock edge at which that sample is at the west
+pins to the edge at which the first word with ``cel_valid`` high is at the
+east pins.
+
+Let edge 0 carry the pulse's last sample at the west pins. The sequencer
+honours the flag by edge 3. A complete frame whose last sample is at the
+west pins at edge L has its first bin at the accumulator by L + 40
+(1 + 6 + 6 + 24 + 3), its bin j summed by L + 43 + j, and its cut-through word
+j at the east pins by L + 49 + j. The cases are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Case
+     - First word
+     - N = 64
+     - N = 32
+   * - C > 0, flagged pulse ends on a frame boundary (L = 0)
+     - L + 49
+     - 49
+     - 49
+   * - C > 0, partial last frame of r samples (L = -r)
+     - 49 - r
+     - below 49
+     - below 49
+   * - C = 0, last spectrum already entering (L + 40 <= 3, so L <= -37)
+     - written by L + N + 42, read 1 clock later, 6 clocks to the pins,
+       so L + N + 49 <= N + 12
+     - 76
+     - 44
+   * - C = 0, no spectrum in flight
+     - 3 + 1 + 6
+     - 10
+     - 10
+   * - Worst case
+     -
+     - 76
+     - 49
+
+The worst case for N = 64 is the wait after a flagged pulse whose last
+complete frame ended about 37 samples before its end, either as a partial
+remainder or through a short-gap drop right after an accepted pulse. It leaves
+96 - 76 = 20 clocks of margin. For N = 32 the worst case is the normal
+cut-through at 49 clocks, 47 clocks of margin. With the budgets the boundary
+between the cut-through and the waiting case lies at a remainder of about 37
+samples. The built design's boundary is found by sweeping the remainder in
+the testbench.
+
+7.3 Flag Spacing
+----------------
+
+A readout is busy from the flag until its last word, at most
+76 + 6N - 1 = 459 clocks for N = 64 and 49 + 6N - 1 = 240 clocks for N = 32.
+Flags at least 8N clocks apart (512 and 256) therefore never meet a busy
+readout. A flag whose pulse ends while the readout is busy is an overrun.
+Within 3 clocks of the readout's last word either outcome is allowed, because
+the exact boundary depends on the pipeline alignment.
+
+8 Memories
+==========
+
+8.1 Instances
+-------------
+
+The nine macros are OpenRAM 1RW+1R parts with typical Liberty only. Port 0 is
+the read-write port and port 1 the read port. Their use is given in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 22 18 18
+
+   * - Instance
+     - Macro
+     - Contents
+     - Port 0
+     - Port 1
+   * - ``u_table``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - NCO word per {beam, orbit}
+     - APB read and write
+     - lookup at pulse start
+   * - ``u_hist0..2``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - ring of four frames of mixed samples
+     - write of page f mod 4
+     - tap k at page (f - k) mod 4
+   * - ``u_coef``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - two sets of 4N coefficients, two per word
+     - taps 0 and 1, APB access in free cycles
+     - taps 2 and 3
+   * - ``u_sig0``, ``u_sig1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - echo power per {beam, bin}
+     - accumulator write
+     - accumulator read, readout read
+   * - ``u_noise0``, ``u_noise1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - receive-only power per {beam, bin}
+     - accumulator write
+     - accumulator read, readout read
+
+With N = 64 the history ring uses all 256 words of a bank (4 pages of 64),
+the coefficient sets use words 0 to 127 and 128 to 255, and
+each accumulator bank uses 384 of its 512 words (6 beams x 64 bins).
+
+8.2 Access Timing and Port Use
+------------------------------
+
+Each macro registers its inputs at the rising edge and drives read data after
+the falling edge of the same cycle. The wrapper captures each read port in a
+flop placed beside the macro's read pins, with no logic between, at the next
+rising edge. A request presented in cycle t therefore returns its word in
+cycle t + 1, and a write presented in cycle t is visible to any read presented
+in cycle t + 1 or later. Address and enable come straight from flops of the
+using unit, through at most one simple gate. Every port carries at most one
+access per cycle, and no address is read and written on the two ports in one
+cycle.
+
+* The three history banks take the same write at the page of the current
+  frame, while each reads another page.
+* The filter reads both ports of ``u_coef`` in every cycle while a pulse is
+  in the filter, which ends at most 8 cycles after its last sample at the
+  west pins. APB accesses to port 0 wait for a cycle without a filter read.
+  Port 1 is then idle as well.
+* An APB write to the table entry that the mixer looks up in the same cycle is
+  held one cycle, so the lookup returns the old entry.
+* The accumulator reads port 1 and writes port 0 of the pair in the
+  spectrum's tag. Bins of
+  one spectrum differ in address, and two spectra of one bank are at least N
+  clocks apart, longer than the 3-clock read-modify-write.
+* Port 1 of the finished pair belongs to the readout, except for the bank
+  that the cut-through spectrum is summed into, which the accumulator reads
+  for the N cycles of that spectrum. The readout's reads of the other five
+  beams follow in the next cycle, so the two never share a port cycle.
+
+8.3 Resets at the SRAM Pins
+---------------------------
+
+The contents of ``u_hist0..2`` and the accumulator banks need no protection
+against a reset, because taps before the first frame read as zero and
+untouched banks read as zero. ``u_table`` and ``u_coef`` hold configuration
+that survives a core reset. An asynchronous reset of the flops driving their
+port 0 could change ``csb0`` or ``web0`` just before a rising edge, inside the
+macro's setup window, and write a corrupted word. Those flops and their
+request logic are therefore reset synchronously by ``srst_n``, so their pins
+change only at clock edges, with timing checked like any other path.
+
+9 Clock Gating
+==============
+
+Clock gates are sky130_fd_sc_hd__sdlclkp cells behind ``dfb_clock_gate``,
+with ``scan_en`` on the test enable. The gated groups are listed in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Clock enabled while
+   * - Mixer and filter
+     - a pulse or its last frame is in ``dfb_mix`` or ``dfb_pfb``
+   * - FFT
+     - the FFT's own valid pipeline holds any valid sample, so the last frame
+       drains after the pulse has ended
+   * - Readout
+     - a readout is busy
+   * - Configuration register banks
+     - the bank is written
+
+The gate latches its enable while the clock is low, so the enable path has a
+full cycle less the clock latency from the gate to the flops that it drives.
+The accumulator, sequencer, input registers, APB slave and synchronizers run
+ungated.
+
+10 Scan
+=======
+
+Every flop is a scan flop. There are eight chains, from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 hold the core domain, balanced within 10%, and
+chain 7 holds the APB domain, so no chain crosses clocks. Before synthesis the
+core holds about 6,000 flops for N = 64, most of them in the FFT delay lines
+(63 words of 36 bits) and the multiplier pipelines, which gives about 860
+flops per core chain and 43 us per load at 20 MHz. The synthesized count
+replaces this estimate. Flops are swapped to scan flops after the floorplan
+and stitched by location after a first global placement, so ``scan_out`` is
+tied low in the RTL. No chain ends on the first stage of a synchronizer. A
+scan shift simulation through every chain and a short four-state simulation,
+in which no control output is unknown after reset, are the project's own
+checks.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is derived from the area of its contents at 46% utilization and a
+west-to-east length of 1.6 times the height. Utilization is cells, taps and
+macros over the core area, as the placer counts it. The areas are given in
+the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 28 20
+
+   * - Content
+     - Arithmetic
+     - Area
+   * - Five 256x32 macros, 479.78 x 397.5 um each
+     - 5 x 0.19071 mm2
+     - 0.954 mm2
+   * - Four 512x32 macros, 683.1 x 416.54 um each
+     - 4 x 0.28454 mm2
+     - 1.138 mm2
+   * - Standard cells after scan, clock tree and repair (estimate)
+     - about 37,000 cells
+     - 0.45 mm2
+   * - Tap cells, 1.25 um2 every 28 um of row
+     - 1.64% of 3.56 mm2 of rows
+     - 0.06 mm2
+   * - Total
+     -
+     - 2.60 mm2
+
+The core is 2.60 / 0.46 = 5.66 mm2. At an aspect of 1.6 its width would be
+sqrt(5.66 x 1.6) = 3.008 mm and its height 3.008 / 1.6 = 1.880 mm. The die
+adds a margin of 20 um west and east, for the routes to the macros that stand
+flush with the core there, and 10 um north and south, and the aspect of 1.6
+applies to the die. The core is then about 3,004 x 1,883 um in a die of about
+3,044 x 1,903 um. The tap
+figure follows from the sky130 hd tap cell (0.46 x 2.72 um) placed every 14 um
+in a checkerboard, one per 28 um of each 2.72 um row, so taps take
+1.25 / (28 x 2.72) = 1.64% of the row area outside the macros
+(5.66 - 2.09 = 3.56 mm2). Without taps the core would have been
+2.54 / 0.46 = 5.53 mm2, on which the real content gives 2.60 / 5.53 = 47.1%.
+The outline is fixed from the synthesized area before RTL freeze, and the
+first floorplan run record gives the measured utilization.
+
+11.2 Macro Rows
+---------------
+
+The data path runs west to east along a central spine of standard cells. Two
+macro rows flank the spine, the north row and the south row. Each row holds
+two 256x32 filter macros in the west and two 512x32 accumulator banks in the
+east. The tracking table is read once per pulse, so it stands outside the
+rows, stacked outboard of the north-west filter macro with a 60 um channel
+between them, and its word reaches the mixer through a pipeline register. The
+placement is given in the next table, west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Row
+     - Orientation
+     - Macros
+   * - North outboard
+     - R0
+     - ``u_table``, north of ``u_hist0``
+   * - North
+     - R0
+     - ``u_hist0``, ``u_coef``, ``u_sig0``, ``u_noise0``
+   * - South
+     - MX
+     - ``u_hist1``, ``u_hist2``, ``u_sig1``, ``u_noise1``
+
+A row with 60 um channels at both ends and between neighbors is
+2 x 479.78 + 2 x 683.1 + 5 x 60 = 2,626 um long, which fits the core width of
+3,004 um. The rows stand flush with the core's west and east edges instead,
+because only the control pins of one port face those edges and the die margin
+carries their routes. A 60 um channel separates the two filter macros and the
+two accumulator banks, and the rest of the width,
+3,004 - 2 x 479.78 - 2 x 683.1 - 2 x 60 = 558 um, is the middle channel
+between the filter macros and the accumulator banks. The FFT sits there in
+the spine, and the north pins and the APB slave sit above it, so the
+configuration nets reach the spine without crossing a macro. Each bank pair
+sits in one row, so a cut-through reads the other bank type of its pair
+nearby.
+
+Every macro has pins on all four edges, and both ports of every macro are in
+use. The LEF places port 1 read data on the north edge (met4), port 0 data on
+the south edge (met4), port 0 control on the west edge (met3) and port 1
+control on the east edge (met3). The north row is placed unrotated (R0) and
+the south row mirrored about the x axis (MX), so port 0, which carries the
+history and accumulator writes and the coefficient taps 0 and 1, faces the
+spine in both rows. Port 1 faces a 60 um channel of rows along the north or
+south core edge, where its read capture flops stand, and each captured word
+then has a full cycle to reach the spine. No macro is rotated, because a
+rotation would turn its met4 supply ring segments parallel to the met5 straps.
+The capture flops are placed at the read pins also because the Liberty allows
+only 27.6 fF on each read-data pin. Soft blockages keep placement out of the
+channels between macros, so their mouths stay free for routes.
+
+The vertical stack is given in the next table and sums to the core height of
+about 1,883 um. Macro edges are snapped to a 6.9 um grid, which moves these
+figures by a few um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - West (filter) part
+     - East (accumulator) part
+   * - North edge channel
+     - 60 um
+     - 60 um
+   * - ``u_table`` and channel below it
+     - 397.5 + 60 um
+     -
+   * - North row macro
+     - 397.5 um
+     - 416.54 um
+   * - Spine
+     - 510 um
+     - 930 um
+   * - South row macro
+     - 397.5 um
+     - 416.54 um
+   * - South edge channel
+     - 60 um
+     - 60 um
+
+Standard cells and taps fill 0.51 mm2 of 3.56 mm2 of rows, 14% on average,
+and the spine near the FFT carries most of it.
+
+11.3 Pins
+---------
+
+The 180 signal pins are placed by side. The 35 sample pins are on the west
+edge within the spine's 510 um, and the 42 cell pins on the east edge within
+its 930 um, next to the input and output registers. The 103 north pins (APB,
+test, ``core_clk`` and ``core_rst_n``) are over the middle channel, 20 um in
+from the macros on either side. Pins on the north edge use met2 and pins on
+the west and east edges met3.
+
+11.4 Review Arithmetic
+----------------------
+
+The plan first placed three 256x32 and two 512x32 macros in each row. That
+row is 3 x 479.78 + 2 x 683.1 + 6 x 60 = 3,166 um, wider than the 2,973 um
+core that the tapless area gave, so the table moved outboard and each row now
+holds four macros (2,626 um with five channels, in a 3,004 um core). The first area figure also left out
+the taps and gave 47.1% instead of 46%, so the core is sized with them. These
+are review cases R3 and R10 in ``doc/design_review.rst``.
+
+12 Power
+========
+
+Signal routing uses met1 to met5. The grid is made of met1 rails along the
+cell rows, met4 vertical straps and met5 horizontal straps. met5 runs across
+the whole die, crosses the macros and joins their met4 supply rings, and met4
+straps stop at a 2 um halo around the macros. The block is fed only at its
+west and east edges, where the chip's grid meets the met5 strap ends. The
+straps are 1.6 um wide, one VDD and one VSS strap every 27.2 um on met5 and
+every 27.14 um on met4.
+
+Static IR drop must stay within 3% per rail with 5 mW per SRAM at full
+activity, which is 48 mV at the 1.60 V slow corner. The estimate below
+assumes 9 x 5 = 45 mW for the macros and about 20 mW for the standard cells
+(an estimate until the workload run gives the activity), 65 mW in all, or
+41 mA per rail at 1.60 V.
+
+* About 1,883 / 27.2 = 69 met5 straps of each net share the current,
+  0.59 mA each.
+* A strap is 3,044 um long. At 0.0285 ohm per square (typical) and 1.6 um it
+  is 54 ohm end to end.
+* Fed from both ends with the load spread evenly, its midpoint drops
+  0.59 mA x 54 ohm / 8 = 4 mV. With the whole load at its midpoint, the bound
+  for a strap over a macro, it drops 0.59 mA x 54 ohm / 4 = 8 mV.
+* met4 straps, met1 rails and vias add about 2 mV, because each spans only
+  half of a 27 um pitch at low current.
+
+The estimate is 6 to 10 mV against 48 mV. The static IR analysis on the
+routed design replaces it, and its run names the figure. The SRAM power is a
+stated assumption, so the result is an estimate in that respect.
+
+13 Timing
+=========
+
+13.1 Corners and Margins
+------------------------
+
+Setup is checked at ss_100C_1v60 with maximum RC and hold also at
+ff_n40C_1v95 with minimum RC, with 5% OCV. Setup uncertainty is 0.4 ns and
+hold uncertainty 40 ps in the engineering revision. The SRAMs have typical
+Liberty only and are derated by 10%, so every SRAM figure is an estimate. The
+maximum transition on core nets is 1.5 ns.
+
+13.2 Port Budgets
+-----------------
+
+The port budgets are derived in the next table with the slow-corner scan flop
+(clock to Q and setup about 0.65 ns each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Ports
+     - Arithmetic
+     - Left for the path
+   * - ``smp_*`` in, 4.7 ns
+     - 13.333 - 4.7 - 0.4 = 8.23 ns
+     - 7.6 ns to the input register after setup
+   * - ``cel_*`` out, 6.7 ns
+     - 13.333 - 6.7 - 0.4 = 6.23 ns
+     - 5.6 ns after clock to Q for clock latency and the route to the pin
+   * - ``apb_*`` in and out, 18 ns
+     - 40 - 18 - 0.4 = 21.6 ns
+     - about 21 ns, ample for the address decode
+   * - ``scan_*`` in ``func``, and all ports in test modes
+     - 40% of the period
+     - 5.3 ns (``func``) and 20 ns (test modes)
+
+Input and output registers are placed next to their pins. The minimum input
+delay is 0 ns, so an input path must be longer than the clock latency to its
+register at the fast corner, and hold repair adds that delay near the pins.
+
+13.3 SRAM Read Path
+-------------------
+
+SRAM read data must reach its capture flop within half a cycle. The 256x32
+macro drives ``dout`` at most 0.484 ns after the falling edge (typical
+Liberty), 0.53 ns with the 10% derate, and the 512x32 macro 0.529 ns, 0.58 ns
+derated. The half cycle leaves 6.667 - 0.53 - 0.4 - 0.65 = 5.08 ns (5.03 ns
+for the 512x32) for the wire from pin to flop and for skew between the
+macro's clock pin and the flop. SRAM inputs come from flops and have a full
+cycle less about 1.2 ns.
+
+13.4 Pipeline Stages
+--------------------
+
+A stage has 13.333 - 0.4 - 0.65 - 0.65 = 11.6 ns for logic and wire. A sky130
+full adder takes about 1.2 ns at the slow corner. A stage therefore holds at
+most one of these: a 16 x 8 partial multiply, a 24-bit add, or a 2:1 mux tree
+of depth 4 with a 16-bit add. Every 16 x 16 or wider multiplication is split
+into two registered halves summed in the next stage, and SRAM read data passes
+the wrapper's capture flop before any logic.
+
+13.5 Crossing Paths
+-------------------
+
+Every path between the two clocks keeps a maximum delay of 13.3 ns, about one
+core period, without clock latency and without a hold check. The request and
+acknowledge levels end at synchronizers. The held buses of the crossing
+(``req_addr``, ``req_write``, ``req_wdata`` and ``ack_rdata``) are launched
+with or before the level that qualifies them, and that level takes at least
+one full period of the receiving clock through its synchronizer, so a bus
+that meets 13.3 ns is stable when it is sampled. The reset ports keep the same
+bound and no hold check, because they are asserted asynchronously and
+released through the synchronizer of each domain.
+
+13.6 Hold Margin
+----------------
+
+The FFT delay lines are flop-to-flop shift paths with no logic. At
+ff_n40C_1v95 a scan flop without reset has a clock to Q of at least 0.167 ns
+and a hold requirement of at most -0.03 ns (typical slews), so a direct
+connection has 0.167 + 0.03 - 0.04 = 0.16 ns of margin before skew and OCV,
+and 0.14 ns at the flight revision's 60 ps. The delay line flops are placed in compact groups
+on short clock branches, so their skew stays well below this and the room for
+hold buffers stays near zero and free.
+
+14 Flight Revision
+==================
+
+The engineering revision signs off on the base limits. The flight revision is
+an ECO on its signed-off routed database, with 60 ps hold uncertainty and a
+1.0 ns maximum transition. It changes no logic, clock tree, macro, flop or
+pin, adds or resizes at most 1,500 cells and moves at most 500, keeps setup
+WNS at zero or better at the slow corner, and keeps hold buffers under 8% of
+cell area. It is proved equivalent to the frozen RTL and has its own sign-off
+configuration with the same locked limits, its own constraints for the tighter
+figures, a frozen table against the base database and its own targets. The
+long channel routes are where the tighter transition limit applies, and the
+FFT delay lines are where the raised hold margin applies (section 13.6).
