@@ -1,0 +1,14 @@
+# ============================================================================
+# capture.sdc : stuck-at capture constraints
+# ============================================================================
+
+# mode
+set dfb_mode        capture
+set core_period     50.0
+set apb_period      50.0
+
+# test pins
+set test_mode_value 1
+set scan_en_value   0
+
+source [file join [file dirname [info script]] dfb.sdc]

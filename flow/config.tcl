@@ -1,0 +1,86 @@
+# ============================================================================
+# config.tcl : layout settings by stage
+# ============================================================================
+
+# ============================================================================
+# Libraries
+# ============================================================================
+set platform_dir  [file join $::env(FLOW_HOME) platforms sky130hd]
+set tech_lef      [file join $platform_dir lef sky130_fd_sc_hd.tlef]
+set cell_lef      [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
+set cell_lib_dir  [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
+set slow_lib      [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib]
+set view_dir      $::env(VIEW_DIR)
+set sram_masters  {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set flow_sdc      constraints/flow.sdc
+set site_name     unithd
+set row_height    2.72
+set site_width    0.46
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# outline
+set utilization   0.46
+set aspect        1.6
+set growth        0.08
+set tap_master    sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance  14
+
+# The die margin west and east leaves room to route the select pins of the
+# macros that stand flush with the core there.
+set margin_x      20.0
+set margin_y      10.0
+
+# macros
+set channel       60.0
+set macro_pitch_y 6.9
+set macro_top_off 0.8
+set macro_top_tol 0.3
+
+# pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set power_net     VDD
+set ground_net    VSS
+set rail_width    0.48
+set strap_width   1.6
+set met4_pitch    27.14
+set met4_offset   13.57
+set met5_pitch    27.2
+set met5_offset   13.6
+set macro_halo    2.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_map {
+  sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+  sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+  sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+}
+set core_chains   7
+set chain_band    40.0
+
+# ============================================================================
+# Placement and repair
+# ============================================================================
+set signal_layers met1-met5
+set place_density 0.60
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp* sky130_fd_sc_hd__dfrtn*
+  sky130_fd_sc_hd__dfsbp* sky130_fd_sc_hd__dfxbp* sky130_fd_sc_hd__edf*
+  sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdfbb* sky130_fd_sc_hd__sdfrbp*
+  sky130_fd_sc_hd__sdfrtn* sky130_fd_sc_hd__sdfsbp* sky130_fd_sc_hd__sdfxbp*
+}
+set port_buffer   sky130_fd_sc_hd__buf_4
+set slew_margin   10
+set cap_margin    10
+set setup_margin  0.1
