@@ -101,3 +101,9 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(HASH_DIR) $(LOG_DIR)
 
 .PHONY: views synth floorplan place check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
+
+# The flow's own checks must stop on a bad constraint, a missing clock and
+# a cell cut off its supply.
+check-flow-fails: $(FLOW_DIR)/7_detail.odb
+	$(PNR_RUN) tests/flow/checks_fail.tcl
+.PHONY: check-flow-fails

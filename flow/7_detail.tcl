@@ -13,10 +13,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # ============================================================================
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# scan_en and the resets reach every flop, so they get buffer trees here too.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+# The flow's SDC leaves scan_en and test_mode free, so their nets and the
+# resets get buffer trees in this repair as well.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # ============================================================================
 # Timing repair
@@ -37,6 +37,14 @@ report_checks -path_delay max -group_path_count 20 -format end
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
 report_cell_usage
+
+# ============================================================================
+# Design checks
+# ============================================================================
+source [file join [file dirname [info script]] checks.tcl]
+check_constraints $flow_sdc
+check_endpoints
+check_supplies [list $power_net $ground_net]
 
 write_db  [file join $flow_dir 7_detail.odb]
 write_def [file join $flow_dir 7_detail.def]
