@@ -1,0 +1,681 @@
+// ============================================================================
+// dfb.sv : Doppler filter-bank processor top level
+// ============================================================================
+module dfb
+  import dfb_pkg::*;
+(
+  // core clock and reset
+  input  logic               core_clk,
+  input  logic               core_rst_n,
+
+  // west samples
+  input  logic               smp_valid,
+  input  logic signed [11:0] smp_i,
+  input  logic signed [11:0] smp_q,
+  input  logic [2:0]         smp_beam,
+  input  logic [4:0]         smp_orbit,
+  input  logic               smp_rxonly,
+  input  logic               smp_intend,
+
+  // east cells
+  output logic               cel_valid,
+  output logic signed [31:0] cel_data,
+  output logic [2:0]         cel_beam,
+  output logic [5:0]         cel_bin,
+
+  // APB
+  input  logic               apb_pclk,
+  input  logic               apb_presetn,
+  input  logic               apb_psel,
+  input  logic               apb_penable,
+  input  logic               apb_pwrite,
+  input  logic [11:0]        apb_paddr,
+  input  logic [31:0]        apb_pwdata,
+  output logic [31:0]        apb_prdata,
+  output logic               apb_pready,
+  output logic               apb_pslverr,
+
+  // test
+  input  logic               scan_en,
+  input  logic               test_mode,
+  input  logic [7:0]         scan_in,
+  output logic [7:0]         scan_out
+);
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  logic rst_n;
+  logic srst_n;
+  logic apb_rst_n;
+  logic apb_srst_n;
+
+  dfb_reset_sync u_core_reset (
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rst_n),
+    .srst_n_out (srst_n)
+  );
+
+  dfb_reset_sync u_apb_reset (
+    .clk        (apb_pclk),
+    .rst_n_in   (apb_presetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (apb_rst_n),
+    .srst_n_out (apb_srst_n)
+  );
+
+  // ==========================================================================
+  // Nets between units
+  // ==========================================================================
+
+  // configuration and status
+  logic        ctrl_enable;
+  logic        ctrl_coef_set;
+  logic [3:0]  ctrl_det_shift;
+  logic [95:0] noise_scale;
+  logic        err_gap;
+  logic        err_beam;
+  logic        err_disabled;
+  logic        err_partial;
+  logic        err_overrun;
+  logic        rd_busy;
+  logic        rd_done;
+
+  // table lookup and coefficient access
+  logic        lookup_next;
+  logic [7:0]  lookup_addr;
+  logic        coef_req;
+  logic        coef_write;
+  logic [7:0]  coef_addr;
+  logic [31:0] coef_wdata;
+  logic        coef_done;
+  logic [31:0] coef_rdata;
+
+  // APB crossing
+  logic        req;
+  logic [11:0] req_addr;
+  logic        req_write;
+  logic [31:0] req_wdata;
+  logic        ack;
+  logic [31:0] ack_rdata;
+
+  // filter to FFT
+  logic                   pfb_valid;
+  logic                   pfb_first;
+  logic                   pfb_frame_done;
+  logic [TAGW-1:0]        pfb_tag;
+  logic signed [15:0]     pfb_re;
+  logic signed [15:0]     pfb_im;
+
+  // FFT to back end
+  logic                   fft_valid;
+  logic                   fft_first;
+  logic                   fft_last;
+  logic [LOG2N-1:0]       fft_bin;
+  logic [TAGW-1:0]        fft_tag;
+  logic signed [17:0]     fft_re;
+  logic signed [17:0]     fft_im;
+
+  // sequencer to back end
+  logic                   seq_frame_done;
+  logic                   seq_flag;
+  logic                   seq_flag_pair;
+
+  // ==========================================================================
+  // SRAMs
+  // ==========================================================================
+
+  // tracking table
+  logic        table_rw_en;
+  logic        table_rw_write;
+  logic [7:0]  table_rw_addr;
+  logic [31:0] table_rw_wdata;
+  logic [31:0] table_rw_rdata;
+  logic        table_rd_en;
+  logic [7:0]  table_rd_addr;
+  logic [31:0] table_rd_rdata;
+
+  dfb_sram_256x32 u_table (
+    .clk      (core_clk),
+    .rw_en    (table_rw_en),
+    .rw_write (table_rw_write),
+    .rw_addr  (table_rw_addr),
+    .rw_wdata (table_rw_wdata),
+    .rw_rdata (table_rw_rdata),
+    .rd_en    (table_rd_en),
+    .rd_addr  (table_rd_addr),
+    .rd_rdata (table_rd_rdata)
+  );
+
+  // history banks
+  logic        hist0_rw_en;
+  logic        hist0_rw_write;
+  logic [7:0]  hist0_rw_addr;
+  logic [31:0] hist0_rw_wdata;
+  logic [31:0] hist0_rw_rdata;
+  logic        hist0_rd_en;
+  logic [7:0]  hist0_rd_addr;
+  logic [31:0] hist0_rd_rdata;
+  logic        hist1_rw_en;
+  logic        hist1_rw_write;
+  logic [7:0]  hist1_rw_addr;
+  logic [31:0] hist1_rw_wdata;
+  logic [31:0] hist1_rw_rdata;
+  logic        hist1_rd_en;
+  logic [7:0]  hist1_rd_addr;
+  logic [31:0] hist1_rd_rdata;
+  logic        hist2_rw_en;
+  logic        hist2_rw_write;
+  logic [7:0]  hist2_rw_addr;
+  logic [31:0] hist2_rw_wdata;
+  logic [31:0] hist2_rw_rdata;
+  logic        hist2_rd_en;
+  logic [7:0]  hist2_rd_addr;
+  logic [31:0] hist2_rd_rdata;
+
+  dfb_sram_256x32 u_hist0 (
+    .clk      (core_clk),
+    .rw_en    (hist0_rw_en),
+    .rw_write (hist0_rw_write),
+    .rw_addr  (hist0_rw_addr),
+    .rw_wdata (hist0_rw_wdata),
+    .rw_rdata (hist0_rw_rdata),
+    .rd_en    (hist0_rd_en),
+    .rd_addr  (hist0_rd_addr),
+    .rd_rdata (hist0_rd_rdata)
+  );
+
+  dfb_sram_256x32 u_hist1 (
+    .clk      (core_clk),
+    .rw_en    (hist1_rw_en),
+    .rw_write (hist1_rw_write),
+    .rw_addr  (hist1_rw_addr),
+    .rw_wdata (hist1_rw_wdata),
+    .rw_rdata (hist1_rw_rdata),
+    .rd_en    (hist1_rd_en),
+    .rd_addr  (hist1_rd_addr),
+    .rd_rdata (hist1_rd_rdata)
+  );
+
+  dfb_sram_256x32 u_hist2 (
+    .clk      (core_clk),
+    .rw_en    (hist2_rw_en),
+    .rw_write (hist2_rw_write),
+    .rw_addr  (hist2_rw_addr),
+    .rw_wdata (hist2_rw_wdata),
+    .rw_rdata (hist2_rw_rdata),
+    .rd_en    (hist2_rd_en),
+    .rd_addr  (hist2_rd_addr),
+    .rd_rdata (hist2_rd_rdata)
+  );
+
+  // coefficients
+  logic        coef_rw_en;
+  logic        coef_rw_write;
+  logic [7:0]  coef_rw_addr;
+  logic [31:0] coef_rw_wdata;
+  logic [31:0] coef_rw_rdata;
+  logic        coef_rd_en;
+  logic [7:0]  coef_rd_addr;
+  logic [31:0] coef_rd_rdata;
+
+  dfb_sram_256x32 u_coef (
+    .clk      (core_clk),
+    .rw_en    (coef_rw_en),
+    .rw_write (coef_rw_write),
+    .rw_addr  (coef_rw_addr),
+    .rw_wdata (coef_rw_wdata),
+    .rw_rdata (coef_rw_rdata),
+    .rd_en    (coef_rd_en),
+    .rd_addr  (coef_rd_addr),
+    .rd_rdata (coef_rd_rdata)
+  );
+
+  // signal banks
+  logic        sig0_rw_en;
+  logic        sig0_rw_write;
+  logic [8:0]  sig0_rw_addr;
+  logic [31:0] sig0_rw_wdata;
+  logic [31:0] sig0_rw_rdata;
+  logic        sig0_rd_en;
+  logic [8:0]  sig0_rd_addr;
+  logic [31:0] sig0_rd_rdata;
+  logic        sig1_rw_en;
+  logic        sig1_rw_write;
+  logic [8:0]  sig1_rw_addr;
+  logic [31:0] sig1_rw_wdata;
+  logic [31:0] sig1_rw_rdata;
+  logic        sig1_rd_en;
+  logic [8:0]  sig1_rd_addr;
+  logic [31:0] sig1_rd_rdata;
+
+  dfb_sram_512x32 u_sig0 (
+    .clk      (core_clk),
+    .rw_en    (sig0_rw_en),
+    .rw_write (sig0_rw_write),
+    .rw_addr  (sig0_rw_addr),
+    .rw_wdata (sig0_rw_wdata),
+    .rw_rdata (sig0_rw_rdata),
+    .rd_en    (sig0_rd_en),
+    .rd_addr  (sig0_rd_addr),
+    .rd_rdata (sig0_rd_rdata)
+  );
+
+  dfb_sram_512x32 u_sig1 (
+    .clk      (core_clk),
+    .rw_en    (sig1_rw_en),
+    .rw_write (sig1_rw_write),
+    .rw_addr  (sig1_rw_addr),
+    .rw_wdata (sig1_rw_wdata),
+    .rw_rdata (sig1_rw_rdata),
+    .rd_en    (sig1_rd_en),
+    .rd_addr  (sig1_rd_addr),
+    .rd_rdata (sig1_rd_rdata)
+  );
+
+  // noise banks
+  logic        noise0_rw_en;
+  logic        noise0_rw_write;
+  logic [8:0]  noise0_rw_addr;
+  logic [31:0] noise0_rw_wdata;
+  logic [31:0] noise0_rw_rdata;
+  logic        noise0_rd_en;
+  logic [8:0]  noise0_rd_addr;
+  logic [31:0] noise0_rd_rdata;
+  logic        noise1_rw_en;
+  logic        noise1_rw_write;
+  logic [8:0]  noise1_rw_addr;
+  logic [31:0] noise1_rw_wdata;
+  logic [31:0] noise1_rw_rdata;
+  logic        noise1_rd_en;
+  logic [8:0]  noise1_rd_addr;
+  logic [31:0] noise1_rd_rdata;
+
+  dfb_sram_512x32 u_noise0 (
+    .clk      (core_clk),
+    .rw_en    (noise0_rw_en),
+    .rw_write (noise0_rw_write),
+    .rw_addr  (noise0_rw_addr),
+    .rw_wdata (noise0_rw_wdata),
+    .rw_rdata (noise0_rw_rdata),
+    .rd_en    (noise0_rd_en),
+    .rd_addr  (noise0_rd_addr),
+    .rd_rdata (noise0_rd_rdata)
+  );
+
+  dfb_sram_512x32 u_noise1 (
+    .clk      (core_clk),
+    .rw_en    (noise1_rw_en),
+    .rw_write (noise1_rw_write),
+    .rw_addr  (noise1_rw_addr),
+    .rw_wdata (noise1_rw_wdata),
+    .rw_rdata (noise1_rw_rdata),
+    .rd_en    (noise1_rd_en),
+    .rd_addr  (noise1_rd_addr),
+    .rd_rdata (noise1_rd_rdata)
+  );
+
+  // ==========================================================================
+  // Front end
+  // ==========================================================================
+
+  // input registers
+  logic               in_valid;
+  logic               in_start;
+  logic               in_gap_ok;
+  logic signed [11:0] in_i;
+  logic signed [11:0] in_q;
+  logic [2:0]         in_beam;
+  logic [4:0]         in_orbit;
+  logic               in_rxonly;
+  logic               in_intend;
+
+  dfb_in u_in (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .smp_valid  (smp_valid),
+    .smp_i      (smp_i),
+    .smp_q      (smp_q),
+    .smp_beam   (smp_beam),
+    .smp_orbit  (smp_orbit),
+    .smp_rxonly (smp_rxonly),
+    .smp_intend (smp_intend),
+    .in_valid   (in_valid),
+    .in_start   (in_start),
+    .in_gap_ok  (in_gap_ok),
+    .in_i       (in_i),
+    .in_q       (in_q),
+    .in_beam    (in_beam),
+    .in_orbit   (in_orbit),
+    .in_rxonly  (in_rxonly),
+    .in_intend  (in_intend)
+  );
+
+  // pulse sequencer
+  logic               seq_valid;
+  logic               seq_first;
+  logic [LOG2N-1:0]   seq_branch;
+  logic [1:0]         seq_page;
+  logic [1:0]         seq_depth;
+  logic               seq_coef_set;
+  logic [TAGW-1:0]    seq_tag;
+
+  dfb_seq u_seq (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_start       (in_start),
+    .in_gap_ok      (in_gap_ok),
+    .in_beam        (in_beam),
+    .in_rxonly      (in_rxonly),
+    .in_intend      (in_intend),
+    .ctrl_enable    (ctrl_enable),
+    .ctrl_coef_set  (ctrl_coef_set),
+    .ctrl_det_shift (ctrl_det_shift),
+    .rd_busy        (rd_busy),
+    .seq_valid      (seq_valid),
+    .seq_first      (seq_first),
+    .seq_frame_done (seq_frame_done),
+    .seq_branch     (seq_branch),
+    .seq_page       (seq_page),
+    .seq_depth      (seq_depth),
+    .seq_coef_set   (seq_coef_set),
+    .seq_tag        (seq_tag),
+    .seq_flag       (seq_flag),
+    .seq_flag_pair  (seq_flag_pair),
+    .err_gap        (err_gap),
+    .err_beam       (err_beam),
+    .err_disabled   (err_disabled),
+    .err_partial    (err_partial),
+    .err_overrun    (err_overrun)
+  );
+
+  // tracking mixer
+  logic signed [15:0] mix_re;
+  logic signed [15:0] mix_im;
+
+  dfb_mix u_mix (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (in_valid),
+    .in_start       (in_start),
+    .in_beam        (in_beam),
+    .in_orbit       (in_orbit),
+    .in_i           (in_i),
+    .in_q           (in_q),
+    .seq_valid      (seq_valid),
+    .seq_first      (seq_first),
+    .table_rd_en    (table_rd_en),
+    .table_rd_addr  (table_rd_addr),
+    .table_rd_rdata (table_rd_rdata),
+    .lookup_next    (),
+    .lookup_addr    (),
+    .mix_re         (mix_re),
+    .mix_im         (mix_im)
+  );
+
+  // The mixer presents its lookup one cycle after in_start, at the address
+  // then held in dfb_in. The register block takes its warning from there,
+  // because its TABLE write comes from flops and must be held a cycle early.
+  assign lookup_next = in_start;
+  assign lookup_addr = {in_beam, in_orbit};
+
+  // polyphase filter
+  dfb_pfb u_pfb (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .srst_n         (srst_n),
+    .scan_en        (scan_en),
+    .seq_valid      (seq_valid),
+    .seq_first      (seq_first),
+    .seq_frame_done (seq_frame_done),
+    .seq_branch     (seq_branch),
+    .seq_page       (seq_page),
+    .seq_depth      (seq_depth),
+    .seq_coef_set   (seq_coef_set),
+    .seq_tag        (seq_tag),
+    .mix_re         (mix_re),
+    .mix_im         (mix_im),
+    .coef_req       (coef_req),
+    .coef_write     (coef_write),
+    .coef_addr      (coef_addr),
+    .coef_wdata     (coef_wdata),
+    .coef_done      (coef_done),
+    .coef_rdata     (coef_rdata),
+    .hist0_rw_en    (hist0_rw_en),
+    .hist0_rw_write (hist0_rw_write),
+    .hist0_rw_addr  (hist0_rw_addr),
+    .hist0_rw_wdata (hist0_rw_wdata),
+    .hist1_rw_en    (hist1_rw_en),
+    .hist1_rw_write (hist1_rw_write),
+    .hist1_rw_addr  (hist1_rw_addr),
+    .hist1_rw_wdata (hist1_rw_wdata),
+    .hist2_rw_en    (hist2_rw_en),
+    .hist2_rw_write (hist2_rw_write),
+    .hist2_rw_addr  (hist2_rw_addr),
+    .hist2_rw_wdata (hist2_rw_wdata),
+    .hist0_rd_en    (hist0_rd_en),
+    .hist0_rd_addr  (hist0_rd_addr),
+    .hist0_rd_rdata (hist0_rd_rdata),
+    .hist1_rd_en    (hist1_rd_en),
+    .hist1_rd_addr  (hist1_rd_addr),
+    .hist1_rd_rdata (hist1_rd_rdata),
+    .hist2_rd_en    (hist2_rd_en),
+    .hist2_rd_addr  (hist2_rd_addr),
+    .hist2_rd_rdata (hist2_rd_rdata),
+    .coef_rw_en     (coef_rw_en),
+    .coef_rw_write  (coef_rw_write),
+    .coef_rw_addr   (coef_rw_addr),
+    .coef_rw_wdata  (coef_rw_wdata),
+    .coef_rw_rdata  (coef_rw_rdata),
+    .coef_rd_en     (coef_rd_en),
+    .coef_rd_addr   (coef_rd_addr),
+    .coef_rd_rdata  (coef_rd_rdata),
+    .pfb_valid      (pfb_valid),
+    .pfb_first      (pfb_first),
+    .pfb_frame_done (pfb_frame_done),
+    .pfb_tag        (pfb_tag),
+    .pfb_re         (pfb_re),
+    .pfb_im         (pfb_im)
+  );
+
+  // ==========================================================================
+  // FFT
+  // ==========================================================================
+  dfb_fft u_fft (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (pfb_valid),
+    .in_first      (pfb_first),
+    .in_frame_done (pfb_frame_done),
+    .in_tag        (pfb_tag),
+    .in_re         (pfb_re),
+    .in_im         (pfb_im),
+    .out_valid     (fft_valid),
+    .out_first     (fft_first),
+    .out_last      (fft_last),
+    .out_bin       (fft_bin),
+    .out_tag       (fft_tag),
+    .out_re        (fft_re),
+    .out_im        (fft_im)
+  );
+
+  // ==========================================================================
+  // Back end
+  // ==========================================================================
+
+  // detector
+  logic [30:0] det_power;
+
+  dfb_det u_det (
+    .clk       (core_clk),
+    .det_shift (fft_tag[TAG_SHIFT+3:TAG_SHIFT]),
+    .out_re    (fft_re),
+    .out_im    (fft_im),
+    .det_power (det_power)
+  );
+
+  // accumulator
+  logic        read_sig;
+  logic        read_noise;
+  logic        read_pair;
+  logic [8:0]  read_addr;
+  logic [30:0] acc_sum;
+  logic [1:0]  acc_pending;
+  logic [23:0] acc_touched;
+
+  dfb_acc u_acc (
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .out_valid       (fft_valid),
+    .out_first       (fft_first),
+    .out_bin         (fft_bin),
+    .out_beam        (fft_tag[TAG_BEAM+2:TAG_BEAM]),
+    .out_rxonly      (fft_tag[TAG_RXONLY]),
+    .out_pair        (fft_tag[TAG_PAIR]),
+    .det_power       (det_power),
+    .seq_flag        (seq_flag),
+    .seq_flag_pair   (seq_flag_pair),
+    .read_sig        (read_sig),
+    .read_noise      (read_noise),
+    .read_pair       (read_pair),
+    .read_addr       (read_addr),
+    .acc_sum         (acc_sum),
+    .acc_pending     (acc_pending),
+    .acc_touched     (acc_touched),
+    .sig0_rw_en      (sig0_rw_en),
+    .sig0_rw_write   (sig0_rw_write),
+    .sig0_rw_addr    (sig0_rw_addr),
+    .sig0_rw_wdata   (sig0_rw_wdata),
+    .sig0_rd_en      (sig0_rd_en),
+    .sig0_rd_addr    (sig0_rd_addr),
+    .sig0_rd_rdata   (sig0_rd_rdata),
+    .sig1_rw_en      (sig1_rw_en),
+    .sig1_rw_write   (sig1_rw_write),
+    .sig1_rw_addr    (sig1_rw_addr),
+    .sig1_rw_wdata   (sig1_rw_wdata),
+    .sig1_rd_en      (sig1_rd_en),
+    .sig1_rd_addr    (sig1_rd_addr),
+    .sig1_rd_rdata   (sig1_rd_rdata),
+    .noise0_rw_en    (noise0_rw_en),
+    .noise0_rw_write (noise0_rw_write),
+    .noise0_rw_addr  (noise0_rw_addr),
+    .noise0_rw_wdata (noise0_rw_wdata),
+    .noise0_rd_en    (noise0_rd_en),
+    .noise0_rd_addr  (noise0_rd_addr),
+    .noise0_rd_rdata (noise0_rd_rdata),
+    .noise1_rw_en    (noise1_rw_en),
+    .noise1_rw_write (noise1_rw_write),
+    .noise1_rw_addr  (noise1_rw_addr),
+    .noise1_rw_wdata (noise1_rw_wdata),
+    .noise1_rd_en    (noise1_rd_en),
+    .noise1_rd_addr  (noise1_rd_addr),
+    .noise1_rd_rdata (noise1_rd_rdata)
+  );
+
+  // readout
+  dfb_rd u_rd (
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .out_valid       (fft_valid),
+    .out_first       (fft_first),
+    .out_last        (fft_last),
+    .out_bin         (fft_bin),
+    .out_beam        (fft_tag[TAG_BEAM+2:TAG_BEAM]),
+    .out_rxonly      (fft_tag[TAG_RXONLY]),
+    .seq_frame_done  (seq_frame_done),
+    .seq_flag        (seq_flag),
+    .seq_flag_pair   (seq_flag_pair),
+    .noise_scale     (noise_scale),
+    .acc_sum         (acc_sum),
+    .acc_pending     (acc_pending),
+    .acc_touched     (acc_touched),
+    .read_sig        (read_sig),
+    .read_noise      (read_noise),
+    .read_pair       (read_pair),
+    .read_addr       (read_addr),
+    .sig0_rd_rdata   (sig0_rd_rdata),
+    .sig1_rd_rdata   (sig1_rd_rdata),
+    .noise0_rd_rdata (noise0_rd_rdata),
+    .noise1_rd_rdata (noise1_rd_rdata),
+    .cel_valid       (cel_valid),
+    .cel_data        (cel_data),
+    .cel_beam        (cel_beam),
+    .cel_bin         (cel_bin),
+    .rd_busy         (rd_busy),
+    .rd_done         (rd_done)
+  );
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+  dfb_apb u_apb (
+    .clk         (apb_pclk),
+    .rst_n       (apb_rst_n),
+    .core_rst_n  (core_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .req         (req),
+    .req_addr    (req_addr),
+    .req_write   (req_write),
+    .req_wdata   (req_wdata),
+    .ack         (ack),
+    .ack_rdata   (ack_rdata)
+  );
+
+  dfb_regs u_regs (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .srst_n         (srst_n),
+    .scan_en        (scan_en),
+    .req            (req),
+    .req_addr       (req_addr),
+    .req_write      (req_write),
+    .req_wdata      (req_wdata),
+    .ack            (ack),
+    .ack_rdata      (ack_rdata),
+    .ctrl_enable    (ctrl_enable),
+    .ctrl_coef_set  (ctrl_coef_set),
+    .ctrl_det_shift (ctrl_det_shift),
+    .noise_scale    (noise_scale),
+    .err_gap        (err_gap),
+    .err_beam       (err_beam),
+    .err_disabled   (err_disabled),
+    .err_partial    (err_partial),
+    .err_overrun    (err_overrun),
+    .rd_busy        (rd_busy),
+    .rd_done        (rd_done),
+    .lookup_next    (lookup_next),
+    .lookup_addr    (lookup_addr),
+    .coef_req       (coef_req),
+    .coef_write     (coef_write),
+    .coef_addr      (coef_addr),
+    .coef_wdata     (coef_wdata),
+    .coef_done      (coef_done),
+    .coef_rdata     (coef_rdata),
+    .table_en       (table_rw_en),
+    .table_write    (table_rw_write),
+    .table_addr     (table_rw_addr),
+    .table_wdata    (table_rw_wdata),
+    .table_rdata    (table_rw_rdata)
+  );
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Chains are stitched after placement, so the outputs are tied low here.
+  assign scan_out = 8'b0;
+
+endmodule
