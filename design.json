@@ -51,15 +51,30 @@
   "bench": {
     "top": "dfb_tb",
     "files": [
+      "tb/dfb_tb_model.sv",
       "tb/dfb_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=flags",
+      "+test=config",
+      "+test=coef",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=min_reset +verilator+rand+reset+2 +verilator+seed+11 +apb_drift_ns=0.037",
+      "+test=random +seed=3 +apb_phase_ns=21.77",
+      "+test=random +seed=8 +apb_phase_ns=33.1 +verilator+rand+reset+1"
+    ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "model/dfb_model.py",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

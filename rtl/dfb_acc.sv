@@ -319,7 +319,7 @@ module dfb_acc
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       port_owner : assert ((acc_read & readout_read) == '0)
         else $error("bank read port wanted by accumulator and readout");

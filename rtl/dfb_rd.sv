@@ -421,7 +421,7 @@ module dfb_rd
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       flag_idle : assert (!(seq_flag && rd_busy))
         else $error("integration end honoured during a readout");
