@@ -4,10 +4,9 @@
 # ============================================================================
 """Write the FFT unit testbench's stimulus and expected spectra.
 
-The reference model is the block computation of the FFT arithmetic in the
-design contract (radix-2 decimation in frequency, floor halving per stage,
-16-bit rounded twiddles, bit-reversed output). N is read from rtl/dfb_pkg.sv
-unless --points is given.
+The reference model is the FFT's block computation: radix-2 decimation in
+frequency, floor halving per stage, 16-bit rounded twiddles and bit-reversed
+output. N is read from rtl/dfb_pkg.sv unless --points is given.
 
 Stimulus, one line per clock, 12 hex digits:
   [45] scan_en  [44] reset  [43] valid  [42] first  [41] frame_done  [40:32] tag
@@ -102,13 +101,14 @@ class Stream:
         for _ in range(count):
             self.drive(scan=1)
 
-    def frame(self, samples):
-        for p, (re_value, im_value) in enumerate(samples):
-            done = int(p == self.points - 1)
-            tag = self.random.getrandbits(TAG_WIDTH)
-            self.drive(valid=1, first=int(p == 0), done=done, tag=tag,
-                       re_value=re_value, im_value=im_value)
-        self.frames.append((tag, list(samples)))
+    def frames_of(self, frames):
+        for index, samples in enumerate(frames):
+            for p, (re_value, im_value) in enumerate(samples):
+                done = int(p == self.points - 1)
+                tag = self.random.getrandbits(TAG_WIDTH)
+                self.drive(valid=1, first=int(index == 0 and p == 0), done=done, tag=tag,
+                           re_value=re_value, im_value=im_value)
+            self.frames.append((tag, list(samples)))
 
     def pulse(self, frames, remainder=0, shape="random", cut=None):
         samples = self.points * frames + remainder
@@ -195,8 +195,7 @@ def build(points, seed, pulses):
     stream.idle(gap)
 
     # rounding edges, as one pulse
-    for samples in boundary_frames(points):
-        stream.frame(samples)
+    stream.frames_of(boundary_frames(points))
     stream.idle(gap)
 
     # random pulses

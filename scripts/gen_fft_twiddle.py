@@ -6,7 +6,7 @@
 
 Entry k holds C = round(32767 cos(2 pi k / 64)) and S = round(32767 sin(2 pi k / 64))
 for k = 0..31. A stage asks for exponent e in units of 2 pi / N, and the module
-looks up k = e * 64 / N, so one table serves every N from 4 to 64 and N is
+looks up k = e * 64 / N, so one table serves every N up to 64 and N is
 changed in the package alone.
 
 Usage: gen_fft_twiddle.py [OUTPUT]   (default rtl/dfb_fft_twiddle.sv)
