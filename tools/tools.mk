@@ -17,5 +17,13 @@ PNR_RUN      = taskset -c $(CPUS) laypnr -no_init -no_splash -threads $(THREADS)
 tool-versions:
 	@gatesyn --version
 	@laypnr -version
+	@eqcheck --version
+	@poppy --version
 
 .PHONY: tool-versions
+
+# equivalence: eqcheck
+include tools/eqcheck.mk
+
+# gate-level simulation: Poppy
+include tools/poppy.mk

@@ -1,0 +1,95 @@
+# ============================================================================
+# poppy.mk : gate-level simulations of the netlist with Poppy
+# ============================================================================
+
+SIM_CPUS     ?= 8-11
+SIM_THREADS  ?= 4
+CELL_MODELS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS  := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# Netlists run from X with the kit's functional cell models and no
+# specify blocks. The kit files are read in place, never copied.
+SIM_RUN = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+            -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+            -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_DIR     := build/scansim
+SCAN_NETLIST ?= $(FLOW_DIR)/7_detail.v
+SCAN_BENCH   := tests/scan/dfb_scan_tb.sv tests/scan/sram_shells.v
+
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_NETLIST) tests/scan/scan_chains.py
+	@mkdir -p $(@D)
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $@ --stitch-log $(LOG_DIR)/6_stitch.log
+
+# $(call scan_run,NAME,NETLIST,INCLUDE_DIR): shift simulation, log in SCAN_DIR/NAME.log
+scan_run = $(SIM_RUN) --top dfb_scan_tb --seed 1 +incdir+$(3) $(SCAN_BENCH) $(2) \
+             > $(SCAN_DIR)/$(1).log 2>&1
+
+scan-sim: $(SCAN_DIR)/scan_chains.svh
+	status=0; /usr/bin/time -f "scan-sim: %e s wall" $(call scan_run,scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)) || status=$$?; \
+	  grep -E '^chain|SCAN|ERROR|scan-sim' $(SCAN_DIR)/scan_sim.log | head -40; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_sim.log
+
+# A netlist copy with one link of chain 3 tied low must stop the chain
+# walk, and must fail the simulation against the chains of the intact
+# netlist. A copy with two flops of chain 3 swapped must fail it as well,
+# through the flop contents, since the flush alone cannot see an order. A
+# stitch report that disagrees with the netlist must stop the walk.
+scan-sim-fails: $(SCAN_DIR)/scan_chains.svh
+	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/swap $(SCAN_DIR)/report
+	python3 tests/scan/break_chain.py cut $(SCAN_NETLIST) $(SCAN_DIR)/cut/dfb.v
+	python3 tests/scan/break_chain.py swap $(SCAN_NETLIST) $(SCAN_DIR)/swap/dfb.v
+	! python3 tests/scan/scan_chains.py $(SCAN_DIR)/cut/dfb.v $(SCAN_DIR)/cut/scan_chains.svh \
+	  > $(SCAN_DIR)/cut_walk.log 2>&1
+	grep 'chain 3 is cut' $(SCAN_DIR)/cut_walk.log
+	sed 's/^stitch: chain 3, \([0-9]*\) flops/stitch: chain 3, 1\1 flops/' $(LOG_DIR)/6_stitch.log \
+	  > $(SCAN_DIR)/report/6_stitch.log
+	! python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/report/scan_chains.svh \
+	  --stitch-log $(SCAN_DIR)/report/6_stitch.log > $(SCAN_DIR)/report_walk.log 2>&1
+	grep 'the stitch stage reports' $(SCAN_DIR)/report_walk.log
+	! $(call scan_run,cut,$(SCAN_DIR)/cut/dfb.v,$(SCAN_DIR))
+	grep -E 'SCAN FAIL|ERROR' $(SCAN_DIR)/cut.log | head -5
+	grep -q '^SCAN FAIL' $(SCAN_DIR)/cut.log
+	! $(call scan_run,swap,$(SCAN_DIR)/swap/dfb.v,$(SCAN_DIR))
+	grep -E 'SCAN FAIL|ERROR' $(SCAN_DIR)/swap.log | head -5
+	grep -q '^SCAN FAIL' $(SCAN_DIR)/swap.log
+	@echo "scan-sim-fails: the cut chain, the swapped flops and the wrong report were all found, as expected"
+
+.PHONY: scan-sim scan-sim-fails
+
+# ============================================================================
+# Unknowns after reset
+# ============================================================================
+
+XSIM_DIR     := build/xsim
+XSIM_NETLIST ?= $(FLOW_DIR)/7_detail.v
+
+# $(call xsim_run,NAME,NETLIST): four-state run, log in XSIM_DIR/NAME.log
+xsim_run = $(SIM_RUN) --top dfb_xcheck_tb --seed 1 $(SRAM_MODELS) $(2) tests/xsim/dfb_xcheck_tb.sv \
+             > $(XSIM_DIR)/$(1).log 2>&1
+
+xcheck: $(XSIM_NETLIST)
+	@mkdir -p $(XSIM_DIR)
+	status=0; /usr/bin/time -f "xcheck: %e s wall" $(call xsim_run,xcheck,$(XSIM_NETLIST)) || status=$$?; \
+	  grep -E 'XCHECK|ERROR| is |reads|readout|xcheck' $(XSIM_DIR)/xcheck.log | head -40; \
+	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XSIM_DIR)/xcheck.log
+
+# A netlist copy whose apb_pready flop has lost its reset connection must
+# fail: the output stays unknown until the first transfer.
+xcheck-fails: $(XSIM_NETLIST)
+	@mkdir -p $(XSIM_DIR)/no_reset
+	sed "/sdfrtp_[0-9] \\\\u_apb\.apb_pready\$$_DFFE_PP0P_ /,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" \
+	  $(XSIM_NETLIST) > $(XSIM_DIR)/no_reset/dfb.v
+	! cmp -s $(XSIM_NETLIST) $(XSIM_DIR)/no_reset/dfb.v
+	! $(call xsim_run,no_reset,$(XSIM_DIR)/no_reset/dfb.v)
+	grep -E 'XCHECK|ERROR' $(XSIM_DIR)/no_reset.log | head -5
+	grep -q 'apb_pready is x' $(XSIM_DIR)/no_reset.log
+	grep -q '^XCHECK FAIL' $(XSIM_DIR)/no_reset.log
+	@echo "xcheck-fails: the flop without reset was found, as expected"
+
+.PHONY: xcheck xcheck-fails
