@@ -1,0 +1,40 @@
+// ============================================================================
+// sram_shells.v : SRAM shells for the scan shift simulation
+// ============================================================================
+
+// While scan_en is 1 the flops behind the SRAM pins hold shift data, so the
+// macros see random accesses that their models report. The shift test reads
+// no SRAM, so the macros are replaced by shells with unknown outputs.
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [7:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [7:0]  addr1,
+  output [31:0] dout1
+);
+  assign dout0 = 'x;
+  assign dout1 = 'x;
+endmodule
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+  assign dout0 = 'x;
+  assign dout1 = 'x;
+endmodule
