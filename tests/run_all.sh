@@ -1,0 +1,57 @@
+#!/bin/bash
+# ============================================================================
+# run_all.sh : the project's test command
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL"
+  fi
+}
+
+# sign-off verdict must be PARTIAL or OPEN, never FAIL
+signoff_step() {
+  local out="$1"
+  shift
+  signoff run signoff/dfb.toml "$@" --out "$out" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$out.log"
+}
+
+mkdir -p build/signoff
+
+# reference model
+step model        python3 -m unittest discover -s model -p 'test_*.py'
+step vectors      python3 scripts/gen_cases.py --check
+
+# function
+step signoff-bench signoff_step build/signoff/ci --only lock,design,bench,mutants
+
+# layout through placement, with the flow's own checks
+step place        make place
+step equiv        make equiv
+step early        signoff_step build/signoff/ci-early --early build/flow/7_detail.def
+step floorplan    make check-floorplan
+step floorplan-bad make check-floorplan-fails
+step flow-bad     make check-flow-fails
+
+echo
+if [ -n "$failures" ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
