@@ -34,8 +34,9 @@ results are recorded in ``runs/``. The results are given in the next table.
        The core ignores ``req`` after its reset until it has seen it low. A
        write in flight leaves the old or the new word, and each reset lasts
        at least 6 APB cycles.
-     - ``+test=resets``, ``+test=reset_sweep`` (core reset starting in each
-       APB cycle of a transfer, access in the first cycle after each reset)
+     - ``+test=core_reset``, ``+test=min_reset`` (core reset starting in
+       each APB cycle of a transfer, access in the first cycle after each
+       reset)
    * - R2
      - With CTRL.enable low the flagged pulse is dropped and the cut-through
        readout never starts. A flagged beam-7 pulse gives 7N words. A pulse
@@ -47,9 +48,9 @@ results are recorded in ``runs/``. The results are given in the next table.
        flight, otherwise a wait for the accumulator and reads from port 1.
        Busy counts from the honoured flag, and beams 6 and 7 are never
        sent.
-     - ``+test=flags``, ``+test=errors`` (disabled pulse, beam 7, remainders
-       1, 37, 38 and 63, two close flags, each checked for 6N words, order,
-       values and latency)
+     - ``+test=flags`` (disabled pulse, beam 7, remainders 1, 37, 38 and
+       63, two close flags, each checked for 6N words, order, values and
+       latency)
    * - R3
      - One row of three 256x32 and two 512x32 macros with 60 um channels is
        3 x 479.78 + 2 x 683.1 + 6 x 60 = 3,166 um against a 2,973 um core.
@@ -59,8 +60,8 @@ results are recorded in ``runs/``. The results are given in the next table.
      - Each row holds two 256x32 and two 512x32 macros, 2,626 um in a
        3,004 um core. The tracking table is stacked outboard of the
        north-west filter macro.
-     - first floorplan run (channel widths, clean placement check),
-       floorplan check in CI
+     - run 002 (channel widths, clean placement check), floorplan check
+       in CI
    * - R4
      - CTRL.det_shift and NOISE_SCALE took effect at once, so a write in a
        pulse splits one spectrum between two shifts and a write in a readout
@@ -80,7 +81,7 @@ results are recorded in ``runs/``. The results are given in the next table.
        the last frame from draining.
      - minor
      - The FFT gate follows the FFT's own valid pipeline.
-     - ``+test=model`` (one-frame pulses with long gaps, every spectrum
+     - ``+test=coef`` (one-frame pulses with long gaps, every spectrum
        checked)
    * - R7
      - With N = 32 and minimum-gap pulses the pipeline is never empty, so a
@@ -103,14 +104,14 @@ results are recorded in ``runs/``. The results are given in the next table.
        output.
      - minor
      - Sums saturate at 2^31 - 1.
-     - ``+test=saturate`` (a saturating integration gives 0x7FFFFFFF)
+     - ``+test=registers`` (a saturating integration gives 0x7FFFFFFF, and
+       the negative limit 0x80000000 is reached too)
    * - R10
      - The utilization arithmetic left out the tap cells, 47.1% instead of
        46%.
      - minor
      - The core is sized with taps, (2.09 + 0.45 + 0.06) / 0.46 = 5.66 mm2.
-     - first floorplan run (utilization on the placed design), floorplan
-       check in CI
+     - run 002 (utilization on the placed design), floorplan check in CI
    * - S1
      - The filter equation h[kN + p] x[(m - k)N + p] met the newest frame
        with the start of the prototype, so an asymmetric prototype gave a
@@ -118,8 +119,10 @@ results are recorded in ``runs/``. The results are given in the next table.
      - serious
      - Tap k of branch p uses h[(3 - k)N + p], so the oldest frame meets
        the start of the prototype. The COEF layout follows.
-     - ``+test=model`` (asymmetric prototype against the reference model),
-       ``+test=coef``
+     - swept-tone test of the reference model's self-tests (the reversed
+       tap order misses the prototype's response by about 7,700 LSB),
+       ``+test=cases`` (the testbench against the reference model's
+       vectors, bit for bit)
    * - S2
      - The core reset reached the APB slave through a reset synchronizer,
        which asserts asynchronously. Its output is data to the slave's state
@@ -128,7 +131,7 @@ results are recorded in ``runs/``. The results are given in the next table.
      - serious
      - A two-flop synchronizer carries the core reset into the APB domain,
        with both edges synchronized.
-     - ``+test=reset_sweep`` (core reset of minimum length in each APB cycle
+     - ``+test=min_reset`` (core reset of minimum length in each APB cycle
        of a transfer), sign-off crossing check
    * - S3
      - A flagged pulse of 64k + 1 samples took the waiting path. Its last
@@ -149,8 +152,8 @@ results are recorded in ``runs/``. The results are given in the next table.
      - serious
      - The core cancels a waiting access when the synchronized ``req``
        falls. An access already issued completes entirely.
-     - ``+test=resets`` (APB reset during a held COEF access, then an access
-       in the first cycle after the reset)
+     - ``+test=apb_reset`` (APB reset during a held COEF access, then an
+       access in the first cycle after the reset)
    * - S5
      - A core reset asserted just before a rising edge, in the cycle in which
        a TABLE or COEF write is presented, changes ``csb0`` or ``web0``
@@ -158,9 +161,13 @@ results are recorded in ``runs/``. The results are given in the next table.
      - serious
      - The write side of port 0 of ``u_table`` and ``u_coef`` is reset
        synchronously by ``srst_n``, so its pins change only at clock edges.
-     - ``+test=reset_sweep`` (core reset in each cycle of a TABLE and COEF
-       write, word old or new, with an assertion that those pins change only
-       at rising edges), setup and hold at sign-off
+     - ``+test=min_reset`` (core reset in each APB cycle of a TABLE and
+       COEF write, memory words old or new afterwards), setup and hold at
+       sign-off. The simulator's macro model cannot show a word corrupted
+       inside the setup window, and the request synchronizer and handshake
+       state that feed the write side are still on the asynchronous reset
+       for the two cycles before ``srst_n`` takes over, so this case is
+       covered only in part.
 
 2 Notes
 =======
