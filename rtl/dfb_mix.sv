@@ -38,30 +38,30 @@ module dfb_mix
   localparam int SUM_WIDTH     = PRODUCT_WIDTH + 1;
   localparam logic signed [SUM_WIDTH-1:0] ROUND_HALF = SUM_WIDTH'(2048);
 
-  logic              gclk;
-  logic [5:2]        valid;
-  logic              lookup_wait;
-  logic              lookup_return;
-  logic              first2;
+  logic               gclk;
+  logic [5:2]         valid;
+  logic               lookup_wait;
+  logic               lookup_return;
+  logic               first_stage2;
 
   logic [23:0]        frequency;
   logic [23:0]        step;
   logic [23:0]        phase;
   logic [7:0]         angle;
-  logic signed [11:0] sample1_i;
-  logic signed [11:0] sample1_q;
-  logic signed [11:0] sample2_i;
-  logic signed [11:0] sample2_q;
+  logic signed [11:0] stage1_i;
+  logic signed [11:0] stage1_q;
+  logic signed [11:0] stage2_i;
+  logic signed [11:0] stage2_q;
 
   logic [1:0]         quadrant;
   logic [14:0]        sine_entry;
   logic [14:0]        cosine_entry;
   logic signed [12:0] rotated_u;
   logic signed [12:0] rotated_v;
-  logic signed [15:0] sine3;
-  logic signed [15:0] cosine3;
-  logic signed [12:0] u3;
-  logic signed [12:0] v3;
+  logic signed [15:0] sine_stage3;
+  logic signed [15:0] cosine_stage3;
+  logic signed [12:0] u_stage3;
+  logic signed [12:0] v_stage3;
 
   logic signed [PRODUCT_WIDTH-1:0] u_cosine;
   logic signed [PRODUCT_WIDTH-1:0] v_sine;
@@ -75,10 +75,10 @@ module dfb_mix
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid  <= '0;
-      first2 <= 1'b0;
+      first_stage2 <= 1'b0;
     end else begin
       valid  <= {valid[4:2], seq_valid};
-      first2 <= seq_first;
+      first_stage2 <= seq_first;
     end
   end
 
@@ -109,7 +109,9 @@ module dfb_mix
   end
 
   always_ff @(posedge clk) begin
-    table_rd_addr <= {in_beam, in_orbit};
+    if (in_start) begin
+      table_rd_addr <= {in_beam, in_orbit};
+    end
   end
 
   assign lookup_next = table_rd_en;
@@ -126,17 +128,17 @@ module dfb_mix
   assign step = lookup_return ? {table_rd_rdata[22:0], 1'b0} : frequency;
 
   always_ff @(posedge gclk) begin
-    sample1_i <= in_i;
-    sample1_q <= in_q;
+    stage1_i <= in_i;
+    stage1_q <= in_q;
   end
 
   always_ff @(posedge gclk) begin
     if (lookup_return) begin
       frequency <= table_rd_rdata[23:0];
     end
-    phase     <= (seq_first || first2) ? '0 : phase + step;
-    sample2_i <= sample1_i;
-    sample2_q <= sample1_q;
+    phase     <= (seq_first || first_stage2) ? '0 : phase + step;
+    stage2_i <= stage1_i;
+    stage2_q <= stage1_q;
   end
 
   // ==========================================================================
@@ -158,29 +160,29 @@ module dfb_mix
   always_comb begin
     case (quadrant)
       2'd0: begin
-        rotated_u = 13'(sample2_i);
-        rotated_v = 13'(sample2_q);
+        rotated_u = 13'(stage2_i);
+        rotated_v = 13'(stage2_q);
       end
       2'd1: begin
-        rotated_u = 13'(sample2_q);
-        rotated_v = -13'(sample2_i);
+        rotated_u = 13'(stage2_q);
+        rotated_v = -13'(stage2_i);
       end
       2'd2: begin
-        rotated_u = -13'(sample2_i);
-        rotated_v = -13'(sample2_q);
+        rotated_u = -13'(stage2_i);
+        rotated_v = -13'(stage2_q);
       end
-      default: begin
-        rotated_u = -13'(sample2_q);
-        rotated_v = 13'(sample2_i);
+      2'd3: begin
+        rotated_u = -13'(stage2_q);
+        rotated_v = 13'(stage2_i);
       end
     endcase
   end
 
   always_ff @(posedge gclk) begin
-    sine3   <= {1'b0, sine_entry};
-    cosine3 <= {1'b0, cosine_entry};
-    u3      <= rotated_u;
-    v3      <= rotated_v;
+    sine_stage3   <= {1'b0, sine_entry};
+    cosine_stage3 <= {1'b0, cosine_entry};
+    u_stage3      <= rotated_u;
+    v_stage3      <= rotated_v;
   end
 
   // ==========================================================================
@@ -189,29 +191,29 @@ module dfb_mix
 
   dfb_mult #(.A_WIDTH(13), .B_WIDTH(16)) u_mult_u_cosine (
     .clk     (gclk),
-    .a       (u3),
-    .b       (cosine3),
+    .a       (u_stage3),
+    .b       (cosine_stage3),
     .product (u_cosine)
   );
 
   dfb_mult #(.A_WIDTH(13), .B_WIDTH(16)) u_mult_v_sine (
     .clk     (gclk),
-    .a       (v3),
-    .b       (sine3),
+    .a       (v_stage3),
+    .b       (sine_stage3),
     .product (v_sine)
   );
 
   dfb_mult #(.A_WIDTH(13), .B_WIDTH(16)) u_mult_v_cosine (
     .clk     (gclk),
-    .a       (v3),
-    .b       (cosine3),
+    .a       (v_stage3),
+    .b       (cosine_stage3),
     .product (v_cosine)
   );
 
   dfb_mult #(.A_WIDTH(13), .B_WIDTH(16)) u_mult_u_sine (
     .clk     (gclk),
-    .a       (u3),
-    .b       (sine3),
+    .a       (u_stage3),
+    .b       (sine_stage3),
     .product (u_sine)
   );
 

@@ -101,6 +101,7 @@ module dfb_pfb
   logic [3:1]           tap_on   [MIX_STAGE:READ_STAGE+1];
 
   // coefficient port 0 arbitration
+  logic                 filter_select;
   logic                 filter_read;
   logic                 access_issue;
   logic                 access_served;
@@ -202,23 +203,28 @@ module dfb_pfb
   // ==========================================================================
   // The filter reads taps 0 and 1 here in every cycle of a pulse. A COEF
   // access takes the port in any cycle without a filter read and is served
-  // once per request. These flops and their select are reset by srst_n
-  // only, so an asynchronous core reset never cuts a write short.
+  // once per request.
+  //
+  // These flops and the filter's own select copy are reset by srst_n only,
+  // and no flop with an asynchronous reset feeds them, so an asynchronous
+  // core reset never cuts a write short at the macro pins.
 
-  assign filter_read  = valid[READ_STAGE];
+  assign filter_read  = filter_select;
   assign access_issue = coef_req & ~access_served & ~filter_read;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      coef_rw_en    <= 1'b0;
-      coef_rw_write <= 1'b0;
+      filter_select  <= 1'b0;
+      coef_rw_en     <= 1'b0;
+      coef_rw_write  <= 1'b0;
       access_issued  <= 1'b0;
       access_pending <= 1'b0;
       access_served  <= 1'b0;
       coef_done      <= 1'b0;
     end else begin
-      coef_rw_en    <= filter_read | access_issue;
-      coef_rw_write <= access_issue & coef_write;
+      filter_select  <= valid[READ_STAGE-1];
+      coef_rw_en     <= filter_read | access_issue;
+      coef_rw_write  <= access_issue & coef_write;
       access_issued  <= access_issue;
       access_pending <= access_issued;
       access_served  <= coef_req & (access_served | access_issue);

@@ -370,6 +370,7 @@ module dfb_front_tb;
   typedef struct {
     int cycle;
     int value;
+    bit any;
   } event_t;
 
   pfb_event_t expect_pfb [$];
@@ -377,13 +378,20 @@ module dfb_front_tb;
   event_t     expect_flag [$];
   event_t     expect_lookup [$];
   event_t     expect_done [$];
-  event_t     expect_error [5][$];
-
-  string error_names [5] = '{"gap", "beam", "disabled", "partial", "overrun"};
+  event_t     expect_gap [$];
+  event_t     expect_beam [$];
+  event_t     expect_disabled [$];
+  event_t     expect_partial [$];
+  event_t     expect_overrun [$];
 
   int cycle = 0;
   int failures = 0;
   int checks = 0;
+  int resets = 0;
+  int accesses = 0;
+  int cancels = 0;
+  int saturated = 0;
+  int overruns = 0;
 
   task automatic fail(string message);
     failures++;
@@ -398,18 +406,24 @@ module dfb_front_tb;
     expect_flag.delete();
     expect_lookup.delete();
     expect_done.delete();
-    for (int k = 0; k < 5; k++) begin
-      expect_error[k].delete();
-    end
+    expect_gap.delete();
+    expect_beam.delete();
+    expect_disabled.delete();
+    expect_partial.delete();
+    expect_overrun.delete();
   endtask
 
   // one-cycle event against its queue
   task automatic check_event(ref event_t queue [$], input logic seen, input int value, input string name);
+    while (queue.size() != 0 && queue[0].cycle < cycle) begin
+      fail($sformatf("%s expected at %0d never came", name, queue[0].cycle));
+      void'(queue.pop_front());
+    end
     if (queue.size() != 0 && queue[0].cycle == cycle) begin
       checks++;
       if (!seen) begin
         fail($sformatf("%s missing", name));
-      end else if (value != queue[0].value) begin
+      end else if (!queue[0].any && value != queue[0].value) begin
         fail($sformatf("%s carries %0h, expected %0h", name, value, queue[0].value));
       end
       void'(queue.pop_front());
@@ -419,10 +433,16 @@ module dfb_front_tb;
   endtask
 
   task automatic check_outputs();
-    logic [4:0] errors;
+    if ($isunknown({pfb_valid, pfb_first, pfb_frame_done, pfb_re, pfb_im, seq_frame_done, seq_flag,
+                    lookup_next, coef_done, err_gap, err_beam, err_disabled, err_partial, err_overrun})
+        || (pfb_frame_done === 1'b1 && $isunknown(pfb_tag))
+        || (seq_flag === 1'b1 && $isunknown(seq_flag_pair))
+        || (lookup_next === 1'b1 && $isunknown(lookup_addr))) begin
+      fail("unknown output");
+    end
     if (expect_pfb.size() != 0 && expect_pfb[0].cycle == cycle) begin
       checks++;
-      if (!pfb_valid || pfb_first != expect_pfb[0].first[0] || pfb_frame_done != expect_pfb[0].frame_done[0]
+      if (pfb_valid !== 1'b1 || pfb_first !== expect_pfb[0].first[0] || pfb_frame_done !== expect_pfb[0].frame_done[0]
           || int'(pfb_re) != expect_pfb[0].re || int'(pfb_im) != expect_pfb[0].im
           || (pfb_frame_done && int'(pfb_tag) != expect_pfb[0].tag)) begin
         fail($sformatf("pfb %b %b %b %0h %0d %0d, expected %0d %0d %0h %0d %0d", pfb_valid, pfb_first,
@@ -437,10 +457,11 @@ module dfb_front_tb;
     check_event(expect_flag, seq_flag, int'(seq_flag_pair), "seq_flag");
     check_event(expect_lookup, lookup_next, int'(lookup_addr), "lookup");
     check_event(expect_done, coef_done, int'(coef_rdata), "coef_done");
-    errors = {err_overrun, err_partial, err_disabled, err_beam, err_gap};
-    for (int k = 0; k < 5; k++) begin
-      check_event(expect_error[k], errors[k], 0, {"err_", error_names[k]});
-    end
+    check_event(expect_gap, err_gap, 0, "err_gap");
+    check_event(expect_beam, err_beam, 0, "err_beam");
+    check_event(expect_disabled, err_disabled, 0, "err_disabled");
+    check_event(expect_partial, err_partial, 0, "err_partial");
+    check_event(expect_overrun, err_overrun, 0, "err_overrun");
   endtask
 
   // ==========================================================================
@@ -448,15 +469,14 @@ module dfb_front_tb;
   // ==========================================================================
 
   int  model_gap = 0;
-  bit  model_valid = 1'b0;
   bit  in_pulse = 1'b0;
   bit  pulse_accepted;
   bit  pulse_flagged;
-  int  pulse_start;
   int  pulse_length;
-  int  pulse_tag;
-  int  pulse_set;
   int  pulse_frequency;
+  int  filter_start;
+  int  filter_tag;
+  int  filter_set;
   bit  active_pair = 1'b0;
   int  flag_cycles [$];
   bit  accepted_at [int];
@@ -466,7 +486,6 @@ module dfb_front_tb;
 
   task automatic model_reset();
     model_gap = 0;
-    model_valid = 1'b0;
     in_pulse = 1'b0;
     active_pair = 1'b0;
     flag_cycles.delete();
@@ -489,13 +508,14 @@ module dfb_front_tb;
     int honour;
     honour = cycle + 1;
     if (pulse_accepted && pulse_length % N != 0) begin
-      expect_error[3].push_back('{cycle + END_DELAY - 1, 0});
+      expect_partial.push_back('{cycle + END_DELAY - 1, 0, 1'b0});
     end
     if (pulse_flagged) begin
       if (readout_busy(honour)) begin
-        expect_error[4].push_back('{cycle + END_DELAY - 1, 0});
+        expect_overrun.push_back('{cycle + END_DELAY - 1, 0, 1'b0});
+        overruns++;
       end else begin
-        expect_flag.push_back('{cycle + END_DELAY - 1, int'(active_pair)});
+        expect_flag.push_back('{cycle + END_DELAY - 1, int'(active_pair), 1'b0});
         flag_cycles.push_back(honour + 1);
         active_pair = ~active_pair;
       end
@@ -510,17 +530,21 @@ module dfb_front_tb;
     if (!in_pulse) begin
       bit gap_ok;
       in_pulse = 1'b1;
-      pulse_start = cycle;
       pulse_length = 0;
       pulse_flagged = 1'b0;
       gap_ok = model_gap == 2 * N;
       pulse_accepted = gap_ok && smp_beam < 6 && ctrl_enable;
-      if (!gap_ok) expect_error[0].push_back('{cycle + 2, 0});
-      if (smp_beam >= 6) expect_error[1].push_back('{cycle + 2, 0});
-      if (!ctrl_enable) expect_error[2].push_back('{cycle + 2, 0});
-      expect_lookup.push_back('{cycle + LOOKUP_DELAY, int'({smp_beam, smp_orbit})});
-      pulse_tag = int'({smp_beam, smp_rxonly, active_pair, ctrl_det_shift});
-      pulse_set = int'(ctrl_coef_set);
+      if (!gap_ok) expect_gap.push_back('{cycle + 2, 0, 1'b0});
+      if (smp_beam >= 6) expect_beam.push_back('{cycle + 2, 0, 1'b0});
+      if (!ctrl_enable) expect_disabled.push_back('{cycle + 2, 0, 1'b0});
+      expect_lookup.push_back('{cycle + LOOKUP_DELAY, int'({smp_beam, smp_orbit}), 1'b0});
+      // Settings of an accepted pulse stay with its filter outputs, since a
+      // dropped pulse can start before they have all been computed.
+      if (pulse_accepted) begin
+        filter_start = cycle;
+        filter_tag = int'({smp_beam, smp_rxonly, active_pair, ctrl_det_shift});
+        filter_set = int'(ctrl_coef_set);
+      end
       pulse_frequency = table_word[{smp_beam, smp_orbit}] & 32'h00FF_FFFF;
     end
     j = pulse_length;
@@ -531,14 +555,14 @@ module dfb_front_tb;
       mixed_re[j] = yi;
       mixed_im[j] = yq;
       accepted_at[cycle] = 1'b1;
-      if (j % N == N - 1) expect_frame.push_back('{cycle + FRAME_DONE_DELAY, 0});
+      if (j % N == N - 1) expect_frame.push_back('{cycle + FRAME_DONE_DELAY, 0, 1'b0});
       pending_read.push_back(j);
     end
   endtask
 
   // filter output once the sample's coefficients are read
   task automatic model_filter();
-    while (pending_read.size() != 0 && pulse_start + pending_read[0] + READ_DELAY == cycle) begin
+    while (pending_read.size() != 0 && filter_start + pending_read[0] + READ_DELAY == cycle) begin
       int j;
       int frame;
       int branch;
@@ -551,13 +575,14 @@ module dfb_front_tb;
       sum_im = 0;
       for (int k = 0; k <= 3 && k <= frame; k++) begin
         int c;
-        c = half(coef_word[pulse_set * 2 * N + (k / 2) * N + branch], k % 2);
+        c = half(coef_word[filter_set * 2 * N + (k / 2) * N + branch], k % 2);
         sum_re += longint'(c) * mixed_re[(frame - k) * N + branch];
         sum_im += longint'(c) * mixed_im[(frame - k) * N + branch];
       end
-      expect_pfb.push_back('{pulse_start + j + PFB_DELAY, j == 0, branch == N - 1, pulse_tag,
+      expect_pfb.push_back('{filter_start + j + PFB_DELAY, int'(j == 0), int'(branch == N - 1), filter_tag,
                              saturate(floor_shift(sum_re + 16384, 15)),
                              saturate(floor_shift(sum_im + 16384, 15))});
+      if (floor_shift(sum_re + 16384, 15) != expect_pfb[$].re) saturated++;
     end
   endtask
 
@@ -572,7 +597,6 @@ module dfb_front_tb;
       model_finish();
     end
     model_gap = smp_valid ? 0 : (model_gap == 2 * N ? model_gap : model_gap + 1);
-    model_valid = smp_valid;
   endtask
 
   // ==========================================================================
@@ -594,23 +618,29 @@ module dfb_front_tb;
     access_served = 1'b0;
     access_requested = cycle;
     access_state = 1;
+    accesses++;
+    cancels += cancel_after != 0;
   endtask
 
   // The port goes to the access in the first cycle without a filter read,
   // and the word or the write lands two cycles after it is presented.
-  task automatic access_cycle();
+  task automatic access_issue();
     if (access_state == 1 && coef_req && srst_n && !access_served && !accepted_at.exists(cycle - READ_DELAY + 1)) begin
       access_served = 1'b1;
       if (coef_write) begin
-        expect_done.push_back('{cycle + 3, int'(coef_rdata)});
+        expect_done.push_back('{cycle + 3, 0, 1'b1});
         coef_word[coef_addr] = coef_wdata;
       end else begin
-        expect_done.push_back('{cycle + 3, coef_word[coef_addr]});
+        expect_done.push_back('{cycle + 3, coef_word[coef_addr], 1'b0});
       end
       if (cycle + 3 - access_requested > access_latency_max) begin
         access_latency_max = cycle + 3 - access_requested;
       end
     end
+  endtask
+
+  // request and cancel, one access at a time
+  task automatic access_cycle();
     case (access_state)
       1: begin
         if (coef_done) begin
@@ -622,7 +652,7 @@ module dfb_front_tb;
         end
       end
       3: begin
-        if (coef_done) access_state = 2;
+        if (coef_done || cycle > access_cancel + 8) access_state = 2;
       end
       default: begin
         access_state = 0;
@@ -705,15 +735,23 @@ module dfb_front_tb;
   endtask
 
   task automatic stimulus_cycle();
+    // samples during a reset are ignored, and the rest of the pulse is
+    // dropped for its short gap
     if (reset_left > 0) begin
       reset_left--;
       core_rst_n = reset_left == 0;
       reset_ended = reset_left == 0;
-      drive_idle();
+      if (pulse_left > 0 && $urandom_range(1) != 0) begin
+        drive_sample(pulse_index);
+        pulse_index++;
+        pulse_left--;
+      end else begin
+        drive_idle();
+      end
       return;
     end
     if (gap_left > 0) begin
-      if (gap_left == 2 * N / 2) begin
+      if (gap_left == N) begin
         if ($urandom_range(99) < 30) ctrl_coef_set = ~ctrl_coef_set;
         if ($urandom_range(99) < 30) ctrl_det_shift = 4'($urandom);
         ctrl_enable = $urandom_range(99) >= 7;
@@ -728,6 +766,7 @@ module dfb_front_tb;
       pulse_left--;
       if (RESETS != 0 && $urandom_range(9999) < 5 && access_state == 0) begin
         reset_left = $urandom_range(99) < 50 ? 18 : 25;
+        resets++;
         core_rst_n = 1'b0;
       end
       return;
@@ -757,6 +796,20 @@ module dfb_front_tb;
   // ==========================================================================
   // Directed checks
   // ==========================================================================
+
+  // The write side of COEF port 0 may change only at a rising clock edge,
+  // so an asynchronous core reset never cuts a write short at the macro.
+  time last_rise = 0;
+
+  always @(posedge clk) begin
+    last_rise = $time;
+  end
+
+  always @(coef_rw_en or coef_rw_write) begin
+    if ($time != 0 && $time != last_rise) begin
+      fail("COEF port 0 control changed between clock edges");
+    end
+  end
 
   // An unused state code must return to IDLE at the next clock.
   task automatic check_unused_state();
@@ -808,8 +861,12 @@ module dfb_front_tb;
       while (access_state != 0) begin
         check_outputs();
         access_cycle();
+        access_issue();
         cycle++;
         @(negedge clk);
+        if (cycle > access_requested + 16) begin
+          $fatal(1, "COEF access %0d never completed", a);
+        end
       end
     end
     check_unused_state();
@@ -826,9 +883,10 @@ module dfb_front_tb;
       access_cycle();
       if (access_state == 0 && reset_left == 0 && !program_done
           && (reset_ended || $urandom_range(99) < 2)) begin
-        access_start($urandom_range(1), $urandom_range(255), $urandom,
+        access_start(1'($urandom_range(1)), $urandom_range(255), $urandom,
                      $urandom_range(99) < 15 ? $urandom_range(1, 3 * N) : 0);
       end
+      access_issue();
       reset_ended = 1'b0;
       stimulus_cycle();
       model_cycle(!rst_n || !core_rst_n);
@@ -836,11 +894,16 @@ module dfb_front_tb;
       if (!program_done) begin
         drain_until = cycle + 4 * PFB_DELAY;
       end
+      if (cycle > PULSES * 20 * N + 100_000) begin
+        $fatal(1, "run did not end");
+      end
     end
 
     $display("FIGURE channels %0d", N);
     $display("FIGURE front_latency_clocks %0d", PFB_DELAY);
     $display("FIGURE coef_access_clocks_max %0d", access_latency_max);
+    $display("pulses %0d, resets %0d, accesses %0d (%0d cancelled), overruns %0d, saturated %0d",
+             pulses_planned, resets, accesses, cancels, overruns, saturated);
     $display("checks %0d, failures %0d", checks, failures);
     if (failures != 0 || checks == 0) begin
       $fatal(1, "FAIL");
