@@ -16,6 +16,7 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 001    001_channel_count.rst             synthesis   +0.21 ns     0           -           -          -      363,109
 002    002_first_placement.rst           placement   +0.90 ns     0           -           0.099      -      490,999
+003    003_function_checks.rst           RTL         -            -           -           -          -      -
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 Cell area is the standard-cell area in um2, without macros (taps included
