@@ -5,10 +5,11 @@
 include = "signoff/dfb.limits.toml"
 design  = "design.json"
 
-# The placed design stands in for the routed one until routing is in the flow.
+# The routed design is read as DEF, since the layout databases are the
+# router's own format.
 [files]
 synth = "build/synth/dfb.v"
-def   = "build/flow/7_detail.def"
+def   = "build/flow/11_finish.def"
 gds   = "build/flow/dfb.gds"
 
 # ============================================================================
@@ -105,3 +106,15 @@ reason = "test_mode bypasses the reset synchronizers, and the tester changes the
 scheme = "static"
 from   = ["test_mode"]
 reason = "set before the clocks start and held for the whole test or mission"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The slave starts a transfer on apb_psel in either phase, so that one whose
+# setup cycle falls while the APB reset synchronizer releases is still
+# served. apb_penable then carries nothing that the slave needs.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave starts a transfer on apb_psel in the setup or the access phase, so apb_penable is not read"

@@ -1730,6 +1730,11 @@ module dfb_tb;
               2: address = table_address(7, k);
               default: address = CTRL;
             endcase
+            // A memory word is written before it is relied on, because
+            // the block's SRAMs start with unknown contents.
+            if (address >= TABLE) begin
+              apb_write(address, 32'h1100_0000 + 32'(k));
+            end
             old_value = register_value(address);
             fork
               apb_access(write, address, new_value, data, slverr, disturbed);
@@ -1759,8 +1764,10 @@ module dfb_tb;
       // APB reset while a COEF write waits for the end of a pulse
       for (int k = 0; k < 6; k++) begin
         logic [11:0] address   = coef_address(3 * N + 5 * k);
-        logic [31:0] old_value = register_value(address);
+        logic [31:0] old_value;
         logic [31:0] new_value = 32'h6000_0000 + 32'(k);
+        apb_write(address, 32'h1200_0000 + 32'(k));
+        old_value = register_value(address);
         fork
           send_pulse(2 * N, k % BEAMS, orbit_of(k), 0, 6 * N, k == 5);
           begin
