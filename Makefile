@@ -58,7 +58,7 @@ $(SYNTH_DIR)/dfb.v: $(call hash,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(VIEWS))
 # ============================================================================
 # Layout stages
 # ============================================================================
-STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_place 6_stitch 7_detail
+STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_place 6_stitch 7_detail 8_cts 9_groute 10_droute 11_finish
 
 $(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_DIR)/dfb.v $(VIEWS) flow/1_floorplan.tcl $(FLOW_COMMON))
 	@mkdir -p $(LOG_DIR)
@@ -76,9 +76,42 @@ $(eval $(call later_stage,3_grid,4_scan))
 $(eval $(call later_stage,4_scan,5_place))
 $(eval $(call later_stage,5_place,6_stitch))
 $(eval $(call later_stage,6_stitch,7_detail))
+$(eval $(call later_stage,7_detail,8_cts))
+$(eval $(call later_stage,8_cts,9_groute))
+$(eval $(call later_stage,9_groute,10_droute))
+$(eval $(call later_stage,10_droute,11_finish))
 
 floorplan: $(FLOW_DIR)/3_grid.odb
 place:     $(FLOW_DIR)/7_detail.odb
+cts:       $(FLOW_DIR)/8_cts.odb
+groute:    $(FLOW_DIR)/9_groute.odb
+route:     $(FLOW_DIR)/10_droute.odb
+finish:    $(FLOW_DIR)/11_finish.odb
+
+# ============================================================================
+# GDS and layout picture
+# ============================================================================
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/sky130hd
+
+$(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_finish.odb ;
+
+# The platform's KLayout technology is read from a copy beside the GDS, and
+# its LEF paths are replaced by the script.
+$(FLOW_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	cp $< $@
+
+gds: $(FLOW_DIR)/dfb.gds
+
+$(FLOW_DIR)/dfb.gds: $(call hash,$(FLOW_DIR)/11_finish.def scripts/def_to_gds.py $(VIEWS)) $(FLOW_DIR)/sky130hd.lyt
+	@mkdir -p $(LOG_DIR)
+	set -o pipefail; klayout -zz -r scripts/def_to_gds.py -rd source=$(FLOW_DIR)/11_finish.def \
+	  -rd lyt=$(FLOW_DIR)/sky130hd.lyt -rd views=$(VIEW_DIR) -rd out=$@ 2>&1 | tee $(LOG_DIR)/gds.log
+
+image: $(FLOW_DIR)/dfb.png
+
+$(FLOW_DIR)/dfb.png: $(call hash,$(FLOW_DIR)/11_finish.def scripts/layout_image.tcl $(VIEWS))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/11_finish.def IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/layout_image.tcl
 
 # ============================================================================
 # Checks
@@ -98,12 +131,75 @@ signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/dfb.toml --early $(FLOW_DIR)/7_detail.def
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(HASH_DIR) $(LOG_DIR)
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/dfb.png \
+	  $(HASH_DIR) $(LOG_DIR)
 
-.PHONY: views synth floorplan place check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
+.PHONY: views synth floorplan place cts groute route finish gds image check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
 
 # The flow's own checks must stop on a bad constraint, a missing clock and
 # a cell cut off its supply.
 check-flow-fails: $(FLOW_DIR)/7_detail.odb
 	$(PNR_RUN) tests/flow/checks_fail.tcl
 .PHONY: check-flow-fails
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+export HANDOFF_DIR  := build/handoff
+export VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+VIEW_SDC       := constraints/views.sdc constraints/func.sdc constraints/dfb.sdc
+HANDOFF_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dfb_$(corner).lib $(HANDOFF_DIR)/dfb_$(corner).spef)
+HANDOFF        := $(HANDOFF_DIR)/dfb.gds $(HANDOFF_DIR)/dfb.v $(HANDOFF_DIR)/dfb.lef $(HANDOFF_DIR)/dfb.sdc \
+                  $(HANDOFF_TIMING)
+
+# Each view session runs on four threads, and the flow stages that it
+# waits for keep their own count.
+$(HANDOFF_DIR)/%: private THREADS := 4
+
+handoff: $(HANDOFF_DIR)/check_views.log
+
+$(HANDOFF_DIR)/dfb.gds: $(FLOW_DIR)/dfb.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/dfb.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One session for each corner, with only that corner's libraries loaded.
+$(HANDOFF_DIR)/dfb_%.lib $(HANDOFF_DIR)/dfb_%.spef: \
+  $(call hash,$(FLOW_DIR)/11_finish.odb flow/12_views.tcl flow/config.tcl $(VIEW_SDC) $(VIEWS))
+	@mkdir -p $(@D)
+	set -o pipefail; VIEW_CORNER=$* $(PNR_RUN) flow/12_views.tcl 2>&1 | tee $(HANDOFF_DIR)/views_$*.log
+
+$(HANDOFF_DIR)/dfb.lef $(HANDOFF_DIR)/dfb.sdc &: \
+  $(call hash,$(FLOW_DIR)/11_finish.odb flow/12_abstract.tcl flow/config.tcl $(VIEW_SDC) $(VIEWS)) \
+  $(HANDOFF_DIR)/dfb_ss_100C_1v60.spef
+	@mkdir -p $(@D)
+	set -o pipefail; $(PNR_RUN) flow/12_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/abstract.log
+
+# The view sessions run one at a time, so that make -j stays within the
+# thread budget.
+.NOTPARALLEL: $(HANDOFF_DIR)/check_views.log
+
+# The log is kept under its run name when a check fails.
+$(HANDOFF_DIR)/check_views.log: $(HANDOFF) scripts/check_views.tcl
+	set -o pipefail; openroad -no_init -no_splash -threads 4 -exit scripts/check_views.tcl 2>&1 | tee $@.run
+	mv $@.run $@
+
+# The view check must fail where the fast view carries the slow corner's
+# delays, as a session with several corners loaded would write it.
+check-handoff-fails: $(HANDOFF_DIR)/check_views.log
+	rm -rf $(HANDOFF_DIR)/bad
+	mkdir -p $(HANDOFF_DIR)/bad
+	cd $(HANDOFF_DIR)/bad && ln -s ../dfb.v ../dfb.lef ../dfb_*.spef ../dfb_ss_100C_1v60.lib ../dfb_tt_025C_1v80.lib .
+	sed 's/dfb_ss_100C_1v60/dfb_ff_n40C_1v95/' $(HANDOFF_DIR)/dfb_ss_100C_1v60.lib > $(HANDOFF_DIR)/bad/dfb_ff_n40C_1v95.lib
+	if HANDOFF_DIR=$(HANDOFF_DIR)/bad openroad -no_init -no_splash -threads 4 -exit scripts/check_views.tcl \
+	  > $(HANDOFF_DIR)/bad/check_views.log 2>&1; then exit 1; fi
+	grep '^FAIL: clock-to-output at ff_n40C_1v95' $(HANDOFF_DIR)/bad/check_views.log
+
+clean-handoff:
+	rm -rf $(HANDOFF_DIR)
+
+.PHONY: handoff check-handoff-fails clean-handoff

@@ -10,6 +10,7 @@ set tech_lef      [file join $platform_dir lef sky130_fd_sc_hd.tlef]
 set cell_lef      [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
 set cell_lib_dir  [file join $::env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib]
 set slow_lib      [file join $cell_lib_dir sky130_fd_sc_hd__ss_100C_1v60.lib]
+set fast_lib      [file join $cell_lib_dir sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set view_dir      $::env(VIEW_DIR)
 set sram_masters  {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set flow_sdc      constraints/flow.sdc
@@ -84,3 +85,47 @@ set port_buffer   sky130_fd_sc_hd__buf_4
 set slew_margin   10
 set cap_margin    10
 set setup_margin  0.1
+
+# conb_1 and and2_0 keep one site free on either side from the clock tree
+# on, because their nitride poly cut breaks npc.2 beside some cells.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Sign-off allows 150 ps of clock-pin slew at the typical corner. Leaves of
+# at most 24 pins within 80 um, driven by clkbuf_4 or larger, keep it near
+# 100 ps. A clkbuf_2 leaf reached 127 ps.
+set clock_buffers {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set clock_root     sky130_fd_sc_hd__clkbuf_16
+set clock_cluster  24
+set clock_diameter 80
+set clock_layers   met3-met5
+
+# Hold is repaired to 0.15 ns beyond the SDC's 0.04 ns of uncertainty,
+# because sign-off extracts the wires by its own rules and the flight
+# revision raises the uncertainty to 0.06 ns.
+set hold_margin    0.15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global-route capacity is cut most on met1, which the rails and the cell
+# pins crowd, and least on met5.
+set route_adjustment {met1 0.45 met2 0.35 met3 0.20 met4 0.15 met5 0.10}
+set diode_master     sky130_fd_sc_hd__diode_2
+set antenna_margin   30
+set antenna_rounds   3
+
+# Hold is repaired once more on the extracted wires, whose delays sign-off
+# takes from other rules.
+set routed_hold_margin 0.05
+
+set fill_masters {
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}

@@ -8,9 +8,22 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count 8
 
 # timing libraries
-read_liberty $slow_lib
-foreach master $sram_masters {
-  read_liberty [file join $view_dir ${master}_TT_1p8V_25C.lib]
+# From the clock tree on, a stage sets timing_corners before it sources this
+# file and is timed at the slow and the fast corner. The SRAMs have a
+# typical view only, which serves both.
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    read_liberty -corner $corner [set ${corner}_lib]
+    foreach master $sram_masters {
+      read_liberty -corner $corner [file join $view_dir ${master}_TT_1p8V_25C.lib]
+    }
+  }
+} else {
+  read_liberty $slow_lib
+  foreach master $sram_masters {
+    read_liberty [file join $view_dir ${master}_TT_1p8V_25C.lib]
+  }
 }
 
 # Reads the previous stage's database with its constraints and wire values.
@@ -19,4 +32,50 @@ proc load_stage {name} {
   read_sdc $::flow_sdc
   source [file join $::platform_dir setRC.tcl]
   set_dont_use $::dont_use
+}
+
+# Setup and hold at each corner, and the clock trees at the slow one.
+proc report_corners {} {
+  foreach corner $::timing_corners {
+    puts [format "corner %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f ns" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  report_clock_latency -scenes slow
+  report_clock_skew -scenes slow
+  report_clock_skew -hold -scenes fast
+  foreach clock {core_clk apb_pclk} {
+    puts [format "clock %s: mean arrival %.3f ns" $clock [mean_clock_arrival $clock slow]]
+  }
+}
+
+# Extracted wires reach the timer through a SPEF file, read for each corner.
+# The SDC is read again in between, so that port budgets count from the
+# mean clock arrival with the wires, and the loads it sets are timed.
+proc read_extracted {spef} {
+  foreach pass {wires budgets} {
+    foreach corner $::timing_corners {
+      read_spef -corner $corner $spef
+    }
+    if {$pass eq "wires"} { read_sdc $::flow_sdc }
+  }
+}
+
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  write_spef $spef
+  read_extracted $spef
+}
+
+# Detailed route, then rounds of diodes on nets that still break an antenna
+# rule, each followed by a route that mends the wires around them.
+proc route_detail {report} {
+  set layers [split $::signal_layers -]
+  set options [list -output_drc $report -droute_end_iter 64 -verbose 1 \
+    -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1]]
+  detailed_route {*}$options
+  for {set round 1} {$round <= $::antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas $::diode_master -ratio_margin $::antenna_margin
+    detailed_route {*}$options
+  }
 }
