@@ -1,0 +1,203 @@
+# ============================================================================
+# check_views.tcl : hand-off views against the routed block
+# ============================================================================
+
+set handoff_dir $::env(HANDOFF_DIR)
+set flow_dir    $::env(FLOW_DIR)
+set view_dir    $::env(VIEW_DIR)
+set corners     $::env(VIEW_CORNERS)
+set platform    [file join $::env(FLOW_HOME) platforms sky130hd]
+set failures    {}
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    lappend ::failures $message
+  }
+}
+
+# ============================================================================
+# Ports of the routed netlist
+# ============================================================================
+
+# The netlist is linked against the LEF views alone.
+suppress_message ORD 2011
+read_lef [file join $platform lef sky130_fd_sc_hd.tlef]
+read_lef [file join $platform lef sky130_fd_sc_hd_merged.lef]
+foreach master {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  read_lef [file join $view_dir $master.lef]
+}
+read_verilog [file join $handoff_dir dfb.v]
+link_design dfb
+
+set ports [lsort [lmap term [[ord::get_db_block] getBTerms] { $term getName }]]
+check {[llength $ports] > 0} "netlist has [llength $ports] ports"
+
+# die of the routed layout, from the DEF header
+set def [open [file join $flow_dir 11_finish.def] r]
+set die {}
+while {[gets $def line] >= 0} {
+  if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+    set die [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    break
+  }
+  if {[string match COMPONENTS* $line]} break
+}
+close $def
+check {[llength $die] == 2} "DEF gives the die ($die)"
+
+# ============================================================================
+# Abstract
+# ============================================================================
+read_lef [file join $handoff_dir dfb.lef]
+set master [[ord::get_db] findMaster dfb]
+check {$master ne "NULL"} "LEF holds macro dfb"
+if {$master ne "NULL"} {
+  set size [list [$master getWidth] [$master getHeight]]
+  check {$size eq $die} "LEF size $size equals the die $die (database units)"
+
+  set pins {}
+  set layers {}
+  set supplies {}
+  foreach term [$master getMTerms] {
+    set name [$term getName]
+    set on {}
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL"} { lappend on [$layer getName] }
+      }
+    }
+    set on [lsort -unique $on]
+    if {[$term getSigType] in {POWER GROUND}} {
+      dict set supplies $name [list [$term getSigType] $on]
+    } else {
+      lappend pins $name
+      dict incr layers [join $on +]
+    }
+  }
+  check {[lsort $pins] eq $ports} "LEF signal pins ([llength $pins]) equal the netlist ports ([llength $ports])"
+  check {[dict size $supplies] + [llength $pins] == [llength $ports] + 2} \
+    "LEF pins ([expr {[dict size $supplies] + [llength $pins]}]) equal ports plus two supplies"
+  check {[dict exists $supplies VDD] && [dict get $supplies VDD] eq {POWER met5}} "VDD is a power pin on met5"
+  check {[dict exists $supplies VSS] && [dict get $supplies VSS] eq {GROUND met5}} "VSS is a ground pin on met5"
+  dict for {layer count} $layers { puts "signal pins on $layer: $count" }
+}
+
+# ============================================================================
+# Timing views
+# ============================================================================
+
+# Largest clock-to-output delay of each output, from the first entry of
+# every delay table in its clock arcs.
+proc clock_to_output {path} {
+  set channel [open $path r]
+  set delays {}
+  set pin ""
+  set clocked 0
+  set table 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {timing_type : (rising|falling)_edge} $line]} {
+      set clocked 1
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set clocked 0
+    } elseif {$clocked && [regexp {^\s*cell_(rise|fall)} $line]} {
+      set table 1
+    } elseif {$table && [regexp {values\("([-0-9.e]+)} $line -> value]} {
+      set table 0
+      if {![dict exists $delays $pin] || $value > [dict get $delays $pin]} {
+        dict set delays $pin $value
+      }
+    }
+  }
+  close $channel
+  return $delays
+}
+
+foreach corner $corners {
+  set library dfb_$corner
+  set path [file join $handoff_dir $library.lib]
+  if {[catch {read_liberty $path} message]} {
+    check 0 "$library reads back ($message)"
+    continue
+  }
+  set cell [get_lib_cells -quiet $library/dfb]
+  check {[llength $cell] == 1} "$library holds cell dfb"
+  if {[llength $cell] != 1} continue
+  set names {}
+  foreach pin [get_lib_pins $library/dfb/*] {
+    if {[$pin is_bus] || [$pin is_pwr_gnd]} continue
+    lappend names [get_name $pin]
+  }
+  check {[lsort $names] eq $ports} "$library ports ([llength $names]) equal the netlist ports"
+
+  set delays($corner) [clock_to_output $path]
+  check {[dict size $delays($corner)] > 0} "$library has [dict size $delays($corner)] outputs with clock arcs"
+}
+
+# Corners are given from slow to fast, and each must be faster on every
+# output than the one before, which a session with several corners loaded
+# would break.
+foreach slower [lrange $corners 0 end-1] faster [lrange $corners 1 end] {
+  if {![info exists delays($slower)] || ![info exists delays($faster)]} {
+    check 0 "clock-to-output of $faster against $slower"
+    continue
+  }
+  set worse {}
+  set worst 0.0
+  dict for {pin delay} $delays($faster) {
+    if {![dict exists $delays($slower) $pin]} {
+      lappend worse $pin
+      continue
+    }
+    set ratio [expr {$delay / [dict get $delays($slower) $pin]}]
+    if {$ratio >= 1.0} { lappend worse $pin }
+    set worst [expr {max($worst, $ratio)}]
+  }
+  check {[llength $worse] == 0 && [dict size $delays($faster)] == [dict size $delays($slower)]} \
+    [format "clock-to-output at %s below %s on every output (largest ratio %.3f)" $faster $slower $worst]
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Total wire capacitance falls from the max to the min extraction rules.
+proc total_capacitance {path} {
+  set channel [open $path r]
+  set total 0.0
+  set unit ""
+  while {[gets $channel line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set total [expr {$total + [lindex $line 2]}]
+    } elseif {[string match {\*C_UNIT *} $line]} {
+      set unit [lrange $line 1 2]
+    }
+  }
+  close $channel
+  return [list $total $unit]
+}
+
+set previous ""
+foreach corner $corners {
+  set path [file join $handoff_dir dfb_$corner.spef]
+  if {![file exists $path]} {
+    check 0 "SPEF of $corner exists"
+    continue
+  }
+  lassign [total_capacitance $path] total unit
+  check {$total > 0} "SPEF of $corner: total net capacitance $total x $unit"
+  if {$previous ne ""} {
+    check {$total < $previous} "SPEF of $corner below the corner before"
+  }
+  set previous $total
+}
+
+if {[llength $failures]} {
+  error "check_views: [llength $failures] checks failed"
+}
+puts "check_views: all checks passed"
