@@ -203,3 +203,22 @@ clean-handoff:
 	rm -rf $(HANDOFF_DIR)
 
 .PHONY: handoff check-handoff-fails clean-handoff
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off of the routed design, then the project's own checks on
+# the final netlist and layout.
+signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v handoff
+	signoff run signoff/dfb.toml --out build/signoff/dfb
+	$(MAKE) check-floorplan
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) xcheck XSIM_NETLIST=$(FLOW_DIR)/final.v
+
+# README picture, reduced from the layout picture
+doc/layout.png: $(FLOW_DIR)/dfb.png
+	convert $< -resize 640x -colors 64 $@
+
+.PHONY: signoff
