@@ -332,9 +332,12 @@ module dfb
   logic               in_rxonly;
   logic               in_intend;
 
+  // The west port registers take the fully synchronous reset, because
+  // their pulse start and beam/orbit feed the TABLE write hold, and the
+  // TABLE write side must not see a reset edge between clock edges.
   dfb_in u_in (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (srst_n),
     .smp_valid  (smp_valid),
     .smp_i      (smp_i),
     .smp_q      (smp_q),

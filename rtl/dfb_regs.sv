@@ -66,13 +66,15 @@ module dfb_regs
   // ==========================================================================
   // The low level of req is synchronized, so the synchronizer reads req as
   // high out of reset and the core waits to see it low before it acts.
+  // The synchronizer and the handshake clear on srst_n, which changes only
+  // at clock edges, because both feed the TABLE and COEF write side.
 
   logic req_low;
   logic req_seen;
 
   dfb_sync2 u_req (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (srst_n),
     .d     (~req),
     .q     (req_low)
   );
@@ -141,8 +143,8 @@ module dfb_regs
   assign memory_start    = handshake == IDLE && req_seen && !register_space && memory == MEMORY_IDLE;
   assign register_write  = register_access && req_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       handshake <= WAIT_LOW;
       ack       <= 1'b0;
       ack_rdata <= '0;
