@@ -38,8 +38,8 @@ mkdir -p build/signoff
 step model        python3 -m unittest discover -s model -p 'test_*.py'
 step vectors      python3 scripts/gen_cases.py --check
 
-# function
-step signoff-bench signoff_step build/signoff/ci --only lock,design,bench,mutants
+# function: testbench, coverage and mutants
+step signoff-bench signoff_step build/signoff/ci --only lock,design,bench,coverage,mutants
 
 # layout through placement, with the flow's own checks
 step place        make place
