@@ -216,9 +216,27 @@ signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v hando
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) xcheck XSIM_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) clock-report
 
 # README picture, reduced from the layout picture
 doc/layout.png: $(FLOW_DIR)/dfb.png
 	convert $< -resize 640x -colors 64 $@
 
 .PHONY: signoff
+
+# ============================================================================
+# Clock report
+# ============================================================================
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# insertion delay and skew of both trees at each corner, one session each
+clock-report: $(HANDOFF_DIR)/check_views.log
+	for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/report_clocks.tcl || exit 1; \
+	done
+
+# The report must stop on a corner that has no parasitics.
+clock-report-fails:
+	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/report_clocks.tcl
+
+.PHONY: clock-report clock-report-fails
