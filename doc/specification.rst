@@ -578,7 +578,11 @@ remainder or through a short-gap drop right after an accepted pulse. It leaves
 cut-through at 49 clocks, 47 clocks of margin. With the budgets the boundary
 between the cut-through and the waiting case lies at a remainder of about 37
 samples. The built design's boundary is found by sweeping the remainder in
-the testbench.
+the testbench. The built design uses fewer stages than the budgets, mainly
+in the FFT, which takes log2 N clocks (6 for N = 64) from a frame's last
+sample to its first bin. Its first word on legal input leaves 30 clocks
+after the flag, and the worst honoured flag of the testbench's runs, legal
+or not, takes 59 clocks (run 004).
 
 7.3 Flag Spacing
 ----------------
