@@ -582,7 +582,7 @@ the testbench. The built design uses fewer stages than the budgets, mainly
 in the FFT, which takes log2 N clocks (6 for N = 64) from a frame's last
 sample to its first bin. Its first word on legal input leaves 30 clocks
 after the flag, and the worst honoured flag of the testbench's runs, legal
-or not, takes 59 clocks (run 004).
+or not, takes 59 clocks (``+test=flags``, run 004).
 
 7.3 Flag Spacing
 ----------------
