@@ -159,15 +159,16 @@ results are recorded in ``runs/``. The results are given in the next table.
        a TABLE or COEF write is presented, changes ``csb0`` or ``web0``
        inside the macro's setup window and can corrupt the word.
      - serious
-     - The write side of port 0 of ``u_table`` and ``u_coef`` is reset
-       synchronously by ``srst_n``, so its pins change only at clock edges.
+     - The write side of port 0 of ``u_table`` and ``u_coef``, and every
+       flop that feeds it, clears on ``srst_n``, a reset asserted and
+       released at clock edges, so its pins change only at clock edges.
      - ``+test=min_reset`` (core reset in each APB cycle of a TABLE and
        COEF write, memory words old or new afterwards), setup and hold at
        sign-off. The simulator's macro model cannot show a word corrupted
-       inside the setup window, and the request synchronizer and handshake
-       state that feed the write side are still on the asynchronous reset
-       for the two cycles before ``srst_n`` takes over, so this case is
-       covered only in part.
+       inside the setup window, so the structure is the cover: every flop
+       that feeds the write side (the request synchronizer, the handshake,
+       the west port registers and the filter's port-0 select) clears on
+       ``srst_n``.
 
 2 Notes
 =======
