@@ -18,10 +18,11 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 002    002_first_placement.rst           placement   +0.90 ns     0           -           0.099      -      490,999
 003    003_function_checks.rst           RTL         -            -           -           -          -      -
 004    004_first_signoff.rst             sign-off    +1.207 ns    0           +0.129 ns   9 tracks   0      440,982
+005    005_reset_fix_signoff.rst         sign-off    +1.029 ns    0           +0.134 ns   11 tracks  0      439,410
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 Cell area is the standard-cell area in um2, without macros. Run 002
-counts taps and runs 001 and 004 do not. Overflow at global route counts
-tracks over the adjusted capacity; run 004 ended with 9 tracks on 9 gcell
-edges, each with free physical tracks, and detailed routing closed with no
-violation.
+counts taps and runs 001, 004 and 005 do not. Overflow at global route
+counts tracks over the adjusted capacity. Runs 004 and 005 ended with 9 and
+11 tracks on 9 gcell edges, each with free physical tracks, and detailed
+routing closed with no violation.

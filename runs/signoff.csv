@@ -2,17 +2,17 @@ name,figure,value
 dfb,bench_channels,64
 dfb,bench_intend_latency_clocks,30
 dfb,bench_spectrum_clocks,64
-dfb,cell_area_um2,440982
+dfb,cell_area_um2,439410
 dfb,clocks_per_spectrum_channel,1
 dfb,core_area_um2,5.6336e+06
 dfb,die_area_um2,5.78379e+06
 dfb,excepted_endpoints,2624
 dfb,exceptions,9
-dfb,hold_slack_ns,0.128865
+dfb,hold_slack_ns,0.133534
 dfb,max_delays_ns,13.3
 dfb,period_ns,13.333
-dfb,power_mw,113.559
-dfb,setup_slack_ns,1.20653
-dfb,synth_cells,33748
+dfb,power_mw,113.01
+dfb,setup_slack_ns,1.02869
+dfb,synth_cells,33602
 dfb,timed_endpoints,47390
-dfb,wire_length_um,1.97465e+06
+dfb,wire_length_um,1.98282e+06
