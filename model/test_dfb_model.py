@@ -12,7 +12,7 @@ from dfb_model import Config, Sample, Timing
 
 
 # -----------------------------------------------------------------------------
-# Stimulus helpers
+# Stimulus builders
 # -----------------------------------------------------------------------------
 
 def tone(length, cycles_per_sample, amplitude, noise=0, rng=None):
