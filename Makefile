@@ -208,8 +208,8 @@ clean-handoff:
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of the routed design, then the project's own checks on
-# the final netlist and layout.
+# The whole sign-off of the routed design, the project's own checks on its
+# final netlist and layout, then the flight revision and its sign-off.
 signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v handoff
 	signoff run signoff/dfb.toml --out build/signoff/dfb
 	$(MAKE) check-floorplan
@@ -217,6 +217,9 @@ signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v hando
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) xcheck XSIM_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) clock-report
+	$(MAKE) eco
+	signoff run signoff/dfb_flight.toml --out build/signoff/dfb-flight
+	$(MAKE) check-hold-share
 
 # README picture, reduced from the layout picture
 doc/layout.png: $(FLOW_DIR)/dfb.png
@@ -240,3 +243,82 @@ clock-report-fails:
 	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/report_clocks.tcl
 
 .PHONY: clock-report clock-report-fails
+
+# ============================================================================
+# Flight revision by ECO
+# ============================================================================
+export ECO_DIR := build/eco
+
+ECO_SDC        := constraints/flight_flow.sdc constraints/flow.sdc constraints/dfb.sdc
+ECO_OUT        := $(ECO_DIR)/flight.odb $(ECO_DIR)/flight.def $(ECO_DIR)/flight.v
+
+eco_hash = $(addprefix $(ECO_DIR)/hash/,$(addsuffix .sha256,$(1)))
+
+$(ECO_DIR)/hash/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# The ECO starts from the signed-off database as it stands and never
+# remakes it, so make finish comes first. Its content is hashed here
+# without a prerequisite on the layout stages.
+ECO_BASE_HASH  := $(ECO_DIR)/hash/base.sha256
+
+$(ECO_BASE_HASH): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/11_finish.def $(VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+eco: $(ECO_OUT) $(ECO_DIR)/flight.gds $(ECO_DIR)/base.def
+
+# The base DEF is kept beside the ECO as the start of its frozen check.
+$(ECO_DIR)/base.def: $(ECO_BASE_HASH)
+	cp $(FLOW_DIR)/11_finish.def $@
+
+# base wires as sign-off extracts them, slow with max and fast with min RC,
+# one session each
+$(ECO_DIR)/base_ss.spef: private EXTRACT_RC := max
+$(ECO_DIR)/base_ff.spef: private EXTRACT_RC := min
+$(ECO_DIR)/base_%.spef: $(ECO_BASE_HASH) $(call eco_hash,flow/eco_extract.tcl flow/config.tcl)
+	@mkdir -p $(ECO_DIR)/logs
+	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$(EXTRACT_RC) EXTRACT_SPEF=$@ \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/base_$*.log
+
+$(ECO_OUT) &: $(ECO_BASE_HASH) $(call eco_hash,flow/eco_flight.tcl $(FLOW_COMMON) $(ECO_SDC) \
+  $(ECO_DIR)/base_ss.spef $(ECO_DIR)/base_ff.spef)
+	@mkdir -p $(ECO_DIR)/logs
+	set -o pipefail; THREADS=$(THREADS) $(PNR_RUN) flow/eco_flight.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_flight.log
+
+$(ECO_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_DIR)/flight.gds: $(ECO_BASE_HASH) $(call eco_hash,$(ECO_DIR)/flight.def scripts/def_to_gds.py) \
+  $(ECO_DIR)/sky130hd.lyt
+	@mkdir -p $(ECO_DIR)/logs
+	set -o pipefail; klayout -zz -r scripts/def_to_gds.py -rd source=$(ECO_DIR)/flight.def \
+	  -rd lyt=$(ECO_DIR)/sky130hd.lyt -rd views=$(VIEW_DIR) -rd out=$@ 2>&1 | tee $(ECO_DIR)/logs/gds.log
+
+clean-eco:
+	rm -rf $(ECO_DIR)
+
+.PHONY: eco clean-eco
+
+# ============================================================================
+# Hold buffer share
+# ============================================================================
+HOLD_SHARE_RUN = python3 scripts/check_hold_share.py --synth $(SYNTH_DIR)/dfb.v \
+                   --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                   $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
+
+# hold buffers of both revisions against their cell area
+check-hold-share: $(ECO_DIR)/flight.def
+	$(HOLD_SHARE_RUN) --def $(FLOW_DIR)/11_finish.def
+	$(HOLD_SHARE_RUN) --def $(ECO_DIR)/flight.def
+
+# The check must fail on the flight layout against a bound of 0.1%.
+check-hold-share-fails: $(ECO_DIR)/flight.def
+	$(HOLD_SHARE_RUN) --def $(ECO_DIR)/flight.def --max-pct 0.1 > $(ECO_DIR)/hold_share_bad.log; test $$? -eq 1
+	grep '^FAIL .* hold cells' $(ECO_DIR)/hold_share_bad.log
+
+.PHONY: check-hold-share check-hold-share-fails

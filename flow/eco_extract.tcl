@@ -1,0 +1,33 @@
+# ============================================================================
+# eco_extract.tcl : parasitics of one corner for the ECO
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+# The ECO is judged on wires extracted as sign-off extracts them: by the
+# open tool from the DEF, with the kit's calibre rules of the corner and
+# the cut resistances that sign-off gives each via. The router's own
+# extraction gave a fifth less capacitance on some SRAM inputs (0.08
+# against 0.10 pF on u_hist2.u_macro/csb1), which hid slew misses.
+set rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane \
+  rules.openrcx.sky130A.$::env(EXTRACT_RC).calibre]
+set cut_ohms {
+  mcon 9.3
+  via  4.5
+  via2 3.41
+  via3 3.41
+  via4 0.38
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+  read_lef [file join $view_dir $master.lef]
+}
+read_def $::env(EXTRACT_DEF)
+dict for {layer ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+write_spef $::env(EXTRACT_SPEF)
