@@ -1,0 +1,112 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration of dfb
+.. ===========================================================================
+
+=====================================
+DFB Integration Notes
+=====================================
+
+1 Block
+=======
+
+The block ``dfb`` is a hard macro of 3042.05 um by 1901.28 um, with signal
+pins on met2 and met3 and its supply on met5. It holds nine sky130 SRAM
+macros, which have typical Liberty views only. Every signal pin is listed
+in ``doc/interface.rst``. Samples enter on the west edge, cells leave on the
+east edge, and APB, clocks, resets and scan are on the north edge.
+
+2 Views
+=======
+
+``make handoff`` writes the views listed below into ``build/handoff/``. Each
+timing view is written in a session that has only its own corner's
+libraries loaded, from the constraints without driving cells.
+
+==========================  ====================================================
+File                        Contents
+==========================  ====================================================
+``dfb.gds``                 layout, SRAMs and cells merged
+``dfb.lef``                 abstract: pins, supply pins and obstructions
+``dfb.v``                   final netlist, with scan
+``dfb.sdc``                 mode func, clocks propagated
+``dfb_<corner>.lib``        timing view for ss_100C_1v60, tt_025C_1v80 and
+                            ff_n40C_1v95
+``dfb_<corner>.spef``       parasitics of the same corners, on the kit's max,
+                            nominal and min extraction rules
+==========================  ====================================================
+
+The timing views do not carry the block's internal bounds between the two
+clocks, which the block's own sign-off covers. SRAM paths inside the views
+rest on the typical SRAM model with a 10% derate either way.
+
+3 Supply
+========
+
+The block's VDD and VSS are met5 straps 1.6 um wide on a 27.2 um pitch
+that run the full width of the block. Their ends on the west and east edges
+are the supply pins. The chip's grid must meet these ends on met5, as the
+block's IR-drop analysis assumes. The block's own static drop is 0.26% of
+the supply on the workload (4.75 mV, run 005), measured with ideal supplies
+at the pins. The chip's share of the 3% budget is therefore the budget less
+the block's figure.
+
+Routing over the block on met5 is blocked by the straps. The block uses
+met1 to met5 for signals, so the chip must not route across it.
+
+4 Clocks and Resets
+===================
+
+``core_clk`` (13.333 ns) and ``apb_pclk`` (40 ns) are asynchronous, and each
+has its own tree inside the block. Their insertion delays at the slow
+corner are given below (``make clock-report``, run 005). The chip's clock
+tree should balance against these figures at the block's clock pins.
+
+==========  ============  ==============  ============
+Clock       Mean (ns)     Spread (ns)     Sinks
+==========  ============  ==============  ============
+core_clk    3.747         3.521 to 3.932  7,387 flops
+core_clk    3.719         3.575 to 3.854  18 SRAM pins
+apb_pclk    0.835         0.827 to 0.852  86 flops
+==========  ============  ==============  ============
+
+``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
+through a synchronizer in each domain. Each must be held low for at least
+six ``apb_pclk`` cycles (240 ns). ``test_mode`` is static: 0 in mission
+operation and 1 throughout a test, where it bypasses the reset
+synchronizers so that the reset pins drive the flops directly.
+
+5 Port Timing
+=============
+
+The port budgets of the specification are given below. They count from the
+mean clock arrival at the block's registers, and the block meets them at
+all three corners with a buf_4 driver and 20 fF loads.
+
+===================  ===========  ================================
+Ports                Clock        Budget
+===================  ===========  ================================
+``smp_*``            core_clk     input delay at most 4.7 ns
+``cel_*``            core_clk     output delay at most 6.7 ns
+``apb_*``            apb_pclk     input and output delay 18 ns
+``scan_*``           either       40% of the period
+===================  ===========  ================================
+
+Every ``cel_*`` output and every APB output is driven straight from a flop.
+
+6 Test
+======
+
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 6 hold the core_clk flops (1,055 to 1,056 flops each) and chain 7 holds
+the 86 apb_pclk flops. In shift and capture modes both clocks come from the
+tester at 50 ns. ``scan_en`` reaches every scan flop and every clock gate's
+test enable, through its own buffer tree.
+
+7 Revisions
+===========
+
+The engineering revision is the signed-off base layout (``make finish``).
+The flight revision is an ECO on that database (``make eco``), with hold
+timed at 60 ps of uncertainty and transitions held to 1.0 ns. It changes no
+logic, clock tree, SRAM, flop or pin, so the LEF and the pin timing of the
+two revisions differ only by the added buffers' effect on internal paths.
