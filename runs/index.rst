@@ -19,6 +19,7 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 003    003_function_checks.rst           RTL         -            -           -           -          -      -
 004    004_first_signoff.rst             sign-off    +1.207 ns    0           +0.129 ns   9 tracks   0      440,982
 005    005_reset_fix_signoff.rst         sign-off    +1.029 ns    0           +0.134 ns   11 tracks  0      439,410
+006    006_flight_eco.rst                ECO         +1.022 ns    0           +0.117 ns   -          0      439,906
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 Cell area is the standard-cell area in um2, without macros. Run 002
