@@ -73,7 +73,17 @@ which counts the cells that the hold repair named ``hold<N>`` and that the
 synthesized netlist lacks; it fails above 8%, and fails as it must against
 a bound of 0.1%. DRC found no marker and LVS no open or short.
 
-4 Not checked
+4 Reproduction
+==============
+
+A fresh clone of the repository at commit 84390f1, with an empty build
+folder, ran ``.ci/run`` (9 passed, 0 failed) and then
+``make finish gds handoff eco``. Its ``11_finish.def`` and ``flight.def``
+equal those signed off here, byte for byte. The two base GDS files are
+equal once the dates in their library and structure headers are set
+aside.
+
+5 Not checked
 =============
 
 The ECO's 0.06 ns and 1.0 ns figures stand in the flight constraints; the
