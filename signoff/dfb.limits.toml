@@ -90,3 +90,9 @@ max = 1.0
 [[goal]]
 figure = "bench_max_intend_latency_clocks"
 max = 96
+
+# Outline at RTL freeze: 46% utilization at an aspect of 1.6 gives a die of
+# 3042.05 x 1901.28 um (5,783,790 um2); the bound keeps it from growing.
+[[goal]]
+figure = "die_area_um2"
+max = 5790000
