@@ -64,9 +64,10 @@ $(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_DIR)/dfb.v $(VIEWS) flow/1_floo
 	@mkdir -p $(LOG_DIR)
 	set -o pipefail; $(PNR_RUN) flow/1_floorplan.tcl 2>&1 | tee $(LOG_DIR)/1_floorplan.log
 
-# Each later stage reads the database of the stage before it.
+# Each later stage reads the database of the stage before it, and the
+# SRAM views, whose limits steer its repairs.
 define later_stage
-$(FLOW_DIR)/$(2).odb: $$(call hash,$(FLOW_DIR)/$(1).odb flow/$(2).tcl $(FLOW_COMMON))
+$(FLOW_DIR)/$(2).odb: $$(call hash,$(FLOW_DIR)/$(1).odb flow/$(2).tcl $(FLOW_COMMON) $(VIEWS))
 	@mkdir -p $(LOG_DIR)
 	set -o pipefail; $$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
@@ -217,9 +218,11 @@ signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v hando
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) xcheck XSIM_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) clock-report
+	$(MAKE) check-sram-slew
 	$(MAKE) eco
 	signoff run signoff/dfb_flight.toml --out build/signoff/dfb-flight
 	$(MAKE) check-hold-share
+	$(MAKE) check-sram-slew-flight
 
 # README picture, reduced from the layout picture
 doc/layout.png: $(FLOW_DIR)/dfb.png
@@ -279,10 +282,10 @@ $(ECO_DIR)/base.def: $(ECO_BASE_HASH)
 # one session each
 $(ECO_DIR)/base_ss.spef: private EXTRACT_RC := max
 $(ECO_DIR)/base_ff.spef: private EXTRACT_RC := min
-$(ECO_DIR)/base_%.spef: $(ECO_BASE_HASH) $(call eco_hash,flow/eco_extract.tcl flow/config.tcl)
+$(ECO_DIR)/base_%.spef: $(ECO_BASE_HASH) $(call eco_hash,flow/extract.tcl flow/config.tcl)
 	@mkdir -p $(ECO_DIR)/logs
 	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$(EXTRACT_RC) EXTRACT_SPEF=$@ \
-	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/base_$*.log
+	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl 2>&1 | tee $(ECO_DIR)/logs/base_$*.log
 
 $(ECO_OUT) &: $(ECO_BASE_HASH) $(call eco_hash,flow/eco_flight.tcl $(FLOW_COMMON) $(ECO_SDC) \
   $(ECO_DIR)/base_ss.spef $(ECO_DIR)/base_ff.spef)
@@ -322,3 +325,44 @@ check-hold-share-fails: $(ECO_DIR)/flight.def
 	grep '^FAIL .* hold cells' $(ECO_DIR)/hold_share_bad.log
 
 .PHONY: check-hold-share check-hold-share-fails
+
+# ============================================================================
+# SRAM input slew
+# ============================================================================
+
+# Each corner's wires with its own rules: slow with max, typical with
+# nominal and fast with min RC, one session each.
+SLEW_RC    := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+SLEW_MODES := func shift capture
+SLEW_DIR   := build/slew
+
+$(SLEW_DIR)/dfb_%.spef: $(call hash,$(FLOW_DIR)/11_finish.def flow/extract.tcl flow/config.tcl $(VIEWS))
+	@mkdir -p $(@D)
+	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/dfb_$*.log 2>&1
+
+$(SLEW_DIR)/dfb-flight_%.spef: $(call eco_hash,$(ECO_DIR)/flight.def flow/extract.tcl flow/config.tcl)
+	@mkdir -p $(@D)
+	set -o pipefail; EXTRACT_DEF=$(ECO_DIR)/flight.def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/dfb-flight_$*.log 2>&1
+
+# LEVEL DEF SDC-PREFIX: every corner and mode, each log kept, and a miss in
+# any of them fails the target.
+slew_check = failed=0; \
+  for pair in $(SLEW_RC); do corner=$${pair%:*}; rc=$${pair\#*:}; \
+    for mode in $(SLEW_MODES); do \
+      log=$(SLEW_DIR)/$(1)_$${corner}_$$mode.log; \
+      CHECK_DEF=$(2) CHECK_SPEF=$(SLEW_DIR)/$(1)_$$rc.spef CHECK_SDC=constraints/$(3)$$mode.sdc CHECK_CORNER=$$corner \
+        taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit scripts/check_sram_slew.tcl > $$log 2>&1 || failed=1; \
+      grep -h '^sram slew\|^FAIL' $$log || failed=1; \
+    done; \
+  done; \
+  test $$failed -eq 0
+
+check-sram-slew: $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef)
+	@$(call slew_check,dfb,$(FLOW_DIR)/11_finish.def,)
+
+check-sram-slew-flight: $(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).spef)
+	@$(call slew_check,dfb-flight,$(ECO_DIR)/flight.def,flight_)
+
+.PHONY: check-sram-slew check-sram-slew-flight

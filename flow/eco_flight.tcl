@@ -119,8 +119,18 @@ foreach {x0 x1} [list [$die xMin] $west $east [$die xMax]] {
 
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[worst_slack -max -scene slow] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+
+# Hold is repaired only where an end misses the ECO's margin. A repair
+# that runs pads every end that meets hold narrowly too, which added 111
+# buffers to a base that already met the flight uncertainty.
+set hold_worst [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
+puts [format "eco: worst hold slack %.3f ns against a margin of %.3f ns" $hold_worst $eco_hold_margin]
+if {$hold_worst < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Unchanged cells are locked, so that only new and resized cells are
 # legalized, and take back their own status after.

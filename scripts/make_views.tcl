@@ -6,6 +6,7 @@
 set out_dir [lindex $argv 0]
 set kit     [file join $env(PDK_ROOT) sky130A libs.ref sky130_sram_macros]
 set macros  {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set input_slew 0.4
 file mkdir $out_dir
 
 proc read_text {path} {
@@ -24,12 +25,16 @@ proc write_text {path text} {
 
 foreach macro $macros {
 
-  # Liberty without the 0.04 ns pin limit
-  # The kit sets a 0.04 ns maximum transition on the address and mask pins,
-  # which no cell of the library can drive, so timing repair stops on it.
-  # The copy drops those lines and the SDC limit of the block applies.
+  # Liberty with one input slew limit
+  # The kit sets 0.04 ns on the address and mask pins, which no cell of the
+  # library can drive, and leaves the other inputs to its 0.5 ns default,
+  # which the timer does not apply to them. The specification allows 0.5 ns
+  # at every SRAM input at the slow corner. The copy gives each input 0.4 ns,
+  # since sign-off extracts up to a fifth more capacitance on these nets
+  # than the flow does.
   set source [file join $kit lib ${macro}_TT_1p8V_25C.lib]
   set removed 0
+  set limited 0
   set lines {}
   foreach line [split [read_text $source] "\n"] {
     if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $line]} {
@@ -37,9 +42,13 @@ foreach macro $macros {
       continue
     }
     lappend lines $line
+    if {[regexp {^\s*direction\s*:\s*input\s*;\s*$} $line]} {
+      lappend lines "        max_transition : $input_slew ;"
+      incr limited
+    }
   }
-  if {$removed == 0} {
-    puts stderr "make_views: no 0.04 ns limit found in $source"
+  if {$removed == 0 || $limited == 0} {
+    puts stderr "make_views: pin limits not found in $source"
     exit 1
   }
   write_text [file join $out_dir ${macro}_TT_1p8V_25C.lib] [join $lines "\n"]
@@ -67,5 +76,5 @@ foreach macro $macros {
   }
   write_text [file join $out_dir ${macro}.lef] [join $lines "\n"]
 
-  puts "make_views: $macro: $removed pin limits removed, $added gate areas added"
+  puts "make_views: $macro: $removed kit pin limits replaced, $limited inputs limited to $input_slew ns, $added gate areas added"
 }

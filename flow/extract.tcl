@@ -1,12 +1,12 @@
 # ============================================================================
-# eco_extract.tcl : parasitics of one corner for the ECO
+# extract.tcl : parasitics of one corner as sign-off extracts them
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
 
-# The ECO is judged on wires extracted as sign-off extracts them: by the
-# open tool from the DEF, with the kit's calibre rules of the corner and
-# the cut resistances that sign-off gives each via. The router's own
+# The ECO and the SRAM slew check read wires extracted as sign-off does:
+# by the open tool from the DEF, with the kit's calibre rules of the corner
+# and the cut resistances that sign-off gives each via. The router's own
 # extraction gave a fifth less capacitance on some SRAM inputs (0.08
 # against 0.10 pF on u_hist2.u_macro/csb1), which hid slew misses.
 set rules [file join $::env(PDK_ROOT) sky130A libs.tech openlane \
