@@ -503,10 +503,11 @@ the new active pair are cleared and the readout of the finished pair starts.
 -----------------
 
 When a flag is honoured, C is the number of complete spectra of the finished
-pair that have left the sequencer but whose first bin has not yet reached the
-accumulator. All of them belong to one pulse, because the frame ends of two
-accepted pulses are at least 3N clocks apart (a gap of 2N and one frame), more
-than the 40 clocks from the west pins to the accumulator.
+pair that have left the sequencer but whose first bin has not yet entered the
+detector, where the accumulator takes them (section 7.2). All of them belong
+to one pulse, because the frame ends of two accepted pulses are at least 3N
+clocks apart (a gap of 2N and one frame), more than the 37 clocks from the
+west pins to the detector.
 
 * If C > 0, the last of these spectra is read out by cut-through. Its beam
   comes first, bin by bin in FFT output order. Each word is taken from the
@@ -537,9 +538,15 @@ east pins.
 
 Let edge 0 carry the pulse's last sample at the west pins. The sequencer
 honours the flag by edge 3. A complete frame whose last sample is at the
-west pins at edge L has its first bin at the accumulator by L + 40
-(1 + 6 + 6 + 24 + 3), its bin j summed by L + 43 + j, and its cut-through word
-j at the east pins by L + 49 + j. The cases are listed in the next table.
+west pins at edge L has its first bin at the detector by L + 37
+(1 + 6 + 6 + 24), its bin j summed by L + 43 + j, and its cut-through word j
+at the east pins by L + 49 + j. The accumulator may take a spectrum at the
+detector's input and read its bank while the detector squares the bin, as
+the RTL does, so C counts a spectrum as arrived once its first bin has
+entered the detector. A word read from port 1 reaches the pins 9 clocks after
+its read is requested, 3 clocks for the address flop, the macro and the
+capture flop of section 8.2 and 6 for the readout. The cases are listed in the
+next table.
 
 .. list-table::
    :header-rows: 1
@@ -557,38 +564,71 @@ j at the east pins by L + 49 + j. The cases are listed in the next table.
      - 49 - r
      - below 49
      - below 49
-   * - C = 0, last spectrum already entering (L + 40 <= 3, so L <= -37)
-     - written by L + N + 42, read 1 clock later, 6 clocks to the pins,
-       so L + N + 49 <= N + 12
-     - 76
-     - 44
+   * - C = 0, last spectrum entered the detector by edge 3 (L + 37 <= 3)
+     - last bin summed by L + N + 42, read requested then, so
+       L + N + 51 <= N + 17
+     - 81
+     - 49
    * - C = 0, no spectrum in flight
-     - 3 + 1 + 6
-     - 10
-     - 10
+     - 3 + 1 + 9
+     - 13
+     - 13
    * - Worst case
      -
-     - 76
+     - 81
      - 49
 
 The worst case for N = 64 is the wait after a flagged pulse whose last
-complete frame ended about 37 samples before its end, either as a partial
-remainder or through a short-gap drop right after an accepted pulse. It leaves
-96 - 76 = 20 clocks of margin. For N = 32 the worst case is the normal
-cut-through at 49 clocks, 47 clocks of margin. With the budgets the boundary
-between the cut-through and the waiting case lies at a remainder of about 37
-samples. The built design's boundary is found by sweeping the remainder in
-the testbench. The built design uses fewer stages than the budgets, mainly
-in the FFT, which takes log2 N clocks (6 for N = 64) from a frame's last
-sample to its first bin. Its first word on legal input leaves 30 clocks
-after the flag, and the worst honoured flag of the testbench's runs, legal
-or not, takes 59 clocks (``+test=flags``, run 004).
+complete frame ended just early enough for its first bin to enter the
+detector by edge 3, either as a partial remainder or through a short-gap drop
+right after an accepted pulse. The wait covers the N bins of that spectrum
+and the port-1 read, and does not depend on the stages ahead of the detector.
+It leaves 96 - 81 = 15 clocks of margin. For N = 32 both the cut-through and
+the waiting case take at most 49 clocks, 47 clocks of margin.
+
+The RTL uses fewer stages than the budgets, mainly in the FFT, which takes
+log2 N clocks (6 for N = 64) from a frame's last sample to its first bin.
+A frame's first bin enters the detector at L + 19 and its bin j is summed at
+L + 24 + j, so the first word on legal input leaves 30 clocks after the flag.
+The detector and the accumulator together take 5 clocks, so the waiting case
+takes 3 + 5 + (N - 1) + 9 = N + 16 clocks at most. For N = 64 its boundary
+lies at a remainder of 16 samples. The testbench sweeps the remainder across
+it (``+test=flags``), with the results in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Remainder r
+     - First word
+     - Readout
+   * - 15
+     - 15
+     - cut-through
+   * - 16
+     - 80
+     - waiting
+   * - 17
+     - 79
+     - waiting
+   * - 18
+     - 78
+     - waiting
+   * - 37
+     - 59
+     - waiting
+
+The worst honoured flag of the RTL therefore takes 80 clocks, 16 clocks
+within the bound. A random run meets the same case at a remainder of 17, a
+145-sample pulse that follows an idle readout, in 79 clocks
+(``+test=random +seed=3``). For N = 32 the RTL's worst case is N + 16 = 48
+clocks by the same arithmetic, which has not been simulated.
 
 7.3 Flag Spacing
 ----------------
 
 A readout is busy from the flag until its last word, at most
-76 + 6N - 1 = 459 clocks for N = 64 and 49 + 6N - 1 = 240 clocks for N = 32.
+81 + 6N - 1 = 464 clocks for N = 64 and 49 + 6N - 1 = 240 clocks for N = 32.
 Flags at least 8N clocks apart (512 and 256) therefore never meet a busy
 readout. A flag whose pulse ends while the readout is busy is an overrun.
 Within 3 clocks of the readout's last word either outcome is allowed, because
@@ -927,6 +967,17 @@ ff_n40C_1v95 with minimum RC, with 5% OCV. Setup uncertainty is 0.4 ns and
 hold uncertainty 40 ps in the engineering revision. The SRAMs have typical
 Liberty only and are derated by 10%, so every SRAM figure is an estimate. The
 maximum transition on core nets is 1.5 ns.
+
+Every SRAM input pin is limited to 0.5 ns of transition at ss_100C_1v60, in
+both revisions. The macro's Liberty characterizes the address and mask pins
+only up to 0.04 ns, which no cell of the library drives, and gives its other
+inputs a default limit of 0.5 ns. Setup and hold at these pins are read from
+the edge of the macro's tables, so a slower edge would make them
+extrapolations. The layout meets the limit with a buffered net for each
+macro input, so that no net reaches two macros. The history write address,
+which the three history banks share, therefore has a driver for each bank.
+The limit cannot be named in the constraints, so ``make check-sram-slew``
+reads it on the final layout at each corner and mode.
 
 13.2 Port Budgets
 -----------------

@@ -975,8 +975,9 @@ module dfb_tb;
           fail("no spectrum accumulated in steady state");
         end
       end
-      if (worst_latency >= 0) begin
-        $display("FIGURE intend_latency_clocks %0d", worst_latency);
+      // every honoured flag counts, legal input or not
+      if (worst_any_latency >= 0) begin
+        $display("FIGURE intend_latency_clocks %0d", worst_any_latency);
       end
       $display("%s: %0d readouts checked, %0d honoured flags, %0d overruns, cut-through %0d, ascending %0d, worst latency %0d (legal %0d)",
                test_name, readouts_checked, honoured_flags, overrun_flags, cut_outcomes, ascending_outcomes,
@@ -1154,7 +1155,7 @@ module dfb_tb;
     // Flags on dropped, partial and close pulses
     // --------------------------------------------------------------------------
     static task test_flags();
-      int remainders [4] = '{1, 37, 38, 63};
+      int remainders [8] = '{1, 37, 38, 63, 15, 16, 17, 18};
       start_block();
       configure(2);
 
@@ -1186,11 +1187,12 @@ module dfb_tb;
       check_status();
       clear_all_status();
 
-      // partial flagged pulses
+      // partial flagged pulses, around the boundary between the cut-through
+      // and the waiting readout of the budgets (37) and of the RTL (16)
       foreach (remainders[r]) begin
         send_pulse(10 * N, 0, 3, 0, 2 * N, 0);
         send_pulse(2 * N, 5, 11, 1, N, 0);
-        send_pulse(2 * N, 1 + r, orbit_of(r), r == 2, 2 * N + remainders[r], 1);
+        send_pulse(2 * N, 1 + r % 4, orbit_of(r), r == 2, 2 * N + remainders[r], 1);
       end
       drain();
       check_status();
