@@ -170,13 +170,82 @@ results are recorded in ``runs/``. The results are given in the next table.
        the west port registers and the filter's port-0 select) clears on
        ``srst_n``.
 
-2 Notes
+2 Implementation Review
+=======================
+
+The signed-off layouts of runs 005 and 006, their constraints, the flow and
+the README were reviewed against the specification and the locked limits.
+Cases I1 to I5 and their fixes are given in the next table. The covering
+runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - SRAM inputs are driven far beyond the macro's characterized range.
+       Run 005 reads 0.933 ns at ``u_hist0.u_macro/addr0[5]`` and run 006
+       0.880 ns at ``u_coef.u_macro/addr1[3]``, at ss. The macro's Liberty
+       reaches 0.04 ns on address and mask pins and 0.5 ns on the others,
+       so setup and hold there are extrapolations. The macro-pin exception
+       let these pins run to the block's 1.5 ns.
+     - serious
+     - The specification limits every SRAM input to 0.5 ns at ss in both
+       revisions (section 13.1). The flow's view copy limits each input to
+       0.4 ns, the routed stage repairs slew again, and no SRAM input net
+       reaches two macros. ``make check-sram-slew`` reads every SRAM input
+       at each corner and mode of both revisions and fails above 0.5 ns.
+       It fails on the layout of run 005 (181 pins over, worst 0.988 ns).
+     - Runs 007 and 009 (worst 0.426 ns at ss), ``make check-sram-slew``
+       and ``make check-sram-slew-flight``
+   * - I2
+     - The flight ECO adds 121 cells, about 111 of them hold buffers at ends
+       that already met hold, while the base met the flight uncertainty with
+       +0.112 ns at ff.
+     - moderate
+     - Hold repair pads every end that meets hold narrowly once it runs.
+       The ECO now repairs hold only where an end misses its 0.05 ns margin,
+       and repairs setup only where an end misses.
+     - Runs 008 and 009 (14 added, 13 resized, none moved)
+   * - I3
+     - The README gives 30 clocks for the flag-to-cell bound, the workload's
+       figure on legal input, while the bound holds for every honoured flag.
+     - minor
+     - The testbench's latency figure is the worst over every honoured flag,
+       and the README and the specification give it with its run beside the
+       workload's.
+     - Testbench runs, run 009
+   * - I4
+     - The locked size of 74,000 cells was listed as a misstatement of the
+       estimate of about 37,000.
+     - minor
+     - It is the size check's planned size, which the check allows to grow
+       1.5 times, and it was set at twice the estimate because synthesis
+       settings alone move the count by half. It is a ceiling. The pending
+       row is removed and the README compares the synthesized count with the
+       estimate.
+     - Run 009
+   * - I5
+     - The record check was not applicable in runs 005 and 006, because
+       those runs wrote ``runs/signoff.csv``.
+     - minor
+     - The figures of the layouts of run 007 were recorded, so every later
+       ``make signoff`` compares against them.
+     - Run 009
+
+3 Notes
 =======
 
 The SRAMs' Liberty sets a 0.04 ns maximum transition on address and mask
-pins, which no ordinary driver meets. The flow is specified to use a run-time
-copy of that view without the limit, with the block's own transition limit set
-on those pins by the constraints, and to list the pins with this reason.
+pins, which no ordinary driver meets. The flow uses a run-time copy of that
+view with a 0.4 ns limit on every input, within the specification's 0.5 ns
+(section 13.1 of the specification), and sign-off lists the address and mask
+pins with this reason.
 
 The reviews also checked these points and found no fault: one access per SRAM
 port per cycle in steady pulses and readout, no read and write at one address
