@@ -10,6 +10,9 @@ EQUIV_WALL_S  ?= 480
 CELL_LIB      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_LIBS     := $(filter %.lib,$(VIEWS))
 
+# files of the last equiv job, kept with a revision's hand-off
+EQUIV_RESULTS := equiv.out equiv.log equiv.json
+
 # eqcheck refuses a path through a symbolic link, and build/ is one, so the
 # job runs in the real folder and names its libraries by real paths.
 EQUIV_REAL     = $(realpath $(EQUIV_DIR))
@@ -39,7 +42,10 @@ $(EQUIV_DIR)/in/ref.v: $(RTL) $(VIEWS) tools/eqcheck.mk
 	  --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/ref.findings -o $@ $(RTL)
 
-$(EQUIV_DIR)/in/net.v: $(EQUIV_NETLIST) tools/eqcheck.mk
+# The copy is made again on every run, because a netlist of an older date
+# than the last copy (the flight netlist after the final one) would
+# otherwise leave the job on the netlist before.
+$(EQUIV_DIR)/in/net.v: $(EQUIV_NETLIST) tools/eqcheck.mk FORCE
 	@mkdir -p $(@D)
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' \
 	  $(EQUIV_NETLIST) > $@
