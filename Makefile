@@ -11,6 +11,7 @@ export PDK_ROOT  ?= /opt/pdk
 export SYNTH_DIR := build/synth
 export FLOW_DIR  := build/flow
 export VIEW_DIR  := build/flow/views
+export ECO_DIR   := build/eco
 
 LOG_DIR        := $(FLOW_DIR)/logs
 HASH_DIR       := $(FLOW_DIR)/hash
@@ -148,70 +149,167 @@ check-flow-fails: $(FLOW_DIR)/7_detail.odb
 # ============================================================================
 export HANDOFF_DIR  := build/handoff
 export VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES       := func shift capture
 
-VIEW_SDC       := constraints/views.sdc constraints/func.sdc constraints/dfb.sdc
-HANDOFF_TIMING := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/dfb_$(corner).lib $(HANDOFF_DIR)/dfb_$(corner).spef)
-HANDOFF        := $(HANDOFF_DIR)/dfb.gds $(HANDOFF_DIR)/dfb.v $(HANDOFF_DIR)/dfb.lef $(HANDOFF_DIR)/dfb.sdc \
-                  $(HANDOFF_TIMING)
+# One folder for each revision. A revision gives its routed database, DEF,
+# netlist, GDS and the prefix of its mode constraints.
+dfb_LAYOUT          := $(FLOW_DIR)/11_finish
+dfb_NETLIST         := $(FLOW_DIR)/final.v
+dfb_GDS             := $(FLOW_DIR)/dfb.gds
+dfb_SDC             :=
+dfb-flight_LAYOUT   := $(ECO_DIR)/flight
+dfb-flight_NETLIST  := $(ECO_DIR)/flight.v
+dfb-flight_GDS      := $(ECO_DIR)/flight.gds
+dfb-flight_SDC      := flight_
+REVISIONS           := dfb dfb-flight
+
+handoff: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/MANIFEST.txt)
+
+# The results come from the revision's own sign-off run, which make signoff
+# writes before the hand-off. Without it the hand-off stops here.
+build/signoff/%/report.json:
+	@echo "handoff: no sign-off report $@ (make signoff runs sign-off of both revisions first)"
+	@exit 1
 
 # Each view session runs on four threads, and the flow stages that it
 # waits for keep their own count.
 $(HANDOFF_DIR)/%: private THREADS := 4
 
-handoff: $(HANDOFF_DIR)/check_views.log
+# REVISION REFERENCE-FOLDER EXTRA-FILES
+define handoff_revision
+$(1)_OUT       := $(HANDOFF_DIR)/$(1)
+$(1)_TIMING    := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/dfb_$$(corner).lib $$($(1)_OUT)/dfb_$$(corner).spef)
+$(1)_MODE_SDC  := $$(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/dfb_$$(mode).sdc)
+$(1)_VIEWS     := $$($(1)_OUT)/dfb.gds $$($(1)_OUT)/dfb.v $$($(1)_OUT)/dfb.odb $$($(1)_OUT)/dfb.def \
+                  $$($(1)_OUT)/dfb.lef $$($(1)_MODE_SDC) $$($(1)_TIMING)
+$(1)_SESSION   := VIEW_ODB=$$($(1)_LAYOUT).odb HANDOFF_DIR=$$($(1)_OUT)
+$(1)_COMPARE   := $(if $(2),$(2)/dfb.lef $(2)/dfb.def)
+$(1)_INPUTS    := $$(call hash,$$($(1)_LAYOUT).odb flow/config.tcl $(VIEWS))
 
-$(HANDOFF_DIR)/dfb.gds: $(FLOW_DIR)/dfb.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$$($(1)_OUT)/dfb.gds: $$($(1)_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/dfb.v: $(FLOW_DIR)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+$$($(1)_OUT)/dfb.v: $$($(1)_NETLIST)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_OUT)/dfb.odb: $$($(1)_LAYOUT).odb
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_OUT)/dfb.def: $$($(1)_LAYOUT).def
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # One session for each corner, with only that corner's libraries loaded.
-$(HANDOFF_DIR)/dfb_%.lib $(HANDOFF_DIR)/dfb_%.spef: \
-  $(call hash,$(FLOW_DIR)/11_finish.odb flow/12_views.tcl flow/config.tcl $(VIEW_SDC) $(VIEWS))
-	@mkdir -p $(@D)
-	set -o pipefail; VIEW_CORNER=$* $(PNR_RUN) flow/12_views.tcl 2>&1 | tee $(HANDOFF_DIR)/views_$*.log
+$$($(1)_OUT)/dfb_%.lib $$($(1)_OUT)/dfb_%.spef: \
+  $$($(1)_INPUTS) $$(call hash,flow/12_views.tcl constraints/views.sdc constraints/$$($(1)_SDC)func.sdc $(SDC_COMMON))
+	@mkdir -p $$(@D)
+	set -o pipefail; $$($(1)_SESSION) VIEW_CORNER=$$* VIEW_SDC=constraints/$$($(1)_SDC)func.sdc \
+	  $$(PNR_RUN) flow/12_views.tcl 2>&1 | tee $$($(1)_OUT)/views_$$*.log
 
-$(HANDOFF_DIR)/dfb.lef $(HANDOFF_DIR)/dfb.sdc &: \
-  $(call hash,$(FLOW_DIR)/11_finish.odb flow/12_abstract.tcl flow/config.tcl $(VIEW_SDC) $(VIEWS)) \
-  $(HANDOFF_DIR)/dfb_ss_100C_1v60.spef
-	@mkdir -p $(@D)
-	set -o pipefail; $(PNR_RUN) flow/12_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/abstract.log
+$$($(1)_OUT)/dfb.lef: $$($(1)_INPUTS) $$(call hash,flow/12_abstract.tcl)
+	@mkdir -p $$(@D)
+	set -o pipefail; $$($(1)_SESSION) $$(PNR_RUN) flow/12_abstract.tcl 2>&1 | tee $$($(1)_OUT)/abstract.log
+
+# One session for each mode, on the slow corner's wires.
+$$($(1)_OUT)/dfb_%.sdc: $$($(1)_INPUTS) $$($(1)_OUT)/dfb_ss_100C_1v60.spef \
+  $$(call hash,flow/12_constraints.tcl constraints/$$($(1)_SDC)%.sdc $(SDC_COMMON))
+	@mkdir -p $$(@D)
+	set -o pipefail; $$($(1)_SESSION) HANDOFF_MODE=$$* HANDOFF_MODE_SDC=constraints/$$($(1)_SDC)$$*.sdc \
+	  $$(PNR_RUN) flow/12_constraints.tcl 2>&1 | tee $$($(1)_OUT)/constraints_$$*.log
 
 # The view sessions run one at a time, so that make -j stays within the
 # thread budget.
-.NOTPARALLEL: $(HANDOFF_DIR)/check_views.log
+.NOTPARALLEL: $$($(1)_OUT)/check_views.log
 
 # The log is kept under its run name when a check fails.
-$(HANDOFF_DIR)/check_views.log: $(HANDOFF) scripts/check_views.tcl
-	set -o pipefail; openroad -no_init -no_splash -threads 4 -exit scripts/check_views.tcl 2>&1 | tee $@.run
-	mv $@.run $@
+$$($(1)_OUT)/check_views.log: $$($(1)_VIEWS) $$($(1)_COMPARE) scripts/check_views.tcl
+	set -o pipefail; HANDOFF_DIR=$$($(1)_OUT) HANDOFF_REFERENCE=$(2) \
+	  taskset -c $$(CPUS) openroad -no_init -no_splash -threads 4 -exit scripts/check_views.tcl 2>&1 | tee $$@.run
+	mv $$@.run $$@
+
+# Each mode's SDC is read back on the hand-off files alone, in a session
+# that starts in an empty folder outside the checkout.
+$$($(1)_OUT)/check_sdc.log: $$($(1)_VIEWS) scripts/check_handoff_sdc.tcl
+	rm -f $$@.run
+	for mode in $(HANDOFF_MODES); do \
+	  scratch=$$$$(mktemp -d /tmp/dfb-sdc.XXXXXX) || exit 1; \
+	  ( cd $$$$scratch && HANDOFF_DIR=$$(abspath $$($(1)_OUT)) HANDOFF_MODE=$$$$mode \
+	    taskset -c $$(CPUS) openroad -no_init -no_splash -threads 4 -exit $$(abspath scripts/check_handoff_sdc.tcl) ) \
+	    >> $$@.run 2>&1; status=$$$$?; rm -rf $$$$scratch; \
+	  if [ $$$$status -ne 0 ]; then echo "check_handoff_sdc: mode $$$$mode failed, see $$@.run"; exit 1; fi; \
+	done
+	grep -h '^sdc\|^FAIL' $$@.run
+	mv $$@.run $$@
+
+$$($(1)_OUT)/results.rst $$($(1)_OUT)/report.json &: build/signoff/$(1)/report.json scripts/handoff_results.py \
+  $$($(1)_LAYOUT).def $$($(1)_GDS)
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_results.py --run build/signoff/$(1) --out $$($(1)_OUT) \
+	  --layout $$($(1)_LAYOUT).def --layout $$($(1)_GDS)
+
+# The manifest is written afresh on every run, since the commit and the
+# state of the tree can change without any file of the folder changing.
+$$($(1)_OUT)/MANIFEST.txt: $$($(1)_OUT)/check_views.log $$($(1)_OUT)/check_sdc.log $$($(1)_OUT)/results.rst \
+  $(3) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --folder $$($(1)_OUT) --run build/signoff/$(1)
 
 # The view check must fail where the fast view carries the slow corner's
 # delays, as a session with several corners loaded would write it.
-check-handoff-fails: $(HANDOFF_DIR)/check_views.log
-	rm -rf $(HANDOFF_DIR)/bad
-	mkdir -p $(HANDOFF_DIR)/bad
-	cd $(HANDOFF_DIR)/bad && ln -s ../dfb.v ../dfb.lef ../dfb_*.spef ../dfb_ss_100C_1v60.lib ../dfb_tt_025C_1v80.lib .
-	sed 's/dfb_ss_100C_1v60/dfb_ff_n40C_1v95/' $(HANDOFF_DIR)/dfb_ss_100C_1v60.lib > $(HANDOFF_DIR)/bad/dfb_ff_n40C_1v95.lib
-	if HANDOFF_DIR=$(HANDOFF_DIR)/bad openroad -no_init -no_splash -threads 4 -exit scripts/check_views.tcl \
-	  > $(HANDOFF_DIR)/bad/check_views.log 2>&1; then exit 1; fi
-	grep '^FAIL: clock-to-output at ff_n40C_1v95' $(HANDOFF_DIR)/bad/check_views.log
+check-handoff-fails-$(1): $$($(1)_OUT)/check_views.log
+	rm -rf $(HANDOFF_DIR)/bad/$(1)
+	mkdir -p $(HANDOFF_DIR)/bad/$(1)
+	cd $(HANDOFF_DIR)/bad/$(1) && ln -s $$(addprefix $$(abspath $$($(1)_OUT))/,dfb.v dfb.def dfb.lef $$(notdir $$($(1)_MODE_SDC)) \
+	  dfb_ss_100C_1v60.lib dfb_tt_025C_1v80.lib $$(foreach corner,$(VIEW_CORNERS),dfb_$$(corner).spef)) .
+	sed 's/dfb_ss_100C_1v60/dfb_ff_n40C_1v95/' $$($(1)_OUT)/dfb_ss_100C_1v60.lib > $(HANDOFF_DIR)/bad/$(1)/dfb_ff_n40C_1v95.lib
+	if HANDOFF_DIR=$(HANDOFF_DIR)/bad/$(1) HANDOFF_REFERENCE=$(2) \
+	  taskset -c $$(CPUS) openroad -no_init -no_splash -threads 4 -exit scripts/check_views.tcl \
+	  > $(HANDOFF_DIR)/bad/$(1)/check_views.log 2>&1; then exit 1; fi
+	grep '^FAIL: ' $(HANDOFF_DIR)/bad/$(1)/check_views.log
+	grep -q '^FAIL: clock-to-output at ff_n40C_1v95' $(HANDOFF_DIR)/bad/$(1)/check_views.log
+endef
+
+SDC_COMMON := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/dfb.sdc
+
+# The flight folder also holds the ECO script and the equivalence result
+# of its netlist against the RTL, and its abstract is compared with the
+# engineering revision's.
+FLIGHT_OUT    := $(HANDOFF_DIR)/dfb-flight
+FLIGHT_EXTRAS := $(FLIGHT_OUT)/eco_flight.tcl $(addprefix $(FLIGHT_OUT)/,$(EQUIV_RESULTS))
+
+$(eval $(call handoff_revision,dfb,,))
+$(eval $(call handoff_revision,dfb-flight,$(HANDOFF_DIR)/dfb,$(FLIGHT_EXTRAS)))
+
+$(FLIGHT_OUT)/eco_flight.tcl: flow/eco_flight.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The netlist copy of the equivalence job is remade for every netlist that
+# it is given, so this result is of the flight netlist. The netlist is
+# already current here, so the inner make is told to leave it as it is.
+$(addprefix $(FLIGHT_OUT)/,$(EQUIV_RESULTS)) &: $(dfb-flight_NETLIST)
+	@mkdir -p $(@D)
+	$(MAKE) -o $(dfb-flight_NETLIST) equiv EQUIV_NETLIST=$(dfb-flight_NETLIST)
+	cp $(addprefix $(EQUIV_DIR)/,$(EQUIV_RESULTS)) $(FLIGHT_OUT)/
+
+check-handoff-fails: $(foreach revision,$(REVISIONS),check-handoff-fails-$(revision))
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
 
-.PHONY: handoff check-handoff-fails clean-handoff
+.PHONY: handoff check-handoff-fails $(foreach revision,$(REVISIONS),check-handoff-fails-$(revision)) clean-handoff
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole sign-off of the routed design, the project's own checks on its
-# final netlist and layout, then the flight revision and its sign-off.
-signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v handoff
+# final netlist and layout, then the flight revision, its sign-off and its
+# checks. The hand-off of both revisions comes last, because it takes its
+# results from the two sign-off runs.
+signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v
 	signoff run signoff/dfb.toml --out build/signoff/dfb
 	$(MAKE) check-floorplan
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
@@ -223,6 +321,7 @@ signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v hando
 	signoff run signoff/dfb_flight.toml --out build/signoff/dfb-flight
 	$(MAKE) check-hold-share
 	$(MAKE) check-sram-slew-flight
+	$(MAKE) handoff
 
 # README picture, reduced from the layout picture
 doc/layout.png: $(FLOW_DIR)/dfb.png
@@ -235,23 +334,22 @@ doc/layout.png: $(FLOW_DIR)/dfb.png
 # ============================================================================
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# insertion delay and skew of both trees at each corner, one session each
-clock-report: $(HANDOFF_DIR)/check_views.log
+# insertion delay and skew of both trees at each corner, one session each,
+# on the engineering revision's view parasitics
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/dfb/dfb_$(corner).spef)
 	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/report_clocks.tcl || exit 1; \
+	  CLOCK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/dfb $(PNR_RUN) scripts/report_clocks.tcl || exit 1; \
 	done
 
 # The report must stop on a corner that has no parasitics.
 clock-report-fails:
-	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) scripts/report_clocks.tcl
+	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(HANDOFF_DIR)/dfb $(PNR_RUN) scripts/report_clocks.tcl
 
 .PHONY: clock-report clock-report-fails
 
 # ============================================================================
 # Flight revision by ECO
 # ============================================================================
-export ECO_DIR := build/eco
-
 ECO_SDC        := constraints/flight_flow.sdc constraints/flow.sdc constraints/dfb.sdc
 ECO_OUT        := $(ECO_DIR)/flight.odb $(ECO_DIR)/flight.def $(ECO_DIR)/flight.v
 

@@ -8,7 +8,12 @@
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 
-source [file join [file dirname [info script]] func.sdc]
+# The revision's mission file is named in view_sdc, the engineering
+# revision's by default.
+if {![info exists view_sdc]} {
+  set view_sdc [file join [file dirname [info script]] func.sdc]
+}
+source $view_sdc
 
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell

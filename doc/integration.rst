@@ -18,9 +18,12 @@ east edge, and APB, clocks, resets and scan are on the north edge.
 2 Views
 =======
 
-``make handoff`` writes the views listed below into ``build/handoff/``. Each
-timing view is written in a session that has only its own corner's
-libraries loaded, from the constraints without driving cells.
+``make handoff`` writes one folder for each revision, ``build/handoff/dfb/``
+for the engineering revision and ``build/handoff/dfb-flight/`` for the
+flight revision. Both hold the files listed below under the same names.
+Each timing view is written in a session that has only its own corner's
+libraries loaded, from the revision's mission constraints without driving
+cells.
 
 ==========================  ====================================================
 File                        Contents
@@ -28,12 +31,28 @@ File                        Contents
 ``dfb.gds``                 layout, SRAMs and cells merged
 ``dfb.lef``                 abstract: pins, supply pins and obstructions
 ``dfb.v``                   final netlist, with scan
-``dfb.sdc``                 mode func, clocks propagated
+``dfb.odb``, ``dfb.def``    routed database
+``dfb_<mode>.sdc``          constraints of modes func, shift and capture,
+                            clocks propagated
 ``dfb_<corner>.lib``        timing view for ss_100C_1v60, tt_025C_1v80 and
                             ff_n40C_1v95
 ``dfb_<corner>.spef``       parasitics of the same corners, on the kit's max,
                             nominal and min extraction rules
+``results.rst``             timing, slew, clock and IR results of the
+                            revision's sign-off run
+``report.json``             that sign-off run's report
+``MANIFEST.txt``            size and SHA-256 of every file, the commit and the
+                            sign-off run
 ==========================  ====================================================
+
+The flight folder also holds the ECO script (``eco_flight.tcl``) and the
+result of the equivalence check of its netlist against the RTL. The SDC
+files are written flat from the project's mode constraints on the final
+layout, with the slow corner's parasitics, so they read without this
+repository. The port delays refer to the register whose clock arrival lies
+nearest the mean. Each SDC is read back on the hand-off files and the kit
+alone, in a session outside the repository, and must give the same worst
+slacks as the session that wrote it.
 
 The timing views do not carry the block's internal bounds between the two
 clocks, which the block's own sign-off covers. SRAM paths inside the views
@@ -110,3 +129,7 @@ The flight revision is an ECO on that database (``make eco``), with hold
 timed at 60 ps of uncertainty and transitions held to 1.0 ns. It changes no
 logic, clock tree, SRAM, flop or pin, so the LEF and the pin timing of the
 two revisions differ only by the added buffers' effect on internal paths.
+The view check holds the die, the DEF pins and the LEF pin shapes of the
+flight revision equal to those of the engineering revision. The antenna
+figures of a few input pins differ, where the ECO resized the cell behind
+the pin, so each revision's own LEF must be used.

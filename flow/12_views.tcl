@@ -3,7 +3,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
-set flow_dir    $::env(FLOW_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner      $::env(VIEW_CORNER)
 
@@ -35,12 +34,14 @@ read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
 foreach master $sram_masters {
   read_liberty [file join $view_dir ${master}_TT_1p8V_25C.lib]
 }
-read_db [file join $flow_dir 11_finish.odb]
+read_db $::env(VIEW_ODB)
 
 # ============================================================================
 # Parasitics
 # ============================================================================
+# The revision's mission constraints, read through views.sdc
 set clock_tree_built 1
+set view_sdc $::env(VIEW_SDC)
 read_sdc constraints/views.sdc
 
 define_process_corner -ext_model_index 0 $corner

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set handoff_dir $::env(HANDOFF_DIR)
-set flow_dir    $::env(FLOW_DIR)
+set reference   [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : ""}]
 set view_dir    $::env(VIEW_DIR)
 set corners     $::env(VIEW_CORNERS)
 set platform    [file join $::env(FLOW_HOME) platforms sky130hd]
@@ -35,18 +35,46 @@ link_design dfb
 set ports [lsort [lmap term [[ord::get_db_block] getBTerms] { $term getName }]]
 check {[llength $ports] > 0} "netlist has [llength $ports] ports"
 
-# die of the routed layout, from the DEF header
-set def [open [file join $flow_dir 11_finish.def] r]
-set die {}
-while {[gets $def line] >= 0} {
-  if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
-    set die [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    break
+# Die and pin section of a DEF, and size and pin sections of a LEF, as
+# text, for the comparison of the two revisions. Antenna figures are left
+# out, because the ECO can resize a cell behind an input pin.
+proc def_outline {path} {
+  set channel [open $path r]
+  set die {}
+  set pins {}
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+      set die [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    } elseif {[string match "PINS *" $line]} {
+      set inside 1
+    } elseif {[string match "END PINS*" $line]} {
+      break
+    }
+    if {$inside} { lappend pins $line }
   }
-  if {[string match COMPONENTS* $line]} break
+  close $channel
+  return [list $die $pins]
 }
-close $def
+
+proc lef_pins {path} {
+  set channel [open $path r]
+  set kept {}
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*SIZE } $line]} { lappend kept $line }
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} { set pin $name }
+    if {$pin ne "" && ![regexp {^\s*ANTENNA} $line]} { lappend kept $line }
+    if {$pin ne "" && [string trim $line] eq "END $pin"} { set pin "" }
+  }
+  close $channel
+  return $kept
+}
+
+# die of the routed layout, from the revision's DEF
+lassign [def_outline [file join $handoff_dir dfb.def]] die def_pins
 check {[llength $die] == 2} "DEF gives the die ($die)"
+check {[llength $def_pins] > [llength $ports]} "DEF has a pin section of [llength $def_pins] lines"
 
 # ============================================================================
 # Abstract
@@ -84,6 +112,42 @@ if {$master ne "NULL"} {
   check {[dict exists $supplies VDD] && [dict get $supplies VDD] eq {POWER met5}} "VDD is a power pin on met5"
   check {[dict exists $supplies VSS] && [dict get $supplies VSS] eq {GROUND met5}} "VSS is a ground pin on met5"
   dict for {layer count} $layers { puts "signal pins on $layer: $count" }
+}
+
+# ============================================================================
+# Outline and pins against the engineering revision
+# ============================================================================
+if {$reference ne ""} {
+  lassign [def_outline [file join $reference dfb.def]] reference_die reference_pins
+  check {$die eq $reference_die} "die $die equals the engineering revision's $reference_die"
+  check {$def_pins eq $reference_pins} "DEF pins ([llength $def_pins] lines) equal the engineering revision's"
+  set lef_own [lef_pins [file join $handoff_dir dfb.lef]]
+  set lef_reference [lef_pins [file join $reference dfb.lef]]
+  check {[llength $lef_own] > 0 && $lef_own eq $lef_reference} \
+    "LEF size and pins ([llength $lef_own] lines) equal the engineering revision's"
+}
+
+# ============================================================================
+# Mode constraints
+# ============================================================================
+
+# Each SDC must read without this checkout, so it may not source a file or
+# define a proc, and names no path of the checkout.
+set checkout [file normalize [pwd]]
+foreach mode {func shift capture} {
+  set path [file join $handoff_dir dfb_$mode.sdc]
+  if {![file exists $path]} {
+    check 0 "SDC of mode $mode exists"
+    continue
+  }
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set clocks [regexp -all -line {^create_clock } $text]
+  check {$clocks == 2} "SDC of mode $mode creates $clocks clocks"
+  check {![regexp -line {^\s*(source|proc)\s} $text]} "SDC of mode $mode sources no file and defines no proc"
+  check {[string first $checkout $text] < 0 && [string first /opt/signoff $text] < 0} \
+    "SDC of mode $mode names no path of the checkout or of sign-off"
 }
 
 # ============================================================================
@@ -134,6 +198,22 @@ foreach corner $corners {
     lappend names [get_name $pin]
   }
   check {[lsort $names] eq $ports} "$library ports ([llength $names]) equal the netlist ports"
+
+  # The view must carry its own corner's voltage and temperature.
+  if {[regexp {^[a-z]+_(n?)(\d+)C_(\d)v(\d+)$} $corner -> minus degrees volts hundredths]} {
+    set channel [open $path r]
+    set header [read $channel 20000]
+    close $channel
+    set voltage [expr {$volts + "0.$hundredths"}]
+    set temperature [expr {($minus eq "n" ? -1 : 1) * [scan $degrees %d]}]
+    set found_voltage [expr {[regexp {nom_voltage\s*:\s*([-0-9.]+)} $header -> value] ? $value : "none"}]
+    set found_temperature [expr {[regexp {nom_temperature\s*:\s*([-0-9.]+)} $header -> value] ? $value : "none"}]
+    check {[string is double -strict $found_voltage] && abs($found_voltage - $voltage) < 0.001 &&
+           [string is double -strict $found_temperature] && abs($found_temperature - $temperature) < 0.01} \
+      "$library is at $found_voltage V and $found_temperature C, its corner's $voltage V and $temperature C"
+  } else {
+    check 0 "corner name $corner gives a voltage and a temperature"
+  }
 
   set delays($corner) [clock_to_output $path]
   check {[dict size $delays($corner)] > 0} "$library has [dict size $delays($corner)] outputs with clock arcs"
