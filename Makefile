@@ -4,7 +4,10 @@
 
 SHELL          := /bin/bash
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# Hash files are made by a pattern rule and must stay. With .SECONDARY in
+# its place, a make after a clean build remade the views and every stage.
+.NOTINTERMEDIATE:
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
@@ -23,6 +26,10 @@ VIEWS          := $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                   $(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                   $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
                   $(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# The views are a function of their script and the kit, so the stages hash
+# the script and only need the views to exist.
+VIEW_SOURCE    := scripts/make_views.tcl
 
 include tools/tools.mk
 
@@ -47,12 +54,15 @@ FORCE:
 # ============================================================================
 views: $(VIEWS)
 
-$(VIEWS) &: $(call hash,scripts/make_views.tcl)
+$(VIEW_DIR)/views.stamp: $(call hash,$(VIEW_SOURCE))
 	tclsh scripts/make_views.tcl $(VIEW_DIR)
+	touch $@
+
+$(VIEWS): $(VIEW_DIR)/views.stamp ;
 
 synth: $(SYNTH_DIR)/dfb.v
 
-$(SYNTH_DIR)/dfb.v: $(call hash,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(VIEWS))
+$(SYNTH_DIR)/dfb.v: $(call hash,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(SYNTH_DIR)
 	set -o pipefail; $(SYNTH_RUN) $(SYNTH_DIR) $(VIEW_DIR) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
@@ -61,14 +71,14 @@ $(SYNTH_DIR)/dfb.v: $(call hash,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(VIEWS))
 # ============================================================================
 STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_place 6_stitch 7_detail 8_cts 9_groute 10_droute 11_finish
 
-$(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_DIR)/dfb.v $(VIEWS) flow/1_floorplan.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_DIR)/dfb.v $(VIEW_SOURCE) flow/1_floorplan.tcl $(FLOW_COMMON)) | $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	set -o pipefail; $(PNR_RUN) flow/1_floorplan.tcl 2>&1 | tee $(LOG_DIR)/1_floorplan.log
 
 # Each later stage reads the database of the stage before it, and the
 # SRAM views, whose limits steer its repairs.
 define later_stage
-$(FLOW_DIR)/$(2).odb: $$(call hash,$(FLOW_DIR)/$(1).odb flow/$(2).tcl $(FLOW_COMMON) $(VIEWS))
+$(FLOW_DIR)/$(2).odb: $$(call hash,$(FLOW_DIR)/$(1).odb flow/$(2).tcl $(FLOW_COMMON) $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	set -o pipefail; $$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
@@ -104,14 +114,14 @@ $(FLOW_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 
 gds: $(FLOW_DIR)/dfb.gds
 
-$(FLOW_DIR)/dfb.gds: $(call hash,$(FLOW_DIR)/11_finish.def scripts/def_to_gds.py $(VIEWS)) $(FLOW_DIR)/sky130hd.lyt
+$(FLOW_DIR)/dfb.gds: $(call hash,$(FLOW_DIR)/11_finish.def scripts/def_to_gds.py $(VIEW_SOURCE)) $(FLOW_DIR)/sky130hd.lyt | $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	set -o pipefail; klayout -zz -r scripts/def_to_gds.py -rd source=$(FLOW_DIR)/11_finish.def \
 	  -rd lyt=$(FLOW_DIR)/sky130hd.lyt -rd views=$(VIEW_DIR) -rd out=$@ 2>&1 | tee $(LOG_DIR)/gds.log
 
 image: $(FLOW_DIR)/dfb.png
 
-$(FLOW_DIR)/dfb.png: $(call hash,$(FLOW_DIR)/11_finish.def scripts/layout_image.tcl $(VIEWS))
+$(FLOW_DIR)/dfb.png: $(call hash,$(FLOW_DIR)/11_finish.def scripts/layout_image.tcl $(VIEW_SOURCE)) | $(VIEWS)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/11_finish.def IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/layout_image.tcl
 
@@ -184,7 +194,7 @@ $(1)_VIEWS     := $$($(1)_OUT)/dfb.gds $$($(1)_OUT)/dfb.v $$($(1)_OUT)/dfb.odb $
                   $$($(1)_OUT)/dfb.lef $$($(1)_MODE_SDC) $$($(1)_TIMING)
 $(1)_SESSION   := VIEW_ODB=$$($(1)_LAYOUT).odb HANDOFF_DIR=$$($(1)_OUT)
 $(1)_COMPARE   := $(if $(2),$(2)/dfb.lef $(2)/dfb.def)
-$(1)_INPUTS    := $$(call hash,$$($(1)_LAYOUT).odb flow/config.tcl $(VIEWS))
+$(1)_INPUTS    := $$(call hash,$$($(1)_LAYOUT).odb flow/config.tcl $(VIEW_SOURCE))
 
 $$($(1)_OUT)/dfb.gds: $$($(1)_GDS)
 	@mkdir -p $$(@D)
@@ -434,7 +444,7 @@ SLEW_RC    := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 SLEW_MODES := func shift capture
 SLEW_DIR   := build/slew
 
-$(SLEW_DIR)/dfb_%.spef: $(call hash,$(FLOW_DIR)/11_finish.def flow/extract.tcl flow/config.tcl $(VIEWS))
+$(SLEW_DIR)/dfb_%.spef: $(call hash,$(FLOW_DIR)/11_finish.def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(@D)
 	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/dfb_$*.log 2>&1
