@@ -390,7 +390,10 @@ $(ECO_DIR)/base.def: $(ECO_BASE_HASH)
 # one session each
 $(ECO_DIR)/base_ss.spef: private EXTRACT_RC := max
 $(ECO_DIR)/base_ff.spef: private EXTRACT_RC := min
-$(ECO_DIR)/base_%.spef: $(ECO_BASE_HASH) $(call eco_hash,flow/extract.tcl flow/config.tcl)
+# A static pattern, since make chains no two pattern rules once no file may
+# be intermediate.
+$(ECO_DIR)/base_ss.spef $(ECO_DIR)/base_ff.spef: $(ECO_DIR)/base_%.spef: \
+  $(ECO_BASE_HASH) $(call eco_hash,flow/extract.tcl flow/config.tcl)
 	@mkdir -p $(ECO_DIR)/logs
 	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$(EXTRACT_RC) EXTRACT_SPEF=$@ \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl 2>&1 | tee $(ECO_DIR)/logs/base_$*.log
