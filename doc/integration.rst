@@ -15,6 +15,10 @@ macros, which have typical Liberty views only. Every signal pin is listed
 in ``doc/interface.rst``. Samples enter on the west edge, cells leave on the
 east edge, and APB, clocks, resets and scan are on the north edge.
 
+The block holds filler cells but no metal fill, and its metal density was
+not checked. The kit's density rules apply to windows of the finished die,
+so the chip's fill step must cover the block's area too.
+
 2 Views
 =======
 
@@ -64,9 +68,10 @@ rest on the typical SRAM model with a 10% derate either way.
 The block's VDD and VSS are met5 straps 1.6 um wide on a 27.2 um pitch
 that run the full width of the block. Their ends on the west and east edges
 are the supply pins. The chip's grid must meet these ends on met5, as the
-block's IR-drop analysis assumes. The block's own static drop is 0.26% of
-the supply on the workload (4.75 mV, run 005), measured with ideal supplies
-at the pins. The chip's share of the 3% budget is therefore the budget less
+block's IR-drop analysis assumes. The block's own static drop is 0.265% of
+the supply on the workload (4.77 mV on VDD, 4.75 mV on VSS) in both
+revisions (run 009), measured with ideal supplies at the pins. The figure
+rests on the SRAMs' typical power views and is an estimate. The chip's share of the 3% budget is therefore the budget less
 the block's figure.
 
 Routing over the block on met5 is blocked by the straps. The block uses
@@ -76,17 +81,23 @@ met1 to met5 for signals, so the chip must not route across it.
 ===================
 
 ``core_clk`` (13.333 ns) and ``apb_pclk`` (40 ns) are asynchronous, and each
-has its own tree inside the block. Their insertion delays at the slow
-corner are given below (``make clock-report``, run 005). The chip's clock
-tree should balance against these figures at the block's clock pins.
+has its own tree inside the block. Their insertion delays at each corner
+are given below (``make clock-report``, run 009). The flight ECO leaves the
+clock tree as it is, and the sign-off of each revision gives the same mean
+arrivals within 1 ps (``results.rst`` of each hand-off folder). The chip's
+clock tree should balance against these figures at the block's clock pins.
 
-==========  ============  ==============  ============
-Clock       Mean (ns)     Spread (ns)     Sinks
-==========  ============  ==============  ============
-core_clk    3.747         3.521 to 3.932  7,387 flops
-core_clk    3.719         3.575 to 3.854  18 SRAM pins
-apb_pclk    0.835         0.827 to 0.852  86 flops
-==========  ============  ==============  ============
+==========  =============  ============  ==============  ============
+Clock       Corner         Mean (ns)     Spread (ns)     Sinks
+==========  =============  ============  ==============  ============
+core_clk    ss_100C_1v60   4.569         4.391 to 4.679  7,387 flops
+core_clk    ss_100C_1v60   4.543         4.406 to 4.737  18 SRAM pins
+apb_pclk    ss_100C_1v60   0.830         0.821 to 0.839  86 flops
+core_clk    tt_025C_1v80   2.519         2.420 to 2.578  7,387 flops
+apb_pclk    tt_025C_1v80   0.460         0.453 to 0.467  86 flops
+core_clk    ff_n40C_1v95   1.681         1.610 to 1.723  7,387 flops
+apb_pclk    ff_n40C_1v95   0.311         0.305 to 0.316  86 flops
+==========  =============  ============  ==============  ============
 
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
 through a synchronizer in each domain. Each must be held low for at least
@@ -126,9 +137,25 @@ test enable, through its own buffer tree.
 
 The engineering revision is the signed-off base layout (``make finish``).
 The flight revision is an ECO on that database (``make eco``), with hold
-timed at 60 ps of uncertainty and transitions held to 1.0 ns. It changes no
-logic, clock tree, SRAM, flop or pin, so the LEF and the pin timing of the
-two revisions differ only by the added buffers' effect on internal paths.
+timed at 60 ps of uncertainty and transitions held to 1.0 ns. It adds 14
+buffers and resizes 13 cells on nets that broke the 1.0 ns limit, and
+changes no logic, clock tree, SRAM, flop or pin, so the pins and the
+outline of the two revisions are the same. The differences are listed in
+the next table (run 009).
+
+==================================  ====================  ====================
+Figure                              dfb                   dfb-flight
+==================================  ====================  ====================
+Hold uncertainty, transition limit  40 ps, 1.5 ns         60 ps, 1.0 ns
+Standard-cell area                  449,833 um2           449,938 um2
+Setup WNS at ss                     +1.297 ns             +1.297 ns
+Hold WNS at ff                      +0.138 ns             +0.083 ns
+Worst transition at ss              0.426 ns              0.426 ns
+IR drop VDD / VSS                   0.265% / 0.264%       0.265% / 0.264%
+Constraints                         ``dfb_<mode>.sdc``    ``dfb_<mode>.sdc``,
+                                                          flight figures
+==================================  ====================  ====================
+
 The view check holds the die, the DEF pins and the LEF pin shapes of the
 flight revision equal to those of the engineering revision. The antenna
 figures of a few input pins differ, where the ECO resized the cell behind

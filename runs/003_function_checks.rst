@@ -78,3 +78,7 @@ No.   Mutant                                     Why no test of the ports sees i
 Mutant 108 could be caught by a test of the exact readout start, which the
 specification does not fix. This is listed as a weakness of the
 testbench.
+
+The reasons given here for mutants 13 and 108 were found wrong when every
+survivor was run again with all output ports logged. Run 010 gives the
+corrected reasons. No survivor changes a port.
