@@ -188,7 +188,9 @@ $(HANDOFF_DIR)/%: private THREADS := 4
 # REVISION REFERENCE-FOLDER EXTRA-FILES
 define handoff_revision
 $(1)_OUT       := $(HANDOFF_DIR)/$(1)
-$(1)_TIMING    := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/dfb_$$(corner).lib $$($(1)_OUT)/dfb_$$(corner).spef)
+$(1)_SPEF      := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/dfb_$$(corner).spef)
+$(1)_LIB       := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/dfb_$$(corner).lib)
+$(1)_TIMING    := $$($(1)_LIB) $$($(1)_SPEF)
 $(1)_MODE_SDC  := $$(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/dfb_$$(mode).sdc)
 $(1)_VIEWS     := $$($(1)_OUT)/dfb.gds $$($(1)_OUT)/dfb.v $$($(1)_OUT)/dfb.odb $$($(1)_OUT)/dfb.def \
                   $$($(1)_OUT)/dfb.lef $$($(1)_MODE_SDC) $$($(1)_TIMING)
@@ -213,18 +215,23 @@ $$($(1)_OUT)/dfb.def: $$($(1)_LAYOUT).def
 	cp $$< $$@
 
 # One session for each corner, with only that corner's libraries loaded.
-$$($(1)_OUT)/dfb_%.lib $$($(1)_OUT)/dfb_%.spef: \
+# It writes the SPEF, the target, and then the Liberty file. The rules
+# name their targets, since make remade pattern targets here in every
+# later make.
+$$($(1)_SPEF): $$($(1)_OUT)/dfb_%.spef: \
   $$($(1)_INPUTS) $$(call hash,flow/12_views.tcl constraints/views.sdc constraints/$$($(1)_SDC)func.sdc $(SDC_COMMON))
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) VIEW_CORNER=$$* VIEW_SDC=constraints/$$($(1)_SDC)func.sdc \
 	  $$(PNR_RUN) flow/12_views.tcl 2>&1 | tee $$($(1)_OUT)/views_$$*.log
+
+$$($(1)_LIB): $$($(1)_OUT)/dfb_%.lib: $$($(1)_OUT)/dfb_%.spef ;
 
 $$($(1)_OUT)/dfb.lef: $$($(1)_INPUTS) $$(call hash,flow/12_abstract.tcl)
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) $$(PNR_RUN) flow/12_abstract.tcl 2>&1 | tee $$($(1)_OUT)/abstract.log
 
 # One session for each mode, on the slow corner's wires.
-$$($(1)_OUT)/dfb_%.sdc: $$($(1)_INPUTS) $$($(1)_OUT)/dfb_ss_100C_1v60.spef \
+$$($(1)_MODE_SDC): $$($(1)_OUT)/dfb_%.sdc: $$($(1)_INPUTS) $$($(1)_OUT)/dfb_ss_100C_1v60.spef \
   $$(call hash,flow/12_constraints.tcl constraints/$$($(1)_SDC)%.sdc $(SDC_COMMON))
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) HANDOFF_MODE=$$* HANDOFF_MODE_SDC=constraints/$$($(1)_SDC)$$*.sdc \
@@ -447,12 +454,12 @@ SLEW_RC    := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 SLEW_MODES := func shift capture
 SLEW_DIR   := build/slew
 
-$(SLEW_DIR)/dfb_%.spef: $(call hash,$(FLOW_DIR)/11_finish.def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
+$(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef): $(SLEW_DIR)/dfb_%.spef: $(call hash,$(FLOW_DIR)/11_finish.def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(@D)
 	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/dfb_$*.log 2>&1
 
-$(SLEW_DIR)/dfb-flight_%.spef: $(call eco_hash,$(ECO_DIR)/flight.def flow/extract.tcl flow/config.tcl)
+$(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).spef): $(SLEW_DIR)/dfb-flight_%.spef: $(call eco_hash,$(ECO_DIR)/flight.def flow/extract.tcl flow/config.tcl)
 	@mkdir -p $(@D)
 	set -o pipefail; EXTRACT_DEF=$(ECO_DIR)/flight.def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/dfb-flight_$*.log 2>&1
