@@ -23,11 +23,13 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 007    007_sram_slew.rst                 sign-off    +1.297 ns    0           +0.138 ns   11 tracks  0      449,833
 008    008_flight_eco_minimal.rst        ECO         +1.297 ns    0           +0.083 ns   -          -      449,938
 009    009_closure.rst                   sign-off    +1.297 ns    0           +0.138 ns   11 tracks  0      449,833
+010    010_release.rst                   release     +1.297 ns    0           +0.138 ns   -          0      449,833
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 Cell area is the standard-cell area in um2, without macros. Run 002
-counts taps and runs 001, 004, 005 and 007 to 009 do not. Run 009 gives
-the engineering revision, and its flight figures are in its record. Overflow at global route
+counts taps and runs 001, 004, 005 and 007 to 010 do not. Runs 009 and
+010 give the engineering revision, and their flight figures are in their
+records. Overflow at global route
 counts tracks over the adjusted capacity. Runs 004, 005 and 007 ended with 9,
 11 and 11 tracks on 9 gcell edges, each with free physical tracks, and detailed
 routing closed with no violation.
