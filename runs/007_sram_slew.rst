@@ -85,13 +85,13 @@ Hold cells (own check)                   238, 0.23% of area     635, 0.60% of ar
 Clock insertion delay, core_clk, ss      3.669 ns               4.439 ns
 Clock-pin slew, tt                       100.2 ps               125.8 ps
 IR drop, VDD / VSS                       0.264% / 0.263%        0.265% / 0.264%
-DRC markers, LVS opens and shorts        0, 0, 0               0, 0, 0
+DRC markers, LVS opens and shorts        0, 0, 0                0, 0, 0
 Die                                      3042.05 x 1901.28 um   unchanged
 =======================================  =====================  =====================
 
-Setup gained 0.27 ns at ss because the buffered SRAM address nets no longer
-load the paths into the macros. The outline is unchanged and meets the
-locked goal of 5,790,000 um2.
+The worst setup path at ss is an FFT rotation path in both runs. It gained
+0.27 ns with the new placement, whose cause was not traced. The outline is
+unchanged and meets the locked goal of 5,790,000 um2.
 
 4 Not checked
 =============

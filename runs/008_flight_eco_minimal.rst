@@ -62,7 +62,7 @@ compared in the next table.
 Figure                                 Run 006                  Run 008
 =====================================  =======================  =======================
 Base under flight timing, hold at ff   +0.112 ns                +0.117 ns
-Cells added                            121 (about 111 for hold)  14 (slew)
+Cells added                            121, about 111 for hold  14, for slew
 Cells resized                          23                       13
 Cells moved                            4                        0
 Nets routed again                      248                      25
