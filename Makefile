@@ -21,7 +21,7 @@ HASH_DIR       := $(FLOW_DIR)/hash
 
 RTL            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC            := constraints/flow.sdc constraints/dfb.sdc
-FLOW_COMMON    := flow/setup.tcl flow/config.tcl flow/extract.tcl $(SDC)
+FLOW_COMMON    := flow/setup.tcl flow/config.tcl flow/extract.tcl scripts/spare_sites.py $(SDC)
 VIEWS          := $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                   $(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                   $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
@@ -424,8 +424,12 @@ clean-handoff:
 # its final netlist and layout, the 90 MHz grade on the same layout, then
 # the flight revision, its sign-off and its checks. The hand-off of every
 # level comes last, because it takes its results from their sign-off runs.
+#
+# SIGNOFF_FLAGS=--release applies the release bars in the same runs.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v
-	signoff run signoff/dfb.toml --out build/signoff/dfb
+	signoff run signoff/dfb.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb
 	$(MAKE) check-floorplan
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v
@@ -433,12 +437,12 @@ signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v
 	$(MAKE) clock-report
 	$(MAKE) port-report PORT_DIR=build/ports/dfb
 	$(MAKE) check-sram-slew
-	signoff run signoff/dfb_90.toml --out build/signoff/dfb-90
+	signoff run signoff/dfb_90.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb-90
 	$(MAKE) check-sram-slew-90
 	$(MAKE) port-report PORT_DIR=build/ports/dfb-90 PORT_PARASITICS=build/signoff/dfb-90/parasitics \
 	  PORT_SDC=constraints/grade90_func.sdc
 	$(MAKE) eco
-	signoff run signoff/dfb_flight.toml --out build/signoff/dfb-flight
+	signoff run signoff/dfb_flight.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb-flight
 	$(MAKE) check-hold-share
 	$(MAKE) check-sram-slew-flight
 	$(MAKE) port-report PORT_DIR=build/ports/dfb-flight PORT_LAYOUT=$(ECO_DIR)/flight.def \

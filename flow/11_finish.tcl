@@ -39,8 +39,8 @@ global_route -start_incremental
 # Routed detours can leave an SRAM input over its limit, which the
 # estimates of placement did not show.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_setup 0
+repair_hold $routed_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -36,8 +36,8 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "na
 # Repair
 # ============================================================================
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup $setup_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

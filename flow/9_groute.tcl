@@ -56,8 +56,8 @@ report_corners
 # ============================================================================
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup $setup_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $flow_dir 9_congestion_repair.rpt]
 

@@ -37,8 +37,8 @@ proc check_constraints {sdc_file} {
 # ============================================================================
 
 # The first stages of the reset synchronizers start only at the reset
-# ports, which have a maximum delay and no clock, so they are the only
-# endpoints allowed without a clocked check.
+# ports, which have a maximum delay and no clock, so they and the spare
+# flops are the only endpoints allowed without a clocked check.
 proc check_endpoints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
@@ -47,6 +47,9 @@ proc check_endpoints {} {
   foreach line [split $report "\n"] {
     set pin_name [string trim $line]
     if {$pin_name eq "" || [string match "Warning:*" $pin_name]} continue
+
+    # Spare flops have their clock tied low until an ECO uses them.
+    if {[string match spare_c* $pin_name]} continue
     set starts [get_fanin -to [get_pins $pin_name] -startpoints_only]
     set reset_only [expr {[llength $starts] > 0}]
     foreach start $starts {

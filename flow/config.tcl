@@ -91,9 +91,35 @@ set dont_use {
   sky130_fd_sc_hd__sdfrtn* sky130_fd_sc_hd__sdfsbp* sky130_fd_sc_hd__sdfxbp*
 }
 set port_buffer   sky130_fd_sc_hd__buf_4
-set slew_margin   10
+
+# Transitions are repaired 20% inside the 1.5 ns limit, which leaves room
+# for sign-off's own extraction and for crosstalk, which no check measures.
+set slew_margin   20
 set cap_margin    10
-set setup_margin  0.1
+
+# Setup is repaired to 1.4 ns at the 90 MHz grade's period, the slack that
+# release 1.1 reached, so that the spares and the port buffers kept from
+# timing repair cost the grade no margin.
+set setup_margin  1.4
+
+# Spare cells stand in clusters that reach every register within the
+# radius, plus the spread of legalization. Sites closer than the merge
+# distance become one cluster, and a cluster gets one set for each
+# cells_per_set cells nearest to it.
+set spare_radius        150.0
+set spare_merge         50.0
+set spare_cells_per_set 900
+set spare_tie           sky130_fd_sc_hd__conb_1
+set spare_set {
+  dff   sky130_fd_sc_hd__sdfrtp_1 2
+  nand2 sky130_fd_sc_hd__nand2_1  2
+  nor2  sky130_fd_sc_hd__nor2_1   2
+  inv   sky130_fd_sc_hd__inv_2    2
+  aoi21 sky130_fd_sc_hd__a21oi_1  1
+  oai21 sky130_fd_sc_hd__o21ai_1  1
+  mux2  sky130_fd_sc_hd__mux2_1   1
+  buf   sky130_fd_sc_hd__buf_8    1
+}
 
 # conb_1 and and2_0 keep one site free on either side from the clock tree
 # on, because their nitride poly cut breaks npc.2 beside some cells.

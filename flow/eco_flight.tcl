@@ -18,7 +18,7 @@ if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 # Hold is repaired 0.05 ns beyond their 0.06 ns of uncertainty, because
 # sign-off extracts the new wires by its own rules.
 set flow_sdc        constraints/flight_flow.sdc
-set eco_slew_margin 10
+set eco_slew_margin 20
 set eco_cap_margin  10
 set eco_hold_margin 0.05
 set max_changed     1500
@@ -120,7 +120,7 @@ foreach {x0 x1} [list [$die xMin] $west $east [$die xMax]] {
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {[worst_slack -max -scene slow] < 0} {
-  repair_timing -setup -setup_margin 0
+  repair_setup 0
 }
 
 # Hold is repaired only where an end misses the ECO's margin. A repair
@@ -129,7 +129,7 @@ if {[worst_slack -max -scene slow] < 0} {
 set hold_worst [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fast])}]
 puts [format "eco: worst hold slack %.3f ns against a margin of %.3f ns" $hold_worst $eco_hold_margin]
 if {$hold_worst < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 }
 
 # Unchanged cells are locked, so that only new and resized cells are

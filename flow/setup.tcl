@@ -102,3 +102,68 @@ proc route_detail {report} {
     detailed_route {*}$options
   }
 }
+
+# Port buffers are sized for their nets by the electrical repair alone.
+# Timing repair may not resize them: the hold repair once left a buf_1
+# driving 527 um from scan_in[4], and the setup repair sizes cells down
+# for area where slack allows.
+proc port_buffers {} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$term getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match *buf_* [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc repair_setup {margin} {
+  set kept [port_buffers]
+  set_dont_touch [get_cells $kept]
+  repair_timing -setup -setup_margin $margin
+  unset_dont_touch [get_cells $kept]
+}
+
+# A hold cell that lands on a port buffer's net is moved to the loads that
+# it feeds, so that the delay sits at the capturing register and the long
+# wire keeps its driver.
+proc repair_hold {margin} {
+  set block [ord::get_db_block]
+  set kept [port_buffers]
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+  set_dont_touch [get_cells $kept]
+  repair_timing -hold -hold_margin $margin
+  unset_dont_touch [get_cells $kept]
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set port_net 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in $kept} { set port_net 1 }
+    }
+    set output [$inst findITerm X]
+    if {!$port_net || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr loads
+    }
+    if {$loads == 0} continue
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    incr moved
+  }
+  puts "hold: [llength $kept] port buffers kept, $moved hold cells on port nets moved to their loads"
+}

@@ -277,12 +277,26 @@ for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
   puts "chain $chain: $length flops of $want"
 }
 
+# Spare flops stay off the chains and the clock trees until an ECO uses
+# them, so each must be on no chain, with its clock on a spare tie net.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan $inst]} { incr scan_flops }
+  if {![is_scan $inst]} continue
+  if {[string match spare_c* [$inst getName]]} {
+    incr spare_flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {[dict exists $seen $inst]} { fail "spare flop [$inst getName] is on chain [dict get $seen $inst]" }
+    if {$clock eq "NULL" || ![string match spare_c*_lo_* [$clock getName]]} {
+      fail "spare flop [$inst getName] is clocked from '[expr {$clock eq "NULL" ? "" : [$clock getName]}]'"
+    }
+    continue
+  }
+  incr scan_flops
 }
 set unchained [expr {$scan_flops - [dict size $seen]}]
 if {$unchained > 0} { fail "$unchained of $scan_flops scan flops are on no chain" }
+puts "scan: $spare_flops spare flops off the chains"
 
 set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
 set longest  [tcl::mathfunc::max {*}$core_lengths]

@@ -71,7 +71,11 @@ hold_name = re.compile(r"^hold\d+$")
 hold_master = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*$")
 skipped = re.compile(r"^sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_")
 
+spare_name = re.compile(r"^spare_c\d+_\w+_\d+$")
+
 cell_area = 0.0
+spare_area = 0.0
+spare_cells = 0
 hold_area = 0.0
 hold_cells = 0
 for name, master in components:
@@ -82,6 +86,15 @@ for name, master in components:
     if master.startswith("sky130_sram_"):
         continue
     area = sizes[master]
+
+    # Spare cells and their ties carry no logic until an ECO uses them, so
+    # the share is of the design's own cells.
+    if spare_name.match(name):
+        if name.replace("\\", "") in synth_names:
+            fail(f"{name} is named as a spare cell but stands in the synthesized netlist")
+        spare_area += area
+        spare_cells += 1
+        continue
     cell_area += area
     if not hold_name.match(name):
         continue
@@ -104,3 +117,4 @@ line = (f"{hold_cells} hold cells, {hold_area:.1f} um2 of {cell_area:.1f} um2 "
 if share > args.max_pct:
     fail(line)
 print(f"pass {line}")
+print(f"spare cells left out: {spare_cells}, {spare_area:.1f} um2")

@@ -10,7 +10,7 @@ import sys
 CHAINS = 8
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 BUFFERS = ("buf_", "bufbuf_", "clkbuf_", "dlygate", "dlymetal", "clkdlybuf", "dlybuf")
-INVERTERS = ("inv_", "clkinv_", "clkinvlp_")
+INVERTERS = ("inv_", "clkinv_", "clkinvlp_", "bufinv_")
 SCAN_FLOPS = ("sdfxtp_", "sdfrtp_", "sdfstp_")
 CELL_PREFIX = "sky130_fd_sc_hd__"
 
