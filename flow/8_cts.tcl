@@ -38,6 +38,10 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "na
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_setup $setup_margin
 repair_hold $hold_margin
+
+# Timing repair splits nets and sizes their drivers, which can leave a long
+# net into an SRAM over the view's limit, so transitions are repaired again.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -58,6 +58,10 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_setup $setup_margin
 repair_hold $hold_margin
+
+# Timing repair splits nets and sizes their drivers, which can leave a long
+# net into an SRAM over the view's limit, so transitions are repaired again.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $flow_dir 9_congestion_repair.rpt]
 

@@ -120,11 +120,30 @@ proc port_buffers {} {
   return [lsort -unique $names]
 }
 
+# Setup repair also leaves the nets into SRAM inputs alone. It split off
+# an SRAM address pin behind an inverter east of its macro, 517 um from the
+# pin on the far side, which the electrical repair could not mend again
+# (0.550 ns at ss against the specification's 0.5 ns).
+proc sram_input_nets {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} continue
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  return [lsort -unique $names]
+}
+
 proc repair_setup {margin} {
   set kept [port_buffers]
+  set nets [sram_input_nets]
   set_dont_touch [get_cells $kept]
+  set_dont_touch [get_nets $nets]
   repair_timing -setup -setup_margin $margin
   unset_dont_touch [get_cells $kept]
+  unset_dont_touch [get_nets $nets]
 }
 
 # A hold cell that lands on a port buffer's net is moved to the loads that
