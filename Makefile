@@ -18,6 +18,7 @@ export ECO_DIR   := build/eco
 
 LOG_DIR        := $(FLOW_DIR)/logs
 HASH_DIR       := $(FLOW_DIR)/hash
+SLEW_DIR       := build/slew
 
 RTL            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC            := constraints/flow.sdc constraints/dfb.sdc
@@ -173,15 +174,25 @@ dfb-flight_NETLIST  := $(ECO_DIR)/flight.v
 dfb-flight_GDS      := $(ECO_DIR)/flight.gds
 dfb-flight_DESIGN   := design.json
 dfb-flight_SDC      := flight_
+dfb_SPARES          := build/spares/spares.rpt
+dfb-flight_SPARES   := build/spares/flight/spares.rpt
 REVISIONS           := dfb dfb-flight
 
 handoff: $(foreach level,$(REVISIONS) dfb-90,$(HANDOFF_DIR)/$(level)/MANIFEST.txt)
 
-# The results come from each level's own sign-off run, which make signoff
-# writes before the hand-off. Without it the hand-off stops here.
+# The results come from each level's own sign-off run and slew check,
+# which make signoff runs before the hand-off. Without them the hand-off
+# stops here.
 build/signoff/%/report.json:
 	@echo "handoff: no sign-off report $@ (make signoff runs the sign-off of every level first)"
 	@exit 1
+
+$(SLEW_DIR)/%.log:
+	@echo "handoff: no slew check log $@ (make check-sram-slew, check-sram-slew-90 or check-sram-slew-flight writes it)"
+	@exit 1
+
+# LEVEL: the slew check's log of each corner and mode
+slew_logs = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(SLEW_DIR)/$(1)_$(corner)_$(mode).log))
 
 # Each view session runs on four threads, and the flow stages that it
 # waits for keep their own count.
@@ -296,10 +307,10 @@ $$($(1)_OUT)/check_sdc.log: $$($(1)_VIEWS) scripts/check_handoff_sdc.tcl
 	$$(call sdc_readback,$(1))
 
 $$($(1)_OUT)/results.rst $$($(1)_OUT)/report.json &: build/signoff/$(1)/report.json scripts/handoff_results.py \
-  $$($(1)_LAYOUT).def $$($(1)_GDS)
+  $$($(1)_LAYOUT).def $$($(1)_GDS) $$(call slew_logs,$(1)) $$($(1)_SPARES)
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_results.py --run build/signoff/$(1) --level $(1) --out $$($(1)_OUT) \
-	  --layout $$($(1)_LAYOUT).def --layout $$($(1)_GDS)
+	  --layout $$($(1)_LAYOUT).def --layout $$($(1)_GDS) --slew-dir $(SLEW_DIR) --spares $$($(1)_SPARES)
 
 # The manifest is written afresh on every run, since the commit and the
 # state of the tree can change without any file of the folder changing.
@@ -396,10 +407,10 @@ $(GRADE_OUT)/check_sdc.log: $(GRADE_VIEWS) $(dfb-90_SHARED_VIEWS) scripts/check_
 
 # The run must be of the grade, on the DEF and GDS of dfb.
 $(GRADE_OUT)/results.rst $(GRADE_OUT)/report.json &: build/signoff/dfb-90/report.json scripts/handoff_results.py \
-  $(dfb_LAYOUT).def $(dfb_GDS)
+  $(dfb_LAYOUT).def $(dfb_GDS) $(call slew_logs,dfb-90) $(dfb_SPARES)
 	@mkdir -p $(@D)
 	python3 scripts/handoff_results.py --run build/signoff/dfb-90 --level dfb-90 --out $(GRADE_OUT) \
-	  --layout $(dfb_LAYOUT).def --layout $(dfb_GDS)
+	  --layout $(dfb_LAYOUT).def --layout $(dfb_GDS) --slew-dir $(SLEW_DIR) --spares $(dfb_SPARES)
 
 $(GRADE_OUT)/MANIFEST.txt: $(GRADE_OUT)/check_views.log $(GRADE_OUT)/check_sdc.log $(GRADE_OUT)/results.rst \
   $(dfb-90_SHARED_VIEWS) scripts/handoff_manifest.py FORCE
@@ -431,6 +442,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v
 	signoff run signoff/dfb.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb
 	$(MAKE) check-floorplan
+	$(MAKE) $(SPARE_DIR)/spares.rpt spare-image
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) xcheck XSIM_NETLIST=$(FLOW_DIR)/final.v
@@ -444,6 +456,7 @@ signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v
 	$(MAKE) eco
 	signoff run signoff/dfb_flight.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb-flight
 	$(MAKE) check-hold-share
+	$(MAKE) $(SPARE_DIR)/flight/spares.rpt
 	$(MAKE) check-sram-slew-flight
 	$(MAKE) port-report PORT_DIR=build/ports/dfb-flight PORT_LAYOUT=$(ECO_DIR)/flight.def \
 	  PORT_PARASITICS=build/signoff/dfb-flight/parasitics PORT_SDC=constraints/flight_func.sdc
@@ -596,7 +609,6 @@ check-hold-share-fails: $(ECO_DIR)/flight.def
 # nominal and fast with min RC, one session each.
 SLEW_RC    := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 SLEW_MODES := func shift capture
-SLEW_DIR   := build/slew
 
 $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef): $(SLEW_DIR)/dfb_%.spef: $(call hash,$(FLOW_DIR)/11_finish.def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(@D)
@@ -634,3 +646,98 @@ check-sram-slew-90: $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef)
 	@$(call slew_check,dfb-90,dfb,$(FLOW_DIR)/11_finish.def,$(foreach mode,$(SLEW_MODES),$(mode):$(GRADE_SDC_$(mode))))
 
 .PHONY: check-sram-slew check-sram-slew-flight check-sram-slew-90
+
+# ============================================================================
+# Rebuild of the base layout
+# ============================================================================
+BASE_FILE  ?= flow/base.txt
+BASE_DIR   := build/base
+BASE_FLOW  := $(BASE_DIR)/build/flow
+BASE_CHECK := python3 scripts/check_base.py
+
+# The inner make gets none of this make's flags or overrides, so that the
+# base tree runs with its own settings. Only the CPUs are handed down.
+BASE_MAKE   = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(BASE_DIR)/src
+
+# The commit of flow/base.txt is exported into an empty folder and built
+# there to GDS by its own Makefile, with its own build folder. The tools
+# and the kit are compared first, because any other version gives other
+# files, then the SHA-256 of the DEF and the GDS.
+base:
+	@mkdir -p $(BASE_DIR)
+	commit=$$($(BASE_CHECK) commit --base $(BASE_FILE)) || { echo "$$commit"; exit 1; }; echo $$commit > $(BASE_DIR)/commit.txt
+	rm -rf $(BASE_DIR)/src $(BASE_DIR)/build
+	mkdir -p $(BASE_DIR)/src $(BASE_DIR)/build
+	git archive --format=tar $$(cat $(BASE_DIR)/commit.txt) | tar -x -C $(BASE_DIR)/src
+	ln -s $$(realpath $(BASE_DIR)/build) $(BASE_DIR)/src/build
+	$(BASE_MAKE) -s tool-versions > $(BASE_DIR)/tools.txt
+	$(BASE_CHECK) environment --base $(BASE_FILE) --tools $(BASE_DIR)/tools.txt
+	$(BASE_MAKE) gds CPUS=$(CPUS) > $(BASE_DIR)/gds.log 2>&1 || { tail -20 $(BASE_DIR)/gds.log; exit 1; }
+	$(BASE_CHECK) compare --base $(BASE_FILE) --tools $(BASE_DIR)/tools.txt \
+	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds
+
+# flow/base.txt from the release build, for the commit that it was made at
+base-record: $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/dfb.gds
+	@test -n "$(BASE_COMMIT)" || { echo "base-record: give BASE_COMMIT, the commit of the release build"; exit 1; }
+	@mkdir -p $(BASE_DIR)
+	$(MAKE) -s --no-print-directory tool-versions > $(BASE_DIR)/tools_record.txt
+	$(BASE_CHECK) record --commit $$(git rev-parse --verify $(BASE_COMMIT)^{commit}) --tools $(BASE_DIR)/tools_record.txt \
+	  --def $(FLOW_DIR)/11_finish.def --gds $(FLOW_DIR)/dfb.gds > flow/base.txt.new
+	mv flow/base.txt.new flow/base.txt
+
+# The comparison must pass on a record of the rebuilt files and fail once
+# the GDS hash of that record is changed.
+base-fails:
+	@test -f $(BASE_FLOW)/dfb.gds || { echo "base-fails: no rebuilt base, run make base first"; exit 1; }
+	$(BASE_CHECK) record --commit $$(cat $(BASE_DIR)/commit.txt) --tools $(BASE_DIR)/tools.txt \
+	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds > $(BASE_DIR)/right_base.txt
+	$(BASE_CHECK) compare --base $(BASE_DIR)/right_base.txt --tools $(BASE_DIR)/tools.txt \
+	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds
+	awk '$$1 == "gds" { $$2 = substr($$2, 2) substr($$2, 1, 1) } 1' $(BASE_DIR)/right_base.txt > $(BASE_DIR)/wrong_base.txt
+	! $(BASE_CHECK) compare --base $(BASE_DIR)/wrong_base.txt --tools $(BASE_DIR)/tools.txt \
+	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds > $(BASE_DIR)/wrong_base.log
+	grep '^FAIL gds: ' $(BASE_DIR)/wrong_base.log
+
+.PHONY: base base-record base-fails
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+SPARE_DEF   ?= $(FLOW_DIR)/11_finish.def
+SPARE_GDS   ?= $(FLOW_DIR)/dfb.gds
+SPARE_LIMIT ?= 200
+SPARE_DIR   := build/spares
+SPARE_RUN    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT) \
+                 --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                 $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
+
+# inventory by kind and cluster, reach from the registers and area share,
+# of the engineering revision and of the flight revision
+spare-report: $(SPARE_DIR)/spares.rpt $(SPARE_DIR)/flight/spares.rpt
+
+$(SPARE_DIR)/spares.rpt: $(FLOW_DIR)/11_finish.def scripts/report_spares.py | $(VIEWS)
+	$(SPARE_RUN) --def $(FLOW_DIR)/11_finish.def --out $@
+
+$(SPARE_DIR)/flight/spares.rpt: $(ECO_DIR)/flight.def scripts/report_spares.py | $(VIEWS)
+	$(SPARE_RUN) --def $(ECO_DIR)/flight.def --out $@
+
+# The report must fail on the layout with the output of one spare inverter
+# joined to its cluster's tie net.
+spare-report-fails: $(SPARE_DEF) | $(VIEWS)
+	@mkdir -p $(SPARE_DIR)
+	sed 's/^\( *- spare_c00_lo_0 \)/\1( spare_c00_inv_0 Y ) /' $(SPARE_DEF) > $(SPARE_DIR)/output_joined.def
+	! $(SPARE_RUN) --def $(SPARE_DIR)/output_joined.def --out $(SPARE_DIR)/output_joined.rpt > $(SPARE_DIR)/output_joined.log
+	grep '^FAIL output spare_c00_inv_0/Y is connected to net spare_c00_lo_0$$' $(SPARE_DIR)/output_joined.log
+
+# layout picture with every spare and cluster marked
+spare-image: $(SPARE_DIR)/spares.png
+
+$(SPARE_DIR)/spares.png: $(SPARE_DEF) $(SPARE_GDS) scripts/spare_image.py
+	@mkdir -p $(@D)
+	taskset -c $(CPUS) klayout -zz -r scripts/spare_image.py -rd gds=$(SPARE_GDS) -rd source=$(SPARE_DEF) -rd out=$@
+
+# picture for the integration notes, reduced
+doc/spares.png: $(SPARE_DIR)/spares.png
+	convert $< -resize 800x -colors 64 $@
+
+.PHONY: spare-report spare-report-fails spare-image

@@ -196,3 +196,76 @@ The view check holds the die, the DEF pins and the LEF pin shapes of the
 flight revision equal to those of the engineering revision. The antenna
 figures of a few input pins differ, where the ECO resized the cell behind
 the pin, so each revision's own LEF must be used.
+
+8 Base Layout Rebuild
+=====================
+
+A metal-only change is made on the base layout exactly as it was released.
+The routed database is not committed, so the base is rebuilt from the
+committed files when the change is made, and the rebuild must give the
+released DEF and GDS byte for byte. ``flow/base.txt`` records the base and
+``make base`` rebuilds and compares it. The fields of ``flow/base.txt`` are
+listed below.
+
+============  ==============================================================
+Field         Contents
+============  ==============================================================
+``commit``    commit of the base release
+``def``       SHA-256 of ``build/flow/11_finish.def``
+``gds``       SHA-256 of ``build/flow/dfb.gds``
+``tools``     SHA-256 of the output of ``make tool-versions``, the versions
+              of the synthesis, layout, simulation and equivalence tools
+              (``tools/README.rst``)
+``klayout``   KLayout version, which writes the GDS
+``openroad``  OpenROAD version, which extracts the wires inside the flow
+``kit``       SHA-256 of the kit files that ``make gds`` reads: the sky130hd
+              platform, the sky130_fd_sc_hd Liberty and GDS files, the SRAM
+              macros and the three extraction rule files of sky130A
+============  ==============================================================
+
+``make base-record BASE_COMMIT=<commit>`` writes the file from the release
+build of that commit. ``make base`` then runs the following steps, and
+stops at the first step that fails.
+
+1. The commit is exported with ``git archive`` into ``build/base/src``,
+   whose ``build`` link points to the empty folder ``build/base/build``.
+2. The tool versions of that tree and the kit are compared with the file.
+   A difference stops the rebuild, because other versions give other files.
+3. That tree's own ``make gds`` runs with its own Makefile and settings.
+   Only the CPU set (``CPUS``) is handed down.
+4. The SHA-256 of the rebuilt DEF and GDS are compared with the file,
+   and each difference is printed on a line starting ``FAIL``.
+
+``make base-fails`` shows the comparison failing on a changed GDS hash.
+The GDS is written without dates (``scripts/def_to_gds.py``), because
+KLayout otherwise dates the library and every structure with the time of
+writing, and two streams of the same DEF would then differ.
+
+The rebuild is only exact when nothing outside the commit changes. The
+tool versions and the kit must be those of the file, which a replaced or
+updated machine may not have. The thread count is part of the committed
+flow (8 threads, set in ``flow/setup.tcl`` and in the synthesis script)
+and must not be overridden, since exact rebuilds have been made at that
+count only. The CPU set may differ from the release build's.
+
+The base of the next change is given below. Its figures are placeholders
+until the release build that carries the spare cells has been recorded.
+
+=================================  ==========================================
+Figure                             Base
+=================================  ==========================================
+Commit                             (from ``make base-record``)
+DEF SHA-256                        (from ``make base-record``)
+GDS SHA-256                        (from ``make base-record``)
+Spare cells and clusters           (from ``make spare-report`` on the base)
+Rebuild time of ``make base``      (from the first ``make base`` of the base)
+=================================  ==========================================
+
+The change itself starts from ``build/base/build/flow/11_finish.def`` and
+the database beside it. It connects spare cells (``make spare-report``
+lists them by kind and cluster) and rewires only metal. Its sign-off
+configuration names the same DEF as the start of its ``[frozen]`` check,
+with ``base_layers``, ``pins``, ``pin_order`` and ``outline`` kept, so
+that any cell that is added, moved or resized fails sign-off.
+The RTL change is a patch in ``eco/`` that make applies to a copy, so the
+base commit still rebuilds the base.

@@ -69,5 +69,11 @@ for number in (67, 68, 69, 70, 71, 72):
     top.shapes(drawing).insert(region)
     copied += region.count()
 
-layout.write(out)
+# KLayout dates the library and every structure with the time of writing
+# unless told not to. The file is written without dates, so that a rebuild
+# of the same DEF gives the same bytes and can be compared by its SHA-256.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(out)
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"def_to_gds: {top.name}, {layout.cells()} cells, {copied} pin shapes copied to metal, wrote {out}")

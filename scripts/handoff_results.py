@@ -26,6 +26,9 @@ parser.add_argument("--corners", default=os.environ.get("VIEW_CORNERS", ""))
 parser.add_argument("--rails", default="VDD VSS")
 parser.add_argument("--layout", action="append", default=[],
                     help="a file that the run must have read, as it stands now")
+parser.add_argument("--slew-dir", required=True, help="logs of the slew check, LEVEL_CORNER_MODE.log")
+parser.add_argument("--slew-level", help="LEVEL of the slew logs, by default the run's level")
+parser.add_argument("--spares", required=True, help="spare report of the level's layout")
 args = parser.parse_args()
 
 modes = args.modes.split()
@@ -161,6 +164,41 @@ for mode in modes:
         electrical[mode, corner] = row
 
 # ============================================================================
+# Largest transition
+# ============================================================================
+
+# Sign-off ranks pins by slack against each pin's own limit, so its worst
+# pin is an SRAM address pin, which the kit's view limits to 0.04 ns. The
+# largest transition of the design is read from the slew check's logs
+# (make check-sram-slew), which cover every pin and signal port. A log
+# must give the run's figure where both name the same SRAM pin, and its
+# largest transition can never lie below the run's worst pin.
+slew_level = args.slew_level or args.level or report["name"]
+largest = {}
+for mode in modes:
+    for corner in corners:
+        path = os.path.join(args.slew_dir, f"{slew_level}_{corner}_{mode}.log")
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(f"cannot read {path} (make check-sram-slew writes it): {error}")
+        if not re.search(r"^PASS$", text, re.M):
+            fail(f"the slew check in {path} did not pass")
+        top = parse(rf"(?m)^largest slew {corner} {mode} ([0-9.]+) ns at (\S+)$", text, f"largest slew in {path}")
+        sram = parse(rf"(?m)^sram slew {corner} {mode}: .* worst ([0-9.]+) ns at (\S+) \(limit", text,
+                     f"SRAM slew in {path}")
+        value, pin = float(top.group(1)), top.group(2)
+        _, run_pin, run_slew, _, limit = electrical[mode, corner]["slew"]
+        if value < run_slew - 0.001:
+            fail(f"{path} gives a largest transition of {value} ns, below the run's {run_slew} ns at {run_pin}")
+        if sram.group(2) == run_pin and abs(float(sram.group(1)) - run_slew) > 0.001:
+            fail(f"{path} gives {sram.group(1)} ns at {run_pin}, the run {run_slew} ns: "
+                 f"the log is not of this layout")
+        if value > limit:
+            fail(f"{path} gives {value} ns at {pin}, over sign-off's limit of {limit} ns")
+        largest[mode, corner] = (value, pin, limit, path)
+
+# ============================================================================
 # Clock insertion delay and skew
 # ============================================================================
 
@@ -249,16 +287,29 @@ text = [
             f"{timing[mode, corner]['setup'][3]} / {timing[mode, corner]['hold'][3]}"]
            for mode in modes for corner in corners]),
     "",
-    "3 Slew and Capacitance",
-    "======================",
+    "3 Transition and Capacitance",
+    "============================",
     "",
-    "The worst pin of each mode and corner against its limit is listed below, "
-    "as the report's electrical check gives it.",
+    "The largest transition of the design in each mode and corner is listed below, "
+    "with its pin and the limit that the run's electrical check states there. It is "
+    "read over every pin and signal port by the slew check, on the final layout's "
+    f"extracted wires (``{os.path.normpath(args.slew_dir)}/{slew_level}_CORNER_MODE.log``).",
     "",
-    table(["Mode", "Corner", "Slew (ns)", "Limit", "Pin", "Cap (fF)", "Limit", "Pin"],
-          [[mode, corner,
-            f"{electrical[mode, corner]['slew'][2]:.4f}", f"{electrical[mode, corner]['slew'][4]:g}",
-            electrical[mode, corner]["slew"][1],
+    table(["Mode", "Corner", "Largest transition (ns)", "Limit (ns)", "Pin"],
+          [[mode, corner, f"{largest[mode, corner][0]:.3f}", f"{largest[mode, corner][2]:.1f}",
+            largest[mode, corner][1]]
+           for mode in modes for corner in corners]),
+    "",
+    "The run's electrical check ranks pins by slack against each pin's own limit. "
+    "Its least-slack pin for transition, which need not be the pin of the largest "
+    "transition, and its worst pin for capacitance are listed below as the report "
+    "gives them. The SRAM address and mask pins lead the transition ranking, because "
+    "the kit's view limits them to 0.04 ns, and the run holds them to the limit shown.",
+    "",
+    table(["Mode", "Corner", "Least-slack transition pin", "Slew (ns)", "Limit", "Cap (fF)", "Limit",
+           "Capacitance pin"],
+          [[mode, corner, electrical[mode, corner]["slew"][1],
+            f"{electrical[mode, corner]['slew'][2]:.4f}", f"{electrical[mode, corner]['slew'][4]:.1f}",
             f"{electrical[mode, corner]['capacitance'][2]:.3f}", f"{electrical[mode, corner]['capacitance'][4]:g}",
             electrical[mode, corner]["capacitance"][1]]
            for mode in modes for corner in corners]),
@@ -286,6 +337,37 @@ text = [
            for rail, values in drops.items()]),
     "",
 ]
+
+# The spare report's inventory, reach and area sections are copied as
+# they stand, after a check that the report passed on this level's DEF.
+try:
+    spare_text = open(args.spares).read()
+except OSError as error:
+    fail(f"cannot read {args.spares}: {error}")
+spare_layout = re.match(r"Spare cells of (\S+)\n", spare_text)
+if not spare_layout:
+    fail(f"{args.spares} does not name its layout")
+if args.layout and os.path.normpath(spare_layout.group(1)) not in [os.path.normpath(path) for path in args.layout]:
+    fail(f"{args.spares} is of {spare_layout.group(1)}, not of {', '.join(args.layout)}")
+spare_sections = re.findall(r"^={10,}\n([^\n]+)\n={10,}\n(.*?)(?=^={10,}\n|\Z)", spare_text, re.S | re.M)
+spare_wanted = ["Inventory by kind", "Reach from the registers", "Area"]
+spare_found = {heading: body.strip("\n") for heading, body in spare_sections}
+missing = [heading for heading in spare_wanted if heading not in spare_found]
+if missing:
+    fail(f"{args.spares} has no section {', '.join(missing)}")
+text += [
+    "6 Spare Cells",
+    "=============",
+    "",
+    "The spare cells of the layout, for a metal-only change, are listed below as "
+    f"``scripts/report_spares.py`` gives them for ``{spare_layout.group(1)}``. "
+    "Distances are from each register to the nearest spare of a kind, in um.",
+    "",
+]
+for heading in spare_wanted:
+    text += [f"**{heading}**", "", "::", ""]
+    text += ["  " + line if line else "" for line in spare_found[heading].splitlines()]
+    text += [""]
 
 os.makedirs(args.out, exist_ok=True)
 target = os.path.join(args.out, "results.rst")

@@ -54,7 +54,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "the kit view limits address and mask slew to 0.04 ns, which no cell of the library drives; the specification limits every SRAM input to 0.5 ns at the slow corner, which the flow holds through its view copy and make check-sram-slew reads at each corner and mode"
+reason = "the kit view limits address and mask slew to 0.04 ns, which no cell of the library drives; the specification limits every SRAM input to 0.5 ns at the slow corner, which the flow holds through its view copy and make check-sram-slew-flight reads at each corner and mode"
 
 # ============================================================================
 # Scan
