@@ -325,6 +325,46 @@ the next table in the same form.
        outline is kept as it was.
      - Runs 012 and 015
 
+2.3 Release 1.1 Review
+----------------------
+
+The hand-off of release 1.1 (runs 011 to 016) was read again, and cases J1
+and J2 are listed in the next table. Runs 017 and 019 hold the figures
+after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The largest transition of the engineering layout, 1.296 ns at ss on
+       the ``scan_in[4]`` net (``hold7045/A``), came from an input buffer
+       that timing repair had sized down to a buf_1, driving 527 um alone.
+       The flow repaired transitions only to 1.35 ns, 10% inside the
+       1.5 ns limit, with no room for crosstalk.
+     - moderate
+     - Timing repair may not resize a port buffer, and a hold cell on a
+       port net is moved to the register that it feeds. Transitions are
+       repaired to 1.2 ns (20% margin), also after timing repair, and
+       setup repair leaves the nets into SRAM inputs alone.
+     - ``make check-sram-slew`` and ``make port-report``, runs 017 and 019
+   * - J2
+     - The hand-off results listed the pin with the least slack against its
+       own limit as the transition figure, not the largest transition, and
+       the macro-pin reason of ``dfb-90`` named ``make check-sram-slew``
+       where the grade's check is ``make check-sram-slew-90``. The flight
+       configuration named ``make check-sram-slew`` in the same way.
+     - minor
+     - The results list the largest transition per mode and corner from the
+       slew check, with the least-slack pin in a table of its own. Both
+       reasons name their level's check.
+     - ``make handoff``, run 019
+
 3 Notes
 =======
 

@@ -938,6 +938,84 @@ holds four macros (2,626 um with five channels, in a 3,004 um core). The first a
 the taps and gave 47.1% instead of 46%, so the core is sized with them. These
 are review cases R3 and R10 in ``doc/design_review.rst``.
 
+11.5 Spare Cells
+----------------
+
+The engineering revision carries spare cells, so that a functional fix after
+tape-out can be made in metal and vias alone. A fix of that kind changes a few
+control or status registers with their reset, their next-state logic, a bit
+of a read multiplexer and a wire across the spine. The mix follows the
+netlist, in which the registers with a reset (``sdfrtp``) hold the control
+state, NAND2, NOR2 and the AOI21 and OAI21 gates are the most used logic
+cells, and the read path is built of 2:1 multiplexers. One set of spares is
+given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 8 46
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - dff
+     - sky130_fd_sc_hd__sdfrtp_1
+     - 2
+     - register with asynchronous reset, scan type of the design
+   * - nand2
+     - sky130_fd_sc_hd__nand2_1
+     - 2
+     - next-state and decode logic
+   * - nor2
+     - sky130_fd_sc_hd__nor2_1
+     - 2
+     - next-state and decode logic
+   * - inv
+     - sky130_fd_sc_hd__inv_2
+     - 2
+     - polarity, small drive
+   * - aoi21
+     - sky130_fd_sc_hd__a21oi_1
+     - 1
+     - AND-OR term
+   * - oai21
+     - sky130_fd_sc_hd__o21ai_1
+     - 1
+     - OR-AND term
+   * - mux2
+     - sky130_fd_sc_hd__mux2_1
+     - 1
+     - one bit of a read multiplexer
+   * - buf
+     - sky130_fd_sc_hd__buf_8
+     - 1
+     - a wire of a millimetre
+
+A routed millimetre of met2 or met3 loads its driver with about 0.33 pF (an
+SRAM address net of 517 um carried 0.172 pF), on which buf_8 gives a
+transition of about 0.8 ns at ss, inside the 1.2 ns aim of the transition
+repair.
+
+Clusters are sited from the placed registers. A greedy cover takes sites at
+registers until every register lies within 150 um of one, and sites closer
+than 50 um are merged, so that no register is farther than 200 um from a
+cluster once legalization has spread the cells. Every standard cell counts
+for its nearest cluster, and a cluster gets one set for each 900 such
+cells, at least one. The dense logic of the middle band so gets up to three
+sets a cluster, and the spares come to about 1.5% of the standard cells.
+
+Each set has a tie cell (``conb_1``) whose low output holds every input of
+the set, clock and reset pins included, so the spare flops stay in reset and
+off the clock trees. Outputs are left open. The spares are named
+``spare_c<cluster>_<kind>_<index>`` and their ties ``spare_c<cluster>_tie_<index>``
+on nets ``spare_c<cluster>_lo_<index>``. The gates are kept from repair; the
+flops are not, since the tree builder refuses a kept flop, and timing repair
+leaves them alone because they have no timed path. The floorplan check
+requires each spare flop to be off the chains with its clock on a tie net,
+the hold-share check leaves the spares out of the design's cell area, and
+the flow's endpoint check allows the spare flops as the only unclocked
+registers besides the reset synchronizers' first stages.
+
 12 Power
 ========
 
@@ -981,7 +1059,12 @@ Setup is checked at ss_100C_1v60 with maximum RC and hold also at
 ff_n40C_1v95 with minimum RC, with 5% OCV. Setup uncertainty is 0.4 ns and
 hold uncertainty 40 ps in the engineering revision. The SRAMs have typical
 Liberty only and are derated by 10%, so every SRAM figure is an estimate. The
-maximum transition on core nets is 1.5 ns.
+maximum transition on core nets is 1.5 ns. The flow repairs transitions to
+1.2 ns, 20% inside the limit, which leaves room for the difference between
+its extraction and sign-off's and for crosstalk, which no check measures.
+Port buffers are sized for their nets by that repair alone. Timing repair
+may not resize them, and a hold cell on a port net is placed at the register
+that it feeds, so that the long net keeps its driver.
 
 Every SRAM input pin is limited to 0.5 ns of transition at ss_100C_1v60, in
 both revisions. The macro's Liberty characterizes the address and mask pins
