@@ -2,52 +2,52 @@ name,figure,value
 dfb,bench_channels,64
 dfb,bench_intend_latency_clocks,30
 dfb,bench_spectrum_clocks,64
-dfb,cell_area_um2,462121
+dfb,cell_area_um2,486373
 dfb,clocks_per_spectrum_channel,1
 dfb,core_area_um2,5.6336e+06
 dfb,die_area_um2,5.78379e+06
 dfb,excepted_endpoints,2624
 dfb,exceptions,9
-dfb,hold_slack_ns,0.13711
+dfb,hold_slack_ns,0.132235
 dfb,max_delays_ns,11.1
 dfb,period_ns,13.333
-dfb,power_mw,115.222
-dfb,setup_slack_ns,3.6538
+dfb,power_mw,116.472
+dfb,setup_slack_ns,3.5257
 dfb,synth_cells,37354
 dfb,timed_endpoints,47390
-dfb,wire_length_um,2.02231e+06
+dfb,wire_length_um,2.04273e+06
 dfb-90,bench_channels,64
 dfb-90,bench_intend_latency_clocks,30
 dfb-90,bench_spectrum_clocks,64
-dfb-90,cell_area_um2,462121
+dfb-90,cell_area_um2,486373
 dfb-90,clocks_per_spectrum_channel,1
 dfb-90,core_area_um2,5.6336e+06
 dfb-90,die_area_um2,5.78379e+06
 dfb-90,excepted_endpoints,2624
 dfb-90,exceptions,9
-dfb-90,hold_slack_ns,0.13711
+dfb-90,hold_slack_ns,0.132235
 dfb-90,max_delays_ns,11.1
 dfb-90,period_ns,11.111
-dfb-90,power_mw,137.166
-dfb-90,setup_slack_ns,1.4318
+dfb-90,power_mw,138.634
+dfb-90,setup_slack_ns,2.07967
 dfb-90,synth_cells,37354
 dfb-90,timed_endpoints,47390
-dfb-90,wire_length_um,2.02231e+06
+dfb-90,wire_length_um,2.04273e+06
 dfb-flight,bench_channels,64
 dfb-flight,bench_intend_latency_clocks,30
 dfb-flight,bench_spectrum_clocks,64
-dfb-flight,cell_area_um2,462146
+dfb-flight,cell_area_um2,486946
 dfb-flight,clocks_per_spectrum_channel,1
 dfb-flight,core_area_um2,5.6336e+06
 dfb-flight,die_area_um2,5.78379e+06
-dfb-flight,eco_changed_cells,13
+dfb-flight,eco_changed_cells,170
 dfb-flight,excepted_endpoints,2624
 dfb-flight,exceptions,9
-dfb-flight,hold_slack_ns,0.104859
+dfb-flight,hold_slack_ns,0.113059
 dfb-flight,max_delays_ns,11.1
 dfb-flight,period_ns,13.333
-dfb-flight,power_mw,115.223
-dfb-flight,setup_slack_ns,3.6538
+dfb-flight,power_mw,116.488
+dfb-flight,setup_slack_ns,3.52481
 dfb-flight,synth_cells,37354
 dfb-flight,timed_endpoints,47390
-dfb-flight,wire_length_um,2.02239e+06
+dfb-flight,wire_length_um,2.04376e+06
