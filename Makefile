@@ -583,6 +583,100 @@ clean-eco:
 .PHONY: eco clean-eco
 
 # ============================================================================
+# Metal-only ECO on the spare cells
+# ============================================================================
+export ECO_METAL_DIR := build/eco_metal
+ECO_CHANGE          ?= eco/metal/rehearsal.tcl
+ECO_METAL_OUT       := $(ECO_METAL_DIR)/dfb.def $(ECO_METAL_DIR)/dfb.v $(ECO_METAL_DIR)/dfb.gds
+
+# A metal fix changes wires and vias from mcon to met3 only. The spare
+# cells' inputs are li1 pins, so they are reached through new mcon cuts,
+# while li1 itself must stay as drawn.
+ECO_METAL_LAYERS    := mcon met1 via met2 via2 met3
+
+eco_metal_hash = $(addprefix $(ECO_METAL_DIR)/hash/,$(addsuffix .sha256,$(1)))
+
+$(ECO_METAL_DIR)/hash/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# The base is the signed-off layout as it stands, DEF and GDS, hashed here
+# without a prerequisite on the layout stages, as for the flight ECO.
+ECO_METAL_BASE_HASH := $(ECO_METAL_DIR)/hash/base.sha256
+
+$(ECO_METAL_BASE_HASH): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/dfb.gds $(VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# The name of the change is kept, so that another change given on the
+# command line remakes the outputs even when its file is older.
+$(ECO_METAL_DIR)/change.name: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_CHANGE) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+eco-metal: $(ECO_METAL_OUT) $(ECO_METAL_DIR)/base.def
+
+# The base DEF is kept beside the ECO as the start of its frozen check.
+$(ECO_METAL_DIR)/base.def: $(ECO_METAL_BASE_HASH)
+	cp $(FLOW_DIR)/11_finish.def $@
+
+$(ECO_METAL_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_METAL_OUT) &: $(ECO_METAL_DIR)/base.def $(ECO_METAL_DIR)/change.name $(ECO_METAL_DIR)/sky130hd.lyt \
+  $(call eco_metal_hash,$(ECO_CHANGE) flow/eco_metal.tcl flow/config.tcl scripts/def_to_gds.py)
+	@mkdir -p $(ECO_METAL_DIR)/logs
+	set -o pipefail; ECO_BASE_DEF=$(ECO_METAL_DIR)/base.def ECO_CHANGE=$(ECO_CHANGE) THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal.log
+
+# CHANGE: the stage run on a bad change in its own folder, log kept
+eco_metal_bad = ! ECO_METAL_DIR=$(ECO_METAL_DIR)/bad ECO_BASE_DEF=$(ECO_METAL_DIR)/base.def \
+  ECO_CHANGE=tests/cases/$(1).tcl THREADS=$(THREADS) $(PNR_RUN) flow/eco_metal.tcl \
+  > $(ECO_METAL_DIR)/bad/$(1).log 2>&1
+
+# The stage must stop on a change that moves a cell (the rehearsal with its
+# spare one site to the east) and on one that drops the wire of a held net
+# (the rehearsal without the wire of net432).
+eco-metal-fails: $(ECO_METAL_DIR)/base.def
+	@mkdir -p $(ECO_METAL_DIR)/bad
+	$(call eco_metal_bad,eco_metal_moved_spare)
+	grep 'eco_metal: change' $(ECO_METAL_DIR)/bad/eco_metal_moved_spare.log
+	grep -q 'eco_metal: change: 1 of cells differ from the base' $(ECO_METAL_DIR)/bad/eco_metal_moved_spare.log
+	$(call eco_metal_bad,eco_metal_lost_wire)
+	grep 'eco_metal: routing' $(ECO_METAL_DIR)/bad/eco_metal_lost_wire.log
+	grep -q 'eco_metal: routing: 1 of shapes differ from the base, such as net432' \
+	  $(ECO_METAL_DIR)/bad/eco_metal_lost_wire.log
+
+# base GDS against the ECO's, layer by layer
+eco-metal-masks: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
+	@mkdir -p $(ECO_METAL_DIR)/logs
+	set -o pipefail; klayout -zz -r scripts/compare_masks.py -rd base=$(FLOW_DIR)/dfb.gds \
+	  -rd eco=$(ECO_METAL_DIR)/dfb.gds -rd allowed="$(ECO_METAL_LAYERS)" 2>&1 | tee $(ECO_METAL_DIR)/logs/masks.log
+
+# The comparison must fail on a copy of the ECO's GDS with one met4 shape
+# added at the middle of the die.
+eco-metal-masks-fails: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
+	@mkdir -p $(ECO_METAL_DIR)/bad
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.top_cell(); center = top.bbox().center(); \
+	  top.shapes(layout.layer(71, 20)).insert(db.Box(center.x, center.y, center.x + 10000, center.y + 300)); \
+	  layout.write(sys.argv[2])' $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_DIR)/bad/met4_added.gds
+	! klayout -zz -r scripts/compare_masks.py -rd base=$(FLOW_DIR)/dfb.gds \
+	  -rd eco=$(ECO_METAL_DIR)/bad/met4_added.gds -rd allowed="$(ECO_METAL_LAYERS)" \
+	  > $(ECO_METAL_DIR)/bad/masks.log 2>&1
+	grep 'NOT ALLOWED\|compare_masks: layers' $(ECO_METAL_DIR)/bad/masks.log
+	grep -q 'layers outside the allowed list changed: .*met4' $(ECO_METAL_DIR)/bad/masks.log
+
+clean-eco-metal:
+	rm -rf $(ECO_METAL_DIR)
+
+.PHONY: eco-metal eco-metal-fails eco-metal-masks eco-metal-masks-fails clean-eco-metal
+
+# ============================================================================
 # Hold buffer share
 # ============================================================================
 HOLD_SHARE_RUN = python3 scripts/check_hold_share.py --synth $(SYNTH_DIR)/dfb.v \

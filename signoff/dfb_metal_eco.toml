@@ -1,0 +1,133 @@
+# ============================================================================
+# dfb_metal_eco.toml : sign-off configuration of the metal-only ECO
+# ============================================================================
+
+include = "signoff/dfb.limits.toml"
+name    = "dfb-metal-eco"
+design  = "design.json"
+
+# The change keeps the logic, so the synthesized netlist of the base
+# revision stays the reference for equivalence.
+[files]
+synth = "build/synth/dfb.v"
+def   = "build/eco_metal/dfb.def"
+gds   = "build/eco_metal/dfb.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ============================================================================
+# Metal-only change against the base revision
+# ============================================================================
+# li1 and mcon are left out of the layers, because the check counts every
+# new li1-to-met1 via as a change on both. make eco-metal-masks holds li1
+# to the base on the flat GDS.
+[frozen]
+start  = "build/eco_metal/base.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["met4", "via3", "via4", "met5"]
+reason = "a fix after tape-out may change only wires and vias from mcon to met3, on spare cells that the base layout already holds, so every cell, fill cell and place, the pins, the outline, and the met4, via3, via4 and met5 masks stay as in the base"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The LEF copies add gate areas to the SRAM inputs, which the kit's LEF lacks,
+# so that antenna repair protects the nets into them.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the kit view limits address and mask slew to 0.04 ns, which no cell of the library drives; the specification limits every SRAM input to 0.5 ns at the slow corner, which the flow holds through its view copy and make check-sram-slew reads at each corner and mode"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req"]
+reason = "APB request level, synchronized in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack"]
+reason = "core acknowledge level, synchronized in the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "held stable from the request until the acknowledge, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge"
+
+# core reset into the APB domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_apb.u_core_reset.stage1"]
+reason = "core reset state, synchronized on both edges in the APB domain"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only with both clocks stopped"
+
+# test mode
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "set before the clocks start and held for the whole test or mission"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The slave starts a transfer on apb_psel in either phase, so that one whose
+# setup cycle falls while the APB reset synchronizer releases is still
+# served. apb_penable then carries nothing that the slave needs.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave starts a transfer on apb_psel in the setup or the access phase, so apb_penable is not read"
