@@ -197,7 +197,52 @@ flight revision equal to those of the engineering revision. The antenna
 figures of a few input pins differ, where the ECO resized the cell behind
 the pin, so each revision's own LEF must be used.
 
-8 Base Layout Rebuild
+8 Spare Cells
+=============
+
+The engineering revision carries 648 spare cells in 33 clusters for a
+metal-only change after tape-out. The flight revision and the 90 MHz grade
+hold the same cells in the same places. The kinds are given in the next
+table (``make spare-report``, run 019).
+
+======  ===========================  =====  ===========  ===================
+Kind    Cell                         Count  Area (um2)   Farthest register
+                                                         (um)
+======  ===========================  =====  ===========  ===================
+dff     sky130_fd_sc_hd__sdfrtp_1      108       3378.2  164.4
+nand2   sky130_fd_sc_hd__nand2_1       108        405.4  159.8
+nor2    sky130_fd_sc_hd__nor2_1        108        405.4  158.6
+inv     sky130_fd_sc_hd__inv_2         108        405.4  157.6
+aoi21   sky130_fd_sc_hd__a21oi_1        54        270.3  162.8
+oai21   sky130_fd_sc_hd__o21ai_1        54        270.3  161.6
+mux2    sky130_fd_sc_hd__mux2_1         54        608.1  164.6
+buf     sky130_fd_sc_hd__buf_8          54        810.8  165.6
+tie     sky130_fd_sc_hd__conb_1         54        202.7  -
+======  ===========================  =====  ===========  ===================
+
+The last column is the largest distance from any register of the design to
+the nearest spare of that kind. Spares and ties take 6,756.5 um2, 1.39% of
+the standard-cell area. A cluster holds one to four sets of twelve spares
+and a tie cell per set. Every input of a set, clock and reset pins
+included, is on the low output of its tie cell, so the spare flops stay in
+reset and off the clock trees, and every output is open. The names are
+``spare_c<cluster>_<kind>_<index>``, the ties ``spare_c<cluster>_tie_<index>``
+on nets ``spare_c<cluster>_lo_<index>``. The hand-off results of each level
+list the inventory, the reach and the area share, and ``build/spares/``
+holds the report by cluster. The clusters are marked on the placement in
+the next figure (``make doc/spares.png``), numbered as in that report.
+
+.. image:: spares.png
+   :width: 800
+   :alt: spare-cell clusters of dfb
+
+A change is made with ``make eco-metal ECO_CHANGE=eco/metal/NAME.tcl`` on
+the rebuilt base (section 9). The stage routes the changed nets on met1 to
+met3 and holds every other wire, and ``make eco-metal-masks`` lists the
+masks that changed. A net whose wire reaches met4 or met5 cannot be changed
+by it.
+
+9 Base Layout Rebuild
 =====================
 
 A metal-only change is made on the base layout exactly as it was released.
@@ -248,17 +293,18 @@ flow (8 threads, set in ``flow/setup.tcl`` and in the synthesis script)
 and must not be overridden, since exact rebuilds have been made at that
 count only. The CPU set may differ from the release build's.
 
-The base of the next change is given below. Its figures are placeholders
-until the release build that carries the spare cells has been recorded.
+The base of the next change is given in the next table. It was recorded
+from the build of run 019's commit, and ``make base`` in a fresh clone
+rebuilt it with both files equal (run 019).
 
 =================================  ==========================================
 Figure                             Base
 =================================  ==========================================
-Commit                             (from ``make base-record``)
-DEF SHA-256                        (from ``make base-record``)
-GDS SHA-256                        (from ``make base-record``)
-Spare cells and clusters           (from ``make spare-report`` on the base)
-Rebuild time of ``make base``      (from the first ``make base`` of the base)
+Commit                             694047e6cdc350996cc3ebede435d59ade95a2e3
+DEF SHA-256                        e096315573f5bf1f...bbf2b4ed
+GDS SHA-256                        a7e2860e1b88b070...16bf7b6c
+Spare cells and clusters           648 spares, 54 tie cells, 33 clusters
+Rebuild time of ``make base``      3 min 14 s on three CPUs
 =================================  ==========================================
 
 The change itself starts from ``build/base/build/flow/11_finish.def`` and
