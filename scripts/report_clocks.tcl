@@ -72,9 +72,16 @@ foreach clock {core_clk apb_pclk} {
 # gates and muxes, down to the register and SRAM clock pins. The slew is
 # read at every input pin on the way, the sinks included. A register or
 # SRAM clock pin that no walk reaches fails the report, as a missing
-# reading does.
+# reading does. The spare flops have their clock pins tied low until an
+# ECO uses them, so they are left out, and one that a tree does reach
+# fails the report.
 set sinks [dict create]
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_c* [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   dict set sinks [get_full_name $pin] 1
 }
 
@@ -101,6 +108,9 @@ foreach clock {core_clk apb_pclk} {
     dict set visited $net_name 1
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set name [get_full_name $pin]
+      if {[string match spare_c* $name]} {
+        error "report_clocks: clock $clock reaches spare pin $name"
+      }
       set slew -1.0
       foreach edge {rise fall} {
         set value [get_property $pin slew_max_$edge]
@@ -148,6 +158,7 @@ foreach clock {core_clk apb_pclk} {
 if {[dict size $reached] != [dict size $sinks]} {
   error "report_clocks: the trees reach [dict size $reached] of [dict size $sinks] clock pins"
 }
+puts "report_clocks: $spares spare flop clock pins left out"
 puts $channel [format "%-10s %9d %9.1f  %s" all $all_count [expr {1000.0 * $all_slew}] $all_pin]
 
 # register and SRAM clock pins alone
