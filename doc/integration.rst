@@ -81,9 +81,9 @@ The block's VDD and VSS are met5 straps 1.6 um wide on a 27.2 um pitch
 that run the full width of the block. Their ends on the west and east edges
 are the supply pins. The chip's grid must meet these ends on met5, as the
 block's IR-drop analysis assumes. The block's own static drop on the
-workload is 0.268% of the supply at 75 MHz (4.83 mV on VDD, 4.81 mV on VSS)
-and 0.320% in the 90 MHz grade with 6 mW per SRAM (5.77 mV and 5.74 mV),
-measured with ideal supplies at the pins (run 015). The figures rest on the
+workload is 0.270% of the supply at 75 MHz (4.86 mV on VDD, 4.84 mV on VSS)
+and 0.322% in the 90 MHz grade with 6 mW per SRAM (5.80 mV and 5.78 mV),
+measured with ideal supplies at the pins (run 019). The figures rest on the
 SRAMs' typical power views and are estimates. The chip's share of the 3%
 budget is therefore the budget less the block's figure for the grade in
 use.
@@ -97,7 +97,7 @@ met1 to met5 for signals, so the chip must not route across it.
 ``core_clk`` (13.333 ns, or 11.111 ns in the 90 MHz grade) and ``apb_pclk``
 (40 ns) are asynchronous, and each has its own tree inside the block. Their
 insertion delays at each corner are given below (``make clock-report``,
-run 015), and they are the same for all three levels. The flight ECO leaves the
+run 019), and they are the same for all three levels. The flight ECO leaves the
 clock tree as it is, and the sign-off of each revision gives the same mean
 arrivals within 1 ps (``results.rst`` of each hand-off folder). The chip's
 clock tree should balance against these figures at the block's clock pins.
@@ -105,14 +105,16 @@ clock tree should balance against these figures at the block's clock pins.
 ==========  =============  ============  ==============  ============
 Clock       Corner         Mean (ns)     Spread (ns)     Sinks
 ==========  =============  ============  ==============  ============
-core_clk    ss_100C_1v60   4.539         4.320 to 4.645  7,387 flops
-core_clk    ss_100C_1v60   4.497         4.421 to 4.585  18 SRAM pins
-apb_pclk    ss_100C_1v60   0.970         0.967 to 0.973  86 flops
-core_clk    tt_025C_1v80   2.518         2.387 to 2.573  7,387 flops
-apb_pclk    tt_025C_1v80   0.544         0.542 to 0.546  86 flops
-core_clk    ff_n40C_1v95   1.682         1.593 to 1.721  7,387 flops
-apb_pclk    ff_n40C_1v95   0.368         0.366 to 0.369  86 flops
+core_clk    ss_100C_1v60   4.661         4.455 to 4.925  7,387 flops
+core_clk    ss_100C_1v60   4.672         4.428 to 4.889  18 SRAM pins
+apb_pclk    ss_100C_1v60   0.940         0.936 to 0.944  86 flops
+core_clk    tt_025C_1v80   2.583         2.474 to 2.711  7,387 flops
+apb_pclk    tt_025C_1v80   0.528         0.524 to 0.531  86 flops
+core_clk    ff_n40C_1v95   1.726         1.648 to 1.814  7,387 flops
+apb_pclk    ff_n40C_1v95   0.358         0.355 to 0.361  86 flops
 ==========  =============  ============  ==============  ============
+
+The 108 spare flops have their clock pins tied low and are on no tree.
 
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
 through a synchronizer in each domain. Each must be held low for at least
@@ -171,23 +173,23 @@ test enable, through its own buffer tree.
 The engineering revision is the signed-off base layout (``make finish``),
 signed off at 75 MHz as ``dfb`` and at 90 MHz as ``dfb-90``. The flight
 revision is an ECO on that database (``make eco``), with hold timed at
-60 ps of uncertainty and transitions held to 1.0 ns. It adds 2 buffers,
-resizes 11 cells and moves 3, and changes no logic, clock tree, SRAM, flop
-or pin, so the pins and the outline of all three levels are the same. The
-differences are listed in the next table (run 015).
+60 ps of uncertainty and transitions held to 1.0 ns. It adds 127 buffers,
+resizes 43 cells and moves 8, and changes no logic, clock tree, SRAM, flop,
+spare cell or pin, so the pins and the outline of all three levels are the
+same. The differences are listed in the next table (run 019).
 
 ==================================  ==================  ==================  ==================
 Figure                              dfb                 dfb-90              dfb-flight
 ==================================  ==================  ==================  ==================
 Core clock period                   13.333 ns           11.111 ns           13.333 ns
 Hold uncertainty, transition limit  40 ps, 1.5 ns       40 ps, 1.5 ns       60 ps, 1.0 ns
-Standard-cell area                  462,121 um2         462,121 um2         462,146 um2
-Setup WNS at ss                     +3.654 ns           +1.432 ns           +3.654 ns
-Hold WNS at ff                      +0.137 ns           +0.137 ns           +0.105 ns
-Largest transition at ss            1.296 ns            1.296 ns            0.898 ns
-Worst SRAM input transition at ss   0.420 ns            0.420 ns            0.420 ns
-Power on the workload               115.2 mW            137.2 mW            115.2 mW
-IR drop VDD / VSS                   0.268% / 0.267%     0.320% / 0.319%     0.268% / 0.267%
+Standard-cell area                  486,373 um2         486,373 um2         486,946 um2
+Setup WNS at ss                     +3.526 ns           +2.080 ns           +3.525 ns
+Hold WNS at ff                      +0.132 ns           +0.132 ns           +0.113 ns
+Largest transition at ss            1.046 ns            1.046 ns            0.800 ns
+Worst SRAM input transition at ss   0.437 ns            0.437 ns            0.437 ns
+Power on the workload               116.5 mW            138.6 mW            116.5 mW
+IR drop VDD / VSS                   0.270% / 0.269%     0.322% / 0.321%     0.270% / 0.269%
 Constraints                         ``dfb_<mode>.sdc``  ``dfb_<mode>.sdc``  ``dfb_<mode>.sdc``,
                                                         at 11.111 ns        flight figures
 ==================================  ==================  ==================  ==================
@@ -222,7 +224,8 @@ tie     sky130_fd_sc_hd__conb_1         54        202.7  -
 
 The last column is the largest distance from any register of the design to
 the nearest spare of that kind. Spares and ties take 6,756.5 um2, 1.39% of
-the standard-cell area. A cluster holds one to four sets of twelve spares
+the standard-cell area and 0.12% of the core, so utilization is 46.8% with
+them and 46.7% without (sign-off's figure, cells and macros over the core). A cluster holds one to four sets of twelve spares
 and a tie cell per set. Every input of a set, clock and reset pins
 included, is on the low output of its tie cell, so the spare flops stay in
 reset and off the clock trees, and every output is open. The names are
@@ -294,8 +297,9 @@ and must not be overridden, since exact rebuilds have been made at that
 count only. The CPU set may differ from the release build's.
 
 The base of the next change is given in the next table. It was recorded
-from the build of run 019's commit, and ``make base`` in a fresh clone
-rebuilt it with both files equal (run 019).
+from a build of commit 694047e, whose flow the release build of run 019
+(commit cf43097) shares and whose two files it reproduced. ``make base`` in
+a fresh clone rebuilt it with both files equal (run 019).
 
 =================================  ==========================================
 Figure                             Base

@@ -30,12 +30,17 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 014    014_clock_slew.rst                timing      +1.432 ns    0           +0.137 ns   -          -      462,121
 015    015_closure.rst                   sign-off    +1.432 ns    0           +0.137 ns   9 tracks   0      462,121
 016    016_release.rst                   release     +1.432 ns    0           +0.137 ns   -          0      462,121
+017    017_spares_port_buffers.rst       sign-off    +2.080 ns    0           +0.132 ns   11 tracks  0      486,373
+018    018_metal_eco_rehearsal.rst       ECO         -            -           -           -          0      486,373
+019    019_release.rst                   release     +2.080 ns    0           +0.132 ns   11 tracks  0      486,373
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 From run 011 on, setup is that of the 90 MHz grade at 11.111 ns. Run 012
 gives the layout of release 1.0 under the grade's constraints, and runs 013
 and 014 the final layout, whose figures run 015 reproduces from an empty
-build folder. Cell area is the standard-cell area in um2, without macros. Run 002
+build folder. Run 017 gives the layout with spare cells from partial runs,
+run 018 the metal-only rehearsal on it, which sign-off did not time, and run
+019 the release 1.2 build. Cell area is the standard-cell area in um2, without macros. Run 002
 counts taps and runs 001, 004, 005 and 007 to 010 do not. Runs 009 and
 010 give the engineering revision, and their flight figures are in their
 records. Overflow at global route
