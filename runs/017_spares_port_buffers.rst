@@ -115,3 +115,46 @@ to 116.5 mW.
 The scan chain walker of the shift simulation stopped at a bufinv_8 on
 chain 5, which the transition repair had put there. The walker now counts
 bufinv cells as inverters.
+
+The clusters are listed in the next table, from ``make spare-report`` on
+the release build (run 019), with their centres after legalization. A set
+is twelve spares of the kinds of section 11.5 of the specification and
+one tie cell.
+
+=======  ======  ======  ====  ======
+Cluster  x (um)  y (um)  Sets  Spares
+=======  ======  ======  ====  ======
+00       1202.5  1142.4  1     12
+01       1010.0  913.5   2     24
+02       1418.1  929.3   2     24
+03       2329.3  1272.3  1     12
+04       647.3   978.8   3     36
+05       1689.2  1038.8  3     36
+06       1070.2  1348.7  1     12
+07       2087.7  1169.4  2     24
+08       438.2   820.7   3     36
+09       789.5   1158.9  2     24
+10       778.8   799.8   3     36
+11       1457.8  1223.1  4     48
+12       681.4   1402.4  1     12
+13       1829.1  1100.7  2     24
+14       2910.9  1230.6  1     12
+15       1161.1  1471.1  1     12
+16       100.9   868.1   1     12
+17       571.3   1120.9  1     12
+18       890.1   1121.1  2     24
+19       310.9   1835.8  1     12
+20       531.2   712.2   1     12
+21       1249.8  1039.3  2     24
+22       790.7   1382.0  1     12
+23       249.6   890.6   1     12
+24       511.4   483.5   1     12
+25       2320.3  1321.5  2     24
+26       512.2   1380.4  1     12
+27       870.0   483.5   1     12
+28       910.7   1192.9  1     12
+29       1881.1  1022.5  1     12
+30       970.7   799.9   1     12
+31       451.2   1841.7  1     12
+32       1266.7  800.1   3     36
+=======  ======  ======  ====  ======

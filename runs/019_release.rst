@@ -60,8 +60,9 @@ Check                          Result
 =============================  ===============================================
 ``check-floorplan``            all passed, chains of 1,055 to 1,056 flops,
                                108 spare flops off the chains
-``spare-report`` (both         648 spares and 54 ties in 33 clusters, every
-revisions)                     register within 165.6 um of each kind
+``spare-report``               both revisions: 648 spares and 54 ties in 33
+                               clusters, every register within 165.6 um of
+                               each kind
 ``equiv``                      final netlist equivalent to the RTL
 ``scan-sim``                   8 chains, 2,128 shifts
 ``xcheck``                     no unknown control value up to 57,247 ns
