@@ -217,7 +217,8 @@ come in ascending order, except that the beam of a cut-through spectrum comes
 first (section 7.1 of ``doc/specification.rst``). The first word is at the
 east pins at most 96 core clocks after the last sample of the flagged pulse
 is at the west pins. The word is sat32(S - ((scale x Nz) >> 8)) as defined in
-section 5.6 of ``doc/specification.rst``.
+section 5.6 of ``doc/specification.rst``, and a word that sat32 clamps sets
+STATUS.saturated. Only the negative bound can be reached.
 
 4 APB Transfers
 ===============
@@ -319,7 +320,7 @@ ignored and complete with OKAY. Any other address, or ``apb_paddr[1:0]`` not
    * - 0x004
      - STATUS
      - RW1C, RO
-     - sticky errors, readout busy
+     - sticky errors, saturation, readout busy
    * - 0x008
      - INTEGRATIONS
      - RO
@@ -389,8 +390,10 @@ the pulse. Its fields are given in the next table.
 5.3 STATUS
 ----------
 
-The error bits are sticky. Each is set by its event and cleared by writing 1
-to it. Its fields are given in the next table.
+Bits 0 to 5 are sticky. Each is set by its event and cleared by writing 1 to
+it, and a write of 0 leaves it unchanged. Section 8 gives the outcome of a
+write in the cycle of a new event. The core reset clears the sticky bits, and
+the APB reset leaves them. The fields are given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +429,15 @@ to it. Its fields are given in the next table.
      - RW1C
      - 0
      - a flag is honoured while the readout is busy
-   * - [7:5]
+   * - [5]
+     - saturated
+     - RW1C
+     - 0
+     - the detector clamps P in a bin that the accumulator adds, the
+       accumulator clamps a sum that it writes, or sat32 clamps a word that
+       is sent on the cell link (sections 5.4 to 5.6 of
+       ``doc/specification.rst``)
+   * - [7:6]
      - reserved
      - RO
      - 0
@@ -653,8 +664,12 @@ resource, with the outcome or the statement that the order is free.
        phase uses the old value, and one whose pulse ends after the transfer
        completes uses the new value. Between these the order is free. No
        readout mixes two scales.
-   * - STATUS write of 1 and a new event for the same bit in the same cycle
+   * - STATUS write of 1 and a new event for the same bit in the same cycle,
+       for any of bits 0 to 5 (saturated included)
      - The bit stays set, so no event is lost.
+   * - STATUS read and a clamp that sets STATUS.saturated
+     - A read performed in a core cycle after the clamp returns the bit set.
+       A read performed in the cycle of the clamp may return either value.
    * - INTEGRATIONS read and its increment
      - The read returns the count before or after the increment. The order
        is free.

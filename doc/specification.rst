@@ -442,6 +442,19 @@ P = (re^2 + im^2) >> det_shift, unsigned with a 37-bit intermediate, and
 then P = min(P, 2^31 - 1). det_shift is CTRL.det_shift (0 to 15) as sampled at
 the start of the spectrum's pulse.
 
+The detector clamps a bin when (re^2 + im^2) >> det_shift exceeds 2^31 - 1.
+A clamp in a bin that the accumulator adds sets STATUS.saturated
+(section 5.6). Legal input reaches the clamp only with det_shift 0. The FFT
+output magnitude is below 2^15 sqrt(2) + 8 (section 5.3), so re^2 + im^2 is
+below 2^31 + 741,520, and any det_shift of 1 or more leaves P below
+2^30 + 370,760. With det_shift 0 a frame whose filter outputs are all
+(-32768, -32768) has exactly that value in bin 0, and re^2 + im^2 = 2^31
+clamps. The first spectrum of a pulse never clamps, because only tap 0
+contributes to it and each component is then at most 23,172 in magnitude
+(section 5.1), which gives P of at most 1,073,883,168. A detector clamp
+therefore lands on a bin that already holds a sum from the same pulse, and
+it comes with an accumulator clamp unless that sum is exactly 0.
+
 5.5 Accumulator
 ---------------
 
@@ -453,6 +466,15 @@ is P on the first spectrum of that beam in that bank in the integration, and
 min(old + P, 2^31 - 1) otherwise, so bit 31 of a stored word is always 0. One
 first-touch flag is kept per pair, bank type and beam (2 x 2 x 6 = 24 flags),
 so no bank is ever cleared. A pulse of beam 6 or 7 never reaches the FFT.
+
+The accumulator clamps when old + P exceeds 2^31 - 1 in a sum that it writes
+to a bank, and the clamp sets STATUS.saturated (section 5.6). A sum of
+exactly 2^31 - 1 is not a clamp, and a first-touch word is written without
+a sum, so it never clamps. Two spectra of large power in one bin reach the
+clamp with legal input. The first two frames of a pulse of constant samples
+of -2048, filtered with every coefficient at 0x7FFF, give 536,805,378 and
+2,147,090,450 in bin 0 at det_shift 0, for example (recipe A of
+section 16.2).
 
 5.6 Readout
 -----------
@@ -469,6 +491,30 @@ ground processing averages negative estimates. The product is at most
 2^16 x 2^31, so the shifted term is below 2^39 and the difference is computed
 in 41 bits. ``cel_data`` carries the word, ``cel_beam`` the beam and
 ``cel_bin`` the channel.
+
+sat32 clamps a word when the difference lies outside [-2^31, 2^31 - 1], on
+either side. Legal input never reaches the positive bound. S is at most
+2^31 - 1 (section 5.5), and scale and Nz are unsigned, so the subtracted term
+is never negative and the difference is at most S. The negative bound is
+reached when (scale x Nz) >> 8 exceeds S + 2^31. Nz is at most 2^31 - 1, so
+NOISE_SCALE must be above 0x0100 (1.0). At 0x0100 the difference is at least
+-(2^31 - 1), and above it a large enough noise sum clamps. At the largest
+scale (0xFFFF) a noise sum of 8,388,737 is enough where S is 0.
+
+STATUS.saturated (bit 5) records that a clamp has happened since the bit was
+last cleared, so that ground processing can tell which readouts may hold a
+clamped cell power. It is set in the core cycle of any of the following
+events:
+
+* the detector clamps P in a bin of a spectrum that the accumulator adds
+  (section 5.4),
+* the accumulator clamps a sum that it writes to a bank (section 5.5),
+* sat32 clamps a word of a cell that is sent on the cell link.
+
+The bit follows these conditions as written, the positive bound of sat32
+included, although no legal input reaches it. It is RW1C like the error bits
+of section 6. A write of 1 in the cycle of an event leaves it set, and the
+core reset clears it. ``doc/interface.rst`` gives the register.
 
 6 Pulses, Frames, Errors and Flags
 ==================================
@@ -1216,3 +1262,88 @@ faster clock, because each of the core's synchronizer stages then takes
 less time. The crossing bound of section 13.5 is one period of this grade.
 The SRAM power for the IR drop limit is scaled with the clock to 6 mW per
 macro.
+
+16 Change Record
+================
+
+16.1 Release 1.3
+----------------
+
+Release 1.3 of the engineering revision adds STATUS.saturated (bit 5) and
+changes the RTL of the detector, the accumulator, the readout and the
+registers to set it. The flight revision and the 90 MHz grade carry the bit
+as well. Every other register, field, port, timing figure and latency is
+unchanged, and STATUS bits [7:6] stay reserved.
+
+The change is made because a clamp left no trace before it. The detector
+clamps P at 2^31 - 1 (section 5.4), the accumulator clamps its sum at
+2^31 - 1 (section 5.5) and sat32 clamps each cell word (section 5.6), and
+ground processing could not tell a clamped cell power from a true one. The
+reachable clamps are summarized in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Clamp
+     - Reached by legal input
+     - Reason
+   * - Detector
+     - with det_shift 0 only, never in the first spectrum of a pulse
+     - FFT magnitude bound of section 5.3
+   * - Accumulator
+     - yes
+     - two large powers in one bin
+   * - Readout, positive bound
+     - never
+     - S is at most 2^31 - 1 and the noise term is not negative
+   * - Readout, negative bound
+     - with NOISE_SCALE above 0x0100 only
+     - Nz is at most 2^31 - 1
+
+16.2 Input Recipes
+------------------
+
+The recipes in the next table reach each clamp within one short pulse
+(N = 64). Each uses beam 2, orbit bin 0 and TABLE word 64 = 0 (tracking
+frequency 0), COEF set 0, CTRL = 0x01 (enable, det_shift 0) unless named,
+and one flagged pulse after at least 2N idle cycles. I and Q are equal in
+every sample, and each event falls in channel 0 of beam 2. The reference
+model's self-tests run every recipe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Recipe
+     - Input
+     - Events
+   * - D
+     - COEF words 0 to 127 = 0x7FFF7FFF, an echo pulse of 3 frames of
+       samples -2048
+     - accumulator clamp in frame 1 (536,805,378 + 2,147,090,450), detector
+       clamp (re^2 + im^2 = 2^31) and accumulator clamp in frame 2, cell
+       0x7FFFFFFF
+   * - A
+     - as D with a pulse of 2 frames, or with 3 frames and CTRL = 0x11
+       (det_shift 1)
+     - accumulator clamp only, in the last frame (2,683,895,828 and
+       2,415,689,738), cell 0x7FFFFFFF
+   * - D0
+     - COEF words p = 0x7FFF7FFF for every branch p, word 64 + p =
+       0x80017FFF for p = 0 to 31 and 0x7FFF0000 for p = 32 to 63. An echo
+       pulse of 4 frames whose sample 64 f + p is 2047 s[f], with
+       s = (1, -1, 0, -1) for p = 0 to 31 and s = (-1, 1, -1, -1) for
+       p = 32 to 63
+     - bin 0 is exactly 0 in frames 0 to 2, detector clamp alone in frame 3,
+       and 0 + (2^31 - 1) is no accumulator clamp, cell 0x7FFFFFFF
+   * - R
+     - COEF as D, a receive-only pulse of 1 frame of samples -2048,
+       NOISE_SCALE2 = 0x0500 and no echo pulse of beam 2
+     - readout clamp alone, Nz = 536,805,378 and a difference of
+       -2,684,026,890, cell 0x80000000. With NOISE_SCALE2 = 0x0400 the
+       difference is -2,147,221,512 and nothing clamps.
+
+A STATUS write of 0x20 after the readout clears the bit, and a write of 0 or
+of bits 0 to 4 alone leaves it set. Recipe R in the integration after a
+cleared recipe A sets the bit again.

@@ -7,6 +7,8 @@ from dataclasses import dataclass, field
 
 BEAMS = 6
 SUM_LIMIT = (1 << 31) - 1
+CELL_MIN = -(1 << 31)
+CELL_MAX = (1 << 31) - 1
 TABLE_WORDS = 256
 COEF_WORDS = 256
 NOISE_SCALE_RESET = 0x0100
@@ -17,8 +19,9 @@ STATUS_BEAM = 1 << 1
 STATUS_DISABLED = 1 << 2
 STATUS_PARTIAL = 1 << 3
 STATUS_OVERRUN = 1 << 4
+STATUS_SATURATED = 1 << 5
 STATUS_BUSY = 1 << 8
-STATUS_STICKY = 0x1F
+STATUS_STICKY = 0x3F
 
 ADDRESS_CTRL = 0x000
 ADDRESS_STATUS = 0x004
@@ -197,16 +200,26 @@ def fft(values):
 # Detector and readout arithmetic
 # -----------------------------------------------------------------------------
 
+def power(re, im, shift):
+    """Detector output before its clamp."""
+    return (re * re + im * im) >> shift
+
+
 def detect(re, im, shift):
-    return min((re * re + im * im) >> shift, SUM_LIMIT)
+    return min(power(re, im, shift), SUM_LIMIT)
 
 
-def accumulate(old, power):
-    return min(old + power, SUM_LIMIT)
+def accumulate(old, value):
+    return min(old + value, SUM_LIMIT)
+
+
+def difference(signal, noise, scale):
+    """Cell word before sat32."""
+    return signal - ((scale * noise) >> 8)
 
 
 def cell_word(signal, noise, scale):
-    return clamp(signal - ((scale * noise) >> 8), -(1 << 31), (1 << 31) - 1)
+    return clamp(difference(signal, noise, scale), CELL_MIN, CELL_MAX)
 
 
 # -----------------------------------------------------------------------------
@@ -278,6 +291,11 @@ class Timing:
       t + adder_delay > h.
     * A flag honoured at h is an overrun when an earlier readout is busy at h,
       busy meaning from its honour cycle to its last word.
+    * A clamp sets STATUS.saturated in its own cycle, and a STATUS write of
+      bit 5 at cycle w clears it unless a clamp falls at cycle w or later.
+      The detector and accumulator clamps of bin j of a spectrum are placed
+      at t + adder_delay + j, and the readout clamp of a word at the cycle
+      in which that word is at the east pins.
 
     The first word at the east pins is modelled at t + adder_delay +
     adder_to_east with C > 0, and otherwise at max(h, t + adder_delay + N - 1
@@ -288,16 +306,27 @@ class Timing:
 
     Decisions that an RTL within those latencies could take the other way
     are reported in Result.sensitive: a C decision that flips when
-    adder_delay moves by `uncertainty` and changes the beam order, and an
+    adder_delay moves by `uncertainty` and changes the beam order, an
     overrun decision for a flag honoured later than 6N cycles after the
     previous honour but not later than the last word that the 96-cycle
-    bound allows.
+    bound allows, and a STATUS.saturated clear that flips when every clamp
+    moves by `uncertainty`.
     """
     adder_delay: int = 40
     adder_to_east: int = 9
     write_delay: int = 3
     read_to_east: int = 8
     uncertainty: int = 16
+
+
+@dataclass
+class Saturation:
+    """A clamp that sets STATUS.saturated."""
+    cycle: int
+    unit: str
+    beam: int
+    bin: int
+    value: int
 
 
 @dataclass
@@ -363,6 +392,7 @@ class Result:
     integrations: int
     overruns: list
     sensitive: list
+    saturations: list = field(default_factory=list)
 
     def cells(self):
         return [cell for readout in self.readouts for cell in readout.cells]
@@ -440,12 +470,18 @@ class DfbModel:
         self.overruns = []
         self.sensitive = []
 
+        # STATUS.saturated from the cycles of the clamps
+        self.saturations = []
+        self.saturated_clear = None
+
     # register writes
-    def write(self, address, value):
+    def write(self, address, value, cycle):
         if address == ADDRESS_CTRL:
             self.ctrl = value & 0xF3
         elif address == ADDRESS_STATUS:
-            self.status &= ~(value & STATUS_STICKY)
+            self.status &= ~(value & STATUS_STICKY & ~STATUS_SATURATED)
+            if value & STATUS_SATURATED:
+                self.saturated_clear = cycle
         elif ADDRESS_NOISE_SCALE <= address < ADDRESS_NOISE_SCALE + 4 * BEAMS and address % 4 == 0:
             self.noise_scale[(address - ADDRESS_NOISE_SCALE) // 4] = value & 0xFFFF
         else:
@@ -471,6 +507,13 @@ class DfbModel:
             self.process(pulse, samples)
         return pulse
 
+    def saturate(self, cycle, unit, beam, channel, value):
+        self.saturations.append(Saturation(cycle, unit, beam, channel, value))
+
+    def saturated(self, offset=0):
+        clear = self.saturated_clear
+        return any(clear is None or event.cycle + offset >= clear for event in self.saturations)
+
     # data path of one accepted pulse
     def process(self, pulse, samples):
         n = self.n
@@ -486,9 +529,16 @@ class DfbModel:
         filtered = polyphase(frames, coefficient_taps(self.coef, n, coef_set))
         transformed = [fft(row) for row in filtered]
         for f, spectrum in enumerate(transformed):
-            powers = [detect(re, im, shift) for re, im in spectrum]
-            pulse.spectra.append(Spectrum(cycle=pulse.start + (f + 1) * n - 1, beam=pulse.beam,
-                                          rxonly=pulse.rxonly, pair=pulse.pair, powers=powers))
+            cycle = pulse.start + (f + 1) * n - 1
+            powers = []
+            for j, (re, im) in enumerate(spectrum):
+                value = power(re, im, shift)
+                if value > SUM_LIMIT:
+                    self.saturate(cycle + self.timing.adder_delay + j, "detector", pulse.beam,
+                                  self.order[j], value)
+                powers.append(min(value, SUM_LIMIT))
+            pulse.spectra.append(Spectrum(cycle=cycle, beam=pulse.beam, rxonly=pulse.rxonly,
+                                          pair=pulse.pair, powers=powers))
         if self.trace:
             pulse.trace = {"frequency": frequency, "mixed": mixed, "filtered": filtered,
                            "transformed": transformed}
@@ -498,9 +548,16 @@ class DfbModel:
             bank = self.banks[spectrum.pair][spectrum.rxonly]
             first_touch = not self.touched[spectrum.pair][spectrum.rxonly][spectrum.beam]
             self.touched[spectrum.pair][spectrum.rxonly][spectrum.beam] = True
-            for j, power in enumerate(spectrum.powers):
+            for j, value in enumerate(spectrum.powers):
                 address = spectrum.beam << 6 | self.order[j]
-                bank[address] = power if first_touch else accumulate(bank[address], power)
+                if first_touch:
+                    bank[address] = value
+                    continue
+                total = bank[address] + value
+                if total > SUM_LIMIT:
+                    self.saturate(spectrum.cycle + self.timing.adder_delay + j, "accumulator",
+                                  spectrum.beam, self.order[j], total)
+                bank[address] = accumulate(bank[address], value)
             self.newest[spectrum.pair] = spectrum
 
     # pulse end
@@ -568,6 +625,9 @@ class DfbModel:
             for channel in self.order:
                 signal = self.bank_value(pair, 0, beam, channel)
                 noise = self.bank_value(pair, 1, beam, channel)
+                value = difference(signal, noise, self.noise_scale[beam])
+                if not CELL_MIN <= value <= CELL_MAX:
+                    self.saturate(first_word + len(readout.cells), "readout", beam, channel, value)
                 readout.cells.append(Cell(cell_word(signal, noise, self.noise_scale[beam]),
                                           beam, channel))
         self.readouts.append(readout)
@@ -589,11 +649,12 @@ class DfbModel:
         valid 0 are idle cycles like unlisted ones. `writes` holds
         (cycle, byte offset, value) for CTRL, STATUS (write 1 to clear) and
         NOISE_SCALE0..5. A write at cycle w is seen by a pulse start or flag
-        at cycle w or later.
+        at cycle w or later, and a STATUS write leaves STATUS.saturated set
+        when a clamp falls at cycle w or later.
         """
         events = []
         for cycle, address, value in writes:
-            events.append((cycle, 0, "write", (address, value)))
+            events.append((cycle, 0, "write", (address, value, cycle)))
         groups = split_pulses(samples)
         previous_end = -1
         for index, group in enumerate(groups):
@@ -613,10 +674,18 @@ class DfbModel:
             else:
                 self.end_pulse(pulses[arguments[0]])
 
+        # saturated bit
         status = self.status
+        if self.saturated():
+            status |= STATUS_SATURATED
+        uncertainty = self.timing.uncertainty
+        if self.saturated(-uncertainty) != self.saturated(uncertainty):
+            self.sensitive.append(f"STATUS write at cycle {self.saturated_clear}: "
+                                  "saturated depends on timing")
+
         return Result(n=self.n, pulses=pulses, readouts=self.readouts, status=status,
                       integrations=len(self.readouts), overruns=self.overruns,
-                      sensitive=self.sensitive)
+                      sensitive=self.sensitive, saturations=self.saturations)
 
 
 def run(n, config, samples, writes=(), timing=None, bank_fill=0, trace=False):

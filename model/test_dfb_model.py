@@ -667,5 +667,208 @@ class BlockTest(unittest.TestCase):
         self.assertTrue(all(cell.bin < 64 for cell in readout.cells))
 
 
+
+# -----------------------------------------------------------------------------
+# STATUS.saturated
+# -----------------------------------------------------------------------------
+
+FULL_SCALE_COEF = [0x7FFF7FFF] * dfb.COEF_WORDS
+
+
+def constant_pulse(start, frames, n, beam=2, rxonly=0, value=-2048, intend=True):
+    """Pulse of equal I and Q samples, for tracking frequency 0."""
+    return pulse(start, [(value, value)] * (frames * n), beam, rxonly=rxonly, intend=intend)
+
+
+def detector_only_stimulus(n, start, beam=2):
+    """Four frames whose bin 0 is exactly 0 until the last frame clamps.
+
+    The two halves of the branches carry opposite filter outputs in frames 0
+    to 2, so the first butterfly stage cancels bin 0 exactly, and both halves
+    reach -32768 in frame 3.
+    """
+    taps = ((1, 1, 1, -1), (1, 1, 0, 1))
+    signs = ((1, -1, 0, -1), (-1, 1, -1, -1))
+    coef = [0] * dfb.COEF_WORDS
+    for pair in range(2):
+        for p in range(n):
+            half = int(p >= n // 2)
+            low = taps[half][2 * pair] * 32767 & 0xFFFF
+            high = taps[half][2 * pair + 1] * 32767 & 0xFFFF
+            coef[pair * n + p] = high << 16 | low
+    values = [(signs[int(p >= n // 2)][f] * 2047,) * 2 for f in range(4) for p in range(n)]
+    return coef, pulse(start, values, beam, intend=True)
+
+
+class SaturationTest(unittest.TestCase):
+
+    n = 64
+
+    def config(self, ctrl=0x01, scale=0x0100, coef=FULL_SCALE_COEF):
+        return Config(table=[0] * dfb.TABLE_WORDS, coef=list(coef), ctrl=ctrl,
+                      noise_scale=[scale] * dfb.BEAMS)
+
+    def units(self, result):
+        return [(event.unit, event.beam, event.bin) for event in result.saturations]
+
+    def test_detector_clamps_at_full_scale(self):
+        n = self.n
+        result = dfb.run(n, self.config(), constant_pulse(4 * n, 3, n))
+        powers = [spectrum.powers[0] for spectrum in result.pulses[0].spectra]
+        self.assertEqual(powers, [536805378, 2147090450, dfb.SUM_LIMIT])
+        detector = [event for event in result.saturations if event.unit == "detector"]
+        self.assertEqual(len(detector), 1)
+        self.assertEqual((detector[0].bin, detector[0].value), (0, 1 << 31))
+        self.assertEqual(result.status, dfb.STATUS_SATURATED)
+
+    def test_detector_alone(self):
+        n = self.n
+        coef, samples = detector_only_stimulus(n, 4 * n)
+        result = dfb.run(n, self.config(coef=coef), samples)
+        self.assertEqual([spectrum.powers[0] for spectrum in result.pulses[0].spectra],
+                         [0, 0, 0, dfb.SUM_LIMIT])
+        self.assertEqual(self.units(result), [("detector", 2, 0)])
+        self.assertEqual(result.status, dfb.STATUS_SATURATED)
+        word = [cell.data for cell in result.cells() if (cell.beam, cell.bin) == (2, 0)]
+        self.assertEqual(word, [dfb.SUM_LIMIT])
+
+    def test_detector_never_clamps_with_shift(self):
+        n = self.n
+        for shift in range(1, 16):
+            result = dfb.run(n, self.config(ctrl=0x01 | shift << 4), constant_pulse(4 * n, 4, n))
+            self.assertNotIn("detector", [event.unit for event in result.saturations], shift)
+
+        # magnitude bound of the FFT output
+        bound = 2 ** 15 * math.sqrt(2) + 8
+        self.assertGreater(bound ** 2, dfb.SUM_LIMIT)
+        self.assertLess(bound ** 2 / 2, dfb.SUM_LIMIT)
+        rng = random.Random(17)
+        for _ in range(200):
+            values = [rng.choice([(-32768, -32768), (32767, 32767), (-32768, 32767),
+                                  (rng.randint(-32768, 32767), rng.randint(-32768, 32767))])
+                      for _ in range(n)]
+            for re, im in dfb.fft(values):
+                self.assertLess(math.hypot(re, im), bound)
+                self.assertLessEqual(dfb.power(re, im, 1), dfb.SUM_LIMIT)
+
+    def test_accumulator_alone(self):
+        n = self.n
+        result = dfb.run(n, self.config(), constant_pulse(4 * n, 2, n))
+        self.assertEqual(self.units(result), [("accumulator", 2, 0)])
+        self.assertEqual(result.saturations[0].value, 536805378 + 2147090450)
+        self.assertEqual(result.status, dfb.STATUS_SATURATED)
+
+        shifted = dfb.run(n, self.config(ctrl=0x11), constant_pulse(4 * n, 3, n))
+        self.assertEqual(self.units(shifted), [("accumulator", 2, 0)])
+
+    def test_sum_at_limit_is_no_clamp(self):
+        self.assertEqual(dfb.accumulate(dfb.SUM_LIMIT - 7, 7), dfb.SUM_LIMIT)
+        n = self.n
+        coef, samples = detector_only_stimulus(n, 4 * n)
+        result = dfb.run(n, self.config(coef=coef), samples)
+        self.assertNotIn("accumulator", [event.unit for event in result.saturations])
+
+    def test_readout_alone(self):
+        n = self.n
+        samples = constant_pulse(4 * n, 1, n, rxonly=1)
+        result = dfb.run(n, self.config(scale=0x0500), samples)
+        self.assertEqual(self.units(result), [("readout", 2, 0)])
+        self.assertEqual(result.saturations[0].value, -((0x0500 * 536805378) >> 8))
+        self.assertEqual(result.readouts[0].cells[0].data, dfb.CELL_MIN)
+        self.assertEqual(result.status, dfb.STATUS_SATURATED)
+
+        below = dfb.run(n, self.config(scale=0x0400), samples)
+        self.assertEqual(below.saturations, [])
+        self.assertEqual(below.status, 0)
+
+    def test_noise_scale_of_one_never_clamps(self):
+        self.assertEqual(dfb.difference(0, dfb.SUM_LIMIT, 0x0100), -dfb.SUM_LIMIT)
+        self.assertLess(dfb.difference(0, dfb.SUM_LIMIT, 0x0101), dfb.CELL_MIN)
+        self.assertEqual(dfb.difference(0, 8388736, 0xFFFF), dfb.CELL_MIN + 1)
+        self.assertLess(dfb.difference(0, 8388737, 0xFFFF), dfb.CELL_MIN)
+        n = self.n
+        samples = constant_pulse(4 * n, 6, n, rxonly=1)
+        result = dfb.run(n, self.config(scale=0x0100), samples)
+        self.assertNotIn("readout", [event.unit for event in result.saturations])
+        self.assertEqual(result.readouts[0].cells[0].data, -dfb.SUM_LIMIT)
+
+    def test_positive_readout_clamp_unreachable(self):
+        corners = (0, 1, dfb.SUM_LIMIT - 1, dfb.SUM_LIMIT)
+        for signal in corners:
+            for noise in corners:
+                for scale in (0, 1, 0x00FF, 0x0100, 0x0101, 0xFFFF):
+                    self.assertLessEqual(dfb.difference(signal, noise, scale), dfb.CELL_MAX)
+        self.assertEqual(dfb.difference(dfb.SUM_LIMIT, 0, 0xFFFF), dfb.CELL_MAX)
+
+        # echo at the limit, with and without noise
+        n = self.n
+        line = constant_pulse(4 * n, 4, n, intend=False)
+        line += constant_pulse(line[-1].cycle + 2 * n + 1, 1, n, rxonly=1)
+        for scale in (0, 0x0100, 0xFFFF):
+            result = dfb.run(n, self.config(scale=scale), line)
+            readout = [event for event in result.saturations if event.unit == "readout"]
+            self.assertTrue(all(event.value < dfb.CELL_MIN for event in readout))
+            self.assertEqual(bool(readout), scale == 0xFFFF)
+
+    def test_clear_by_write_one(self):
+        n = self.n
+        samples = constant_pulse(4 * n, 3, n)
+        last = dfb.run(n, self.config(), samples).saturations[-1].cycle
+        writes = [(last + 100, dfb.ADDRESS_STATUS, dfb.STATUS_SATURATED)]
+        result = dfb.run(n, self.config(), samples, writes=writes)
+        self.assertEqual(result.status, 0)
+        self.assertEqual(result.sensitive, [])
+        self.assertTrue(result.saturations)
+
+    def test_write_zero_and_other_bits_keep_it(self):
+        n = self.n
+        # a one-sample pulse sets STATUS.partial
+        samples = [Sample(4 * n - 5, 1, 0, 0, 0)] + constant_pulse(4 * n + 200, 3, n)
+        last = dfb.run(n, self.config(), samples).saturations[-1].cycle
+        for value in (0x00, 0x1F, 0xFFFFFFDF):
+            writes = [(last + 100, dfb.ADDRESS_STATUS, value)]
+            result = dfb.run(n, self.config(), samples, writes=writes)
+            self.assertTrue(result.status & dfb.STATUS_SATURATED, hex(value))
+        writes = [(last + 100, dfb.ADDRESS_STATUS, dfb.STATUS_SATURATED)]
+        result = dfb.run(n, self.config(), samples, writes=writes)
+        self.assertEqual(result.status, dfb.STATUS_PARTIAL)
+
+    def test_clamp_in_write_cycle_keeps_it(self):
+        n = self.n
+        samples = constant_pulse(4 * n, 3, n)
+        last = dfb.run(n, self.config(), samples).saturations[-1].cycle
+        same = dfb.run(n, self.config(), samples,
+                       writes=[(last, dfb.ADDRESS_STATUS, dfb.STATUS_SATURATED)])
+        self.assertEqual(same.status, dfb.STATUS_SATURATED)
+        self.assertEqual(len(same.sensitive), 1)
+        after = dfb.run(n, self.config(), samples,
+                        writes=[(last + 1, dfb.ADDRESS_STATUS, dfb.STATUS_SATURATED)])
+        self.assertEqual(after.status, 0)
+
+    def test_new_clamp_after_clear(self):
+        n = self.n
+        first = constant_pulse(4 * n, 3, n)
+        second = constant_pulse(first[-1].cycle + 8 * n, 1, n, rxonly=1)
+        clear = first[-1].cycle + 6 * n
+        writes = [(clear, dfb.ADDRESS_STATUS, dfb.STATUS_SATURATED)]
+        quiet = dfb.run(n, self.config(scale=0x0100), first + second, writes=writes)
+        self.assertEqual(quiet.status, 0)
+        loud = dfb.run(n, self.config(scale=0x0500), first + second, writes=writes)
+        self.assertEqual(loud.status, dfb.STATUS_SATURATED)
+        self.assertEqual(loud.saturations[-1].unit, "readout")
+        self.assertGreater(loud.saturations[-1].cycle, clear)
+
+    def test_ordinary_traffic_leaves_it_clear(self):
+        n = self.n
+        line = Timeline(n, random.Random(9))
+        for beam in range(dfb.BEAMS):
+            line.add(4, beam, amplitude=1500)
+            line.add(4, beam, rxonly=1, amplitude=300)
+        line.add(4, 0, intend=True)
+        result = dfb.run(n, config(n, ctrl=0x11), line.samples)
+        self.assertEqual(result.saturations, [])
+        self.assertEqual(result.status, 0)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -82,6 +82,7 @@ module dfb
   logic        err_overrun;
   logic        rd_busy;
   logic        rd_done;
+  logic        rd_clamp;
 
   // table lookup and coefficient access
   logic        lookup_next;
@@ -513,13 +514,15 @@ module dfb
 
   // detector
   logic [30:0] det_power;
+  logic        det_clamp;
 
   dfb_det u_det (
     .clk       (core_clk),
     .det_shift (fft_tag[TAG_SHIFT+3:TAG_SHIFT]),
     .out_re    (fft_re),
     .out_im    (fft_im),
-    .det_power (det_power)
+    .det_power (det_power),
+    .det_clamp (det_clamp)
   );
 
   // accumulator
@@ -530,6 +533,7 @@ module dfb
   logic [30:0] acc_sum;
   logic [1:0]  acc_pending;
   logic [23:0] acc_touched;
+  logic        acc_clamp;
 
   dfb_acc u_acc (
     .clk             (core_clk),
@@ -541,6 +545,7 @@ module dfb
     .out_rxonly      (fft_tag[TAG_RXONLY]),
     .out_pair        (fft_tag[TAG_PAIR]),
     .det_power       (det_power),
+    .det_clamp       (det_clamp),
     .seq_flag        (seq_flag),
     .seq_flag_pair   (seq_flag_pair),
     .read_sig        (read_sig),
@@ -550,6 +555,7 @@ module dfb
     .acc_sum         (acc_sum),
     .acc_pending     (acc_pending),
     .acc_touched     (acc_touched),
+    .acc_clamp       (acc_clamp),
     .sig0_rw_en      (sig0_rw_en),
     .sig0_rw_write   (sig0_rw_write),
     .sig0_rw_addr    (sig0_rw_addr),
@@ -611,7 +617,8 @@ module dfb
     .cel_beam        (cel_beam),
     .cel_bin         (cel_bin),
     .rd_busy         (rd_busy),
-    .rd_done         (rd_done)
+    .rd_done         (rd_done),
+    .rd_clamp        (rd_clamp)
   );
 
   // ==========================================================================
@@ -657,6 +664,8 @@ module dfb
     .err_disabled   (err_disabled),
     .err_partial    (err_partial),
     .err_overrun    (err_overrun),
+    .acc_clamp      (acc_clamp),
+    .rd_clamp       (rd_clamp),
     .rd_busy        (rd_busy),
     .rd_done        (rd_done),
     .lookup_next    (lookup_next),

@@ -15,6 +15,7 @@ module dfb_acc
   input  logic              out_rxonly,
   input  logic              out_pair,
   input  logic [30:0]       det_power,
+  input  logic              det_clamp,
 
   // integration end
   input  logic              seq_flag,
@@ -28,6 +29,7 @@ module dfb_acc
   output logic [30:0]       acc_sum,
   output logic [1:0]        acc_pending,
   output logic [23:0]       acc_touched,
+  output logic              acc_clamp,
 
   // signal bank, pair 0
   output logic              sig0_rw_en,
@@ -282,6 +284,10 @@ module dfb_acc
       acc_sum <= {high_sum[14:0], low_4[15:0]};
     end
   end
+
+  // The detector decides its limit for a bin two cycles after the bin
+  // arrives, so its clamp counts with valid_2, and the sum's with valid_4.
+  assign acc_clamp = (valid_2 && det_clamp) || (valid_4 && high_sum[15]);
 
   assign sig0_rw_en      = write_en[0][0];
   assign sig1_rw_en      = write_en[0][1];

@@ -6,7 +6,8 @@ module dfb_det (
   input  logic        [3:0]  det_shift,
   input  logic signed [17:0] out_re,
   input  logic signed [17:0] out_im,
-  output logic        [30:0] det_power
+  output logic        [30:0] det_power,
+  output logic               det_clamp
 );
 
   localparam int SPLIT = 9;
@@ -44,10 +45,11 @@ module dfb_det (
   end
 
   // shift and saturate
-  assign shifted = energy >> shift_2;
+  assign shifted   = energy >> shift_2;
+  assign det_clamp = |shifted[35:31];
 
   always_ff @(posedge clk) begin
-    if (|shifted[35:31]) begin
+    if (det_clamp) begin
       det_power <= 31'h7FFF_FFFF;
     end else begin
       det_power <= shifted[30:0];

@@ -43,7 +43,8 @@ module dfb_rd
   output logic [2:0]        cel_beam,
   output logic [5:0]        cel_bin,
   output logic              rd_busy,
-  output logic              rd_done
+  output logic              rd_done,
+  output logic              rd_clamp
 );
 
   // ==========================================================================
@@ -339,6 +340,7 @@ module dfb_rd
   logic [14:0]      scaled_high;
 
   logic [16:0]      difference_high;
+  logic             word_clamp;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -407,10 +409,13 @@ module dfb_rd
 
   // The echo sum is below 2^31 and the scaled noise is never negative, so
   // only the negative limit can be reached.
+  assign word_clamp = difference_high[16] && !(&difference_high[15:7]);
+  assign rd_clamp   = pipe_valid[4] && word_clamp;
+
   always_ff @(posedge gated_clk) begin
     cel_beam <= pipe_beam[4];
     cel_bin  <= 6'(pipe_bin[4]);
-    if (difference_high[16] && !(&difference_high[15:7])) begin
+    if (word_clamp) begin
       cel_data <= 32'h8000_0000;
     end else begin
       cel_data <= {difference_high[7:0], difference_low[23:0]};

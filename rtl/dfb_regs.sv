@@ -29,6 +29,8 @@ module dfb_regs
   input  logic        err_disabled,
   input  logic        err_partial,
   input  logic        err_overrun,
+  input  logic        acc_clamp,
+  input  logic        rd_clamp,
   input  logic        rd_busy,
   input  logic        rd_done,
 
@@ -348,13 +350,13 @@ module dfb_regs
   // Status and counter
   // ==========================================================================
 
-  logic [4:0]  status_events;
-  logic [4:0]  status_sticky;
-  logic [4:0]  status_clear;
+  logic [5:0]  status_events;
+  logic [5:0]  status_sticky;
+  logic [5:0]  status_clear;
   logic [31:0] integrations;
 
-  assign status_events = {err_overrun, err_partial, err_disabled, err_beam, err_gap};
-  assign status_clear  = (register_write && status_hit) ? req_wdata[4:0] : 5'b0;
+  assign status_events = {acc_clamp || rd_clamp, err_overrun, err_partial, err_disabled, err_beam, err_gap};
+  assign status_clear  = (register_write && status_hit) ? req_wdata[5:0] : 6'b0;
 
   // A new event wins over a clear in the same cycle, so none is lost.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -385,7 +387,7 @@ module dfb_regs
       register_rdata[7:4] = ctrl_det_shift;
     end
     if (status_hit) begin
-      register_rdata[4:0] = status_sticky;
+      register_rdata[5:0] = status_sticky;
       register_rdata[8]   = rd_busy;
     end
     if (integrations_hit) begin
