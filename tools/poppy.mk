@@ -22,9 +22,12 @@ SCAN_DIR     := build/scansim
 SCAN_NETLIST ?= $(FLOW_DIR)/7_detail.v
 SCAN_BENCH   := tests/scan/dfb_scan_tb.sv tests/scan/sram_shells.v
 
-$(SCAN_DIR)/scan_chains.svh: $(SCAN_NETLIST) tests/scan/scan_chains.py
+# The chains are traced again on every run, since the netlist and the list
+# of used spare flops can change without a newer file.
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_SPARES_USED) FORCE
 	@mkdir -p $(@D)
-	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $@ --stitch-log $(LOG_DIR)/6_stitch.log
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $@ --stitch-log $(LOG_DIR)/6_stitch.log \
+	  $(if $(SCAN_SPARES_USED),--spares-used $(SCAN_SPARES_USED))
 
 # $(call scan_run,NAME,NETLIST,INCLUDE_DIR): shift simulation, log in SCAN_DIR/NAME.log
 scan_run = $(SIM_RUN) --top dfb_scan_tb --seed 1 +incdir+$(3) $(SCAN_BENCH) $(2) \
