@@ -35,6 +35,70 @@ set dbu   [$block getDefUnits]
 proc um {value} { expr {$value / double($::dbu)} }
 
 # ============================================================================
+# Used spares
+# ============================================================================
+
+# Spares named in the list are design cells after a metal-only change.
+# Without a list every spare must still be tied.
+set used_spares [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set used_file $::env(SPARES_USED)
+  if {[catch {open $used_file} listing]} {
+    puts "FAIL cannot read the used spares list $used_file"
+    exit 1
+  }
+  set number 0
+  foreach line [split [read $listing] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    regexp {^(\S+)\s*(.*)$} $line -> name reason
+    if {![regexp {^spare_c\d\d_(dff|nand2|nor2|inv|aoi21|oai21|mux2|buf)_\d+$} $name]} {
+      fail "$used_file:$number: $name names no spare that a change can use"
+    } elseif {$reason eq ""} {
+      fail "$used_file:$number: $name has no reason"
+    } elseif {[dict exists $used_spares $name]} {
+      fail "$used_file:$number: $name is listed twice"
+    } elseif {[$block findInst $name] eq "NULL"} {
+      fail "used spare $name is not in $def_file"
+    } else {
+      dict set used_spares $name $reason
+    }
+  }
+  close $listing
+}
+
+# A free spare keeps every output open and every input on a tie net. A
+# used one drives a load and has at least one input off the tie nets.
+set free_spares 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_c\d\d_[a-z0-9]+_\d+$} $name] || [string match spare_c*_tie_* $name]} continue
+  set inputs 0
+  set tied 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}] }
+      continue
+    }
+    incr inputs
+    if {$net ne "NULL" && [string match spare_c*_lo_* [$net getName]]} { incr tied }
+  }
+  if {[dict exists $used_spares $name]} {
+    if {$tied == $inputs} { fail "used spare $name is still tied, every input on a tie net" }
+    if {$loads == 0} { fail "used spare $name drives no load" }
+  } else {
+    if {$tied != $inputs} { fail "spare $name has [expr {$inputs - $tied}] of $inputs inputs off the tie nets" }
+    if {$loads != 0} { fail "spare $name drives $loads pins, its outputs must be open" }
+    incr free_spares
+  }
+}
+puts "spares: [dict size $used_spares] used, $free_spares free"
+
+# ============================================================================
 # Outline and utilization
 # ============================================================================
 set die  [$block getDieArea]
@@ -214,7 +278,8 @@ proc clock_port {net} {
   return ""
 }
 
-# next scan input or scan port from a net, through buffers and inverters.
+# next scan input or scan port from a net, through buffers, inverters and
+# the hold repair's delay cells, which the routed layout has in the chains.
 # A flop in mid-chain can also drive an output port (cel_*) through its
 # output buffer, so a port counts only where no scan input is reached.
 proc next_link {net} {
@@ -234,7 +299,7 @@ proc next_link {net} {
         continue
       }
       set master [[$inst getMaster] getName]
-      if {[string match *buf* $master] || [string match *inv* $master]} {
+      if {[regexp {buf|inv|dlygate|dlymetal} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
@@ -277,26 +342,36 @@ for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
   puts "chain $chain: $length flops of $want"
 }
 
-# Spare flops stay off the chains and the clock trees until an ECO uses
-# them, so each must be on no chain, with its clock on a spare tie net.
+# Free spare flops stay off the chains and the clock trees, so each must be
+# on no chain, with its clock on a spare tie net. A used spare flop is a
+# scan flop like any other, on a chain and clocked from a tree.
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![is_scan $inst]} continue
-  if {[string match spare_c* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match spare_c* $name] && ![dict exists $used_spares $name]} {
     incr spare_flops
     set clock [[$inst findITerm CLK] getNet]
-    if {[dict exists $seen $inst]} { fail "spare flop [$inst getName] is on chain [dict get $seen $inst]" }
+    if {[dict exists $seen $inst]} { fail "spare flop $name is on chain [dict get $seen $inst]" }
     if {$clock eq "NULL" || ![string match spare_c*_lo_* [$clock getName]]} {
-      fail "spare flop [$inst getName] is clocked from '[expr {$clock eq "NULL" ? "" : [$clock getName]}]'"
+      fail "spare flop $name is clocked from '[expr {$clock eq "NULL" ? "" : [$clock getName]}]'"
     }
     continue
+  }
+  if {[string match spare_c* $name]} {
+    set clock [[$inst findITerm CLK] getNet]
+    set port [expr {$clock eq "NULL" ? "" : [clock_port $clock]}]
+    if {![dict exists $seen $inst]} { fail "used spare flop $name is on no chain" }
+    if {$port eq ""} {
+      fail "used spare flop $name is clocked from '[expr {$clock eq "NULL" ? "" : [$clock getName]}]', no tree"
+    }
   }
   incr scan_flops
 }
 set unchained [expr {$scan_flops - [dict size $seen]}]
 if {$unchained > 0} { fail "$unchained of $scan_flops scan flops are on no chain" }
-puts "scan: $spare_flops spare flops off the chains"
+puts "scan: $spare_flops free spare flops off the chains"
 
 set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
 set longest  [tcl::mathfunc::max {*}$core_lengths]

@@ -13,12 +13,69 @@ if {![file exists $spef]} {
   error "report_clocks: no parasitics for corner $corner ($spef)"
 }
 
+# ============================================================================
+# Used spares
+# ============================================================================
+
+# A spare flop named in the list is a register of the design and must be
+# on a tree. Every other spare flop keeps its clock pin tied low.
+set used_spares [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set used_file $::env(SPARES_USED)
+  if {[catch {open $used_file} listing]} {
+    error "report_clocks: cannot read the used spares list $used_file"
+  }
+  set number 0
+  foreach line [split [read $listing] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    regexp {^(\S+)\s*(.*)$} $line -> name reason
+    if {![regexp {^spare_c\d\d_(dff|nand2|nor2|inv|aoi21|oai21|mux2|buf)_\d+$} $name]} {
+      error "report_clocks: $used_file:$number: $name names no spare that a change can use"
+    }
+    if {$reason eq ""} { error "report_clocks: $used_file:$number: $name has no reason" }
+    if {[dict exists $used_spares $name]} { error "report_clocks: $used_file:$number: $name is listed twice" }
+    dict set used_spares $name $reason
+  }
+  close $listing
+}
+
+# ============================================================================
+# Design and parasitics
+# ============================================================================
+
+# The layout is the one whose wires the hand-off SPEF holds, the hand-off
+# database unless CLOCK_DEF names a DEF.
+if {[info exists ::env(CLOCK_DEF)]} {
+  set layout $::env(CLOCK_DEF)
+} else {
+  set layout [file join $handoff_dir dfb.odb]
+}
+if {![file exists $layout]} {
+  error "report_clocks: no layout $layout"
+}
+
 # one corner loaded, as sign-off times it
 read_liberty [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
 foreach master $sram_masters {
   read_liberty [file join $view_dir ${master}_TT_1p8V_25C.lib]
 }
-read_db [file join $flow_dir 11_finish.odb]
+if {[file extension $layout] eq ".def"} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef [file join $view_dir $master.lef]
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+dict for {name reason} $used_spares {
+  if {[get_cells -quiet $name] eq ""} {
+    error "report_clocks: used spare $name is not in $layout"
+  }
+}
 set clock_tree_built 1
 read_sdc constraints/func.sdc
 read_spef $spef
@@ -72,17 +129,23 @@ foreach clock {core_clk apb_pclk} {
 # gates and muxes, down to the register and SRAM clock pins. The slew is
 # read at every input pin on the way, the sinks included. A register or
 # SRAM clock pin that no walk reaches fails the report, as a missing
-# reading does. The spare flops have their clock pins tied low until an
-# ECO uses them, so they are left out, and one that a tree does reach
-# fails the report.
+# reading does. A free spare flop has its clock pin tied low, so it is left
+# out, and one that a tree does reach fails the report. A used spare flop
+# is a sink like any other register.
 set sinks [dict create]
 set spares 0
+set used_flops {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match spare_c* [get_full_name $pin]]} {
-    incr spares
-    continue
+  set name [get_full_name $pin]
+  if {[string match spare_c* $name]} {
+    set owner [get_name [get_cells -of_objects $pin]]
+    if {![dict exists $used_spares $owner]} {
+      incr spares
+      continue
+    }
+    lappend used_flops $name
   }
-  dict set sinks [get_full_name $pin] 1
+  dict set sinks $name 1
 }
 
 puts $channel ""
@@ -108,8 +171,8 @@ foreach clock {core_clk apb_pclk} {
     dict set visited $net_name 1
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set name [get_full_name $pin]
-      if {[string match spare_c* $name]} {
-        error "report_clocks: clock $clock reaches spare pin $name"
+      if {[string match spare_c* $name] && ![dict exists $used_spares [get_name [get_cells -of_objects $pin]]]} {
+        error "report_clocks: clock $clock reaches free spare pin $name"
       }
       set slew -1.0
       foreach edge {rise fall} {
@@ -155,10 +218,15 @@ foreach clock {core_clk apb_pclk} {
     set all_pin  $worst_pin
   }
 }
+foreach name $used_flops {
+  if {![dict exists $reached $name]} {
+    error "report_clocks: no tree reaches $name of a used spare flop"
+  }
+}
 if {[dict size $reached] != [dict size $sinks]} {
   error "report_clocks: the trees reach [dict size $reached] of [dict size $sinks] clock pins"
 }
-puts "report_clocks: $spares spare flop clock pins left out"
+puts "report_clocks: $spares free spare flop clock pins left out, [llength $used_flops] used spare flops reached"
 puts $channel [format "%-10s %9d %9.1f  %s" all $all_count [expr {1000.0 * $all_slew}] $all_pin]
 
 # register and SRAM clock pins alone

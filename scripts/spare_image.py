@@ -2,8 +2,9 @@
 # spare_image.py : layout picture with the spare clusters marked
 # ============================================================================
 # Run by KLayout: klayout -zz -r spare_image.py -rd gds=GDS -rd source=DEF
-# -rd out=PNG
+# -rd out=PNG, with SPARES_USED naming the list of used spares
 
+import os
 import re
 import sys
 
@@ -59,6 +60,24 @@ if not spares:
     fail(f"{source} holds no spare cells")
 
 # ============================================================================
+# Used spares
+# ============================================================================
+used = set()
+used_file = os.environ.get("SPARES_USED", "")
+if used_file:
+    try:
+        listing = open(used_file).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the used spares list {used_file}: {error}")
+    for line in listing:
+        fields = line.split(None, 1)
+        if fields and not fields[0].startswith("#"):
+            used.add(fields[0])
+    missing = used - {entry[0] for entry in spares}
+    if missing:
+        fail(f"used spares not in {source}: {', '.join(sorted(missing))}")
+
+# ============================================================================
 # Layout and marks
 # ============================================================================
 layout = pya.Layout()
@@ -73,6 +92,7 @@ spare_mark = layout.layer(pya.LayerInfo(1001, 0, "spare cells"))
 cluster_mark = layout.layer(pya.LayerInfo(1002, 0, "clusters"))
 die_mark = layout.layer(pya.LayerInfo(1003, 0, "die"))
 logic_mark = layout.layer(pya.LayerInfo(1004, 0, "logic cells"))
+used_mark = layout.layer(pya.LayerInfo(1005, 0, "used spare cells"))
 
 top.shapes(die_mark).insert(pya.Path([die.p1, pya.Point(die.right, die.bottom), die.p2,
                                       pya.Point(die.left, die.top), die.p1], 4000))
@@ -94,14 +114,16 @@ for name, master, x, y in cells:
     top.shapes(logic_mark).insert(boxes[master].moved(x, y))
 
 # Each spare is drawn 8 um square, so that one stands out at the size of
-# the picture, and each cluster gets a ring and its number.
+# the picture, a used one in green, and each cluster gets a ring and its
+# number.
 clusters = {}
 for name, master, x, y in spares:
     cell = layout.cell(master)
     if cell is None:
         fail(f"{gds} has no cell {master}")
     centre = cell.bbox().moved(x, y).center()
-    top.shapes(spare_mark).insert(pya.Box(centre.x - 4000, centre.y - 4000, centre.x + 4000, centre.y + 4000))
+    mark = used_mark if name in used else spare_mark
+    top.shapes(mark).insert(pya.Box(centre.x - 4000, centre.y - 4000, centre.x + 4000, centre.y + 4000))
     clusters.setdefault(spare_name.match(name).group(1), []).append(centre)
 for number, points in sorted(clusters.items()):
     x = sum(point.x for point in points) // len(points)
@@ -130,6 +152,7 @@ styles = {
     (1003, 0): ("#404040", 0),
     (1001, 0): ("#e00000", 0),
     (1002, 0): ("#b00000", 0),
+    (1005, 0): ("#008000", 0),
 }
 view.clear_layers()
 for (number, datatype), (color, pattern) in styles.items():
@@ -146,4 +169,4 @@ view.zoom_box(pya.DBox(die.left - margin, die.bottom - margin, die.right + margi
 width = 1600
 height = int(width * (die.height() + 2 * margin) / (die.width() + 2 * margin))
 view.save_image(out, width, height)
-print(f"spare_image: {len(spares)} spare cells in {len(clusters)} clusters, wrote {out}")
+print(f"spare_image: {len(spares)} spare cells ({len(used)} used) in {len(clusters)} clusters, wrote {out}")

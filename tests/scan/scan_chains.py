@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -13,6 +14,7 @@ BUFFERS = ("buf_", "bufbuf_", "clkbuf_", "dlygate", "dlymetal", "clkdlybuf", "dl
 INVERTERS = ("inv_", "clkinv_", "clkinvlp_", "bufinv_")
 SCAN_FLOPS = ("sdfxtp_", "sdfrtp_", "sdfstp_")
 CELL_PREFIX = "sky130_fd_sc_hd__"
+SPARE = re.compile(r"^spare_c\d{2}_[a-z0-9]+_\d+$")
 
 IDENT = r"(?:\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)"
 ASSIGN = re.compile(r"^\s*assign\s+(" + IDENT + r")\s*=\s*(" + IDENT + r")\s*$")
@@ -110,6 +112,23 @@ def stitch_lengths(path):
     return lengths
 
 
+def used_spares(path):
+    """Names of the spares that a metal-only change connects."""
+    names = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"scan_chains: cannot read the used spares list {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        if not SPARE.match(fields[0]) or len(fields) < 2:
+            sys.exit(f"scan_chains: {path}:{number}: expected a spare name and its reason")
+        names.add(fields[0])
+    return names
+
+
 def write_include(path, chains):
     longest = max(len(order) for order, _ in chains)
     lines = [
@@ -135,20 +154,42 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("include")
     parser.add_argument("--stitch-log")
+    parser.add_argument("--spares-used", default=os.environ.get("SPARES_USED", ""))
     args = parser.parse_args()
 
-    chains = walk(read_netlist(args.netlist))
+    instances = read_netlist(args.netlist)
+    chains = walk(instances)
     for chain, (order, total) in enumerate(chains):
         print(f"scan_chains: chain {chain}, {len(order)} flops, output inverted {total}")
+
+    # A spare flop joins a chain only when a metal-only change uses it, so
+    # the stitch stage's lengths grow by the used spare flops of each chain.
+    used = used_spares(args.spares_used) if args.spares_used else set()
+    added = [0] * CHAINS
+    chained = set()
+    for chain, (order, _) in enumerate(chains):
+        for name, _ in order:
+            if not SPARE.match(name):
+                continue
+            if name not in used:
+                sys.exit(f"scan_chains: chain {chain} holds spare flop {name}, which is not listed as used")
+            added[chain] += 1
+            chained.add(name)
+            print(f"scan_chains: chain {chain} holds used spare flop {name}")
+    for name in sorted(used - chained):
+        if name not in instances:
+            sys.exit(f"scan_chains: used spare {name} is not in {args.netlist}")
+        if instances[name][0].startswith(SCAN_FLOPS):
+            sys.exit(f"scan_chains: used spare flop {name} is on no chain")
 
     if args.stitch_log:
         expected = stitch_lengths(args.stitch_log)
         if len(expected) != CHAINS:
             sys.exit(f"scan_chains: {args.stitch_log} reports {len(expected)} chains, not {CHAINS}")
         for chain, (order, _) in enumerate(chains):
-            if len(order) != expected[chain]:
+            if len(order) != expected[chain] + added[chain]:
                 sys.exit(f"scan_chains: chain {chain} has {len(order)} flops, "
-                         f"the stitch stage reports {expected[chain]}")
+                         f"the stitch stage reports {expected[chain]} and the change adds {added[chain]}")
 
     write_include(args.include, chains)
 
