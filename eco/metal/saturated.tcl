@@ -96,9 +96,11 @@ rewire {u_regs.status_sticky[4]$_DFF_PP0_} SCD u_regs.status_sticky[5]
 
 # Both terms of ack_rdata[5] are active low, so the INTEGRATIONS term is
 # passed only while the STATUS term is high. The mux2's A0 stays tied low.
-rewire spare_c15_nand2_0 A _00822_
-rewire spare_c15_nand2_0 B u_regs.status_sticky[5]
-rewire spare_c15_nand2_0 Y saturated_read_n
+# The STATUS term is formed in c06, because the read select comes from a
+# nor2_1 beside it that cannot drive the 160 um to c15 (1.78 ns at ss).
+rewire spare_c06_nand2_1 A _00822_
+rewire spare_c06_nand2_1 B u_regs.status_sticky[5]
+rewire spare_c06_nand2_1 Y saturated_read_n
 rewire spare_c15_mux2_0  S  saturated_read_n
 rewire spare_c15_mux2_0  A1 _00889_
 rewire spare_c15_mux2_0  X  saturated_read_term

@@ -11,5 +11,5 @@ spare_c06_nand2_0   STATUS write of 1 to bit 5, active low
 spare_c06_aoi21_0   next state, active low
 spare_c06_inv_0     next state
 spare_c06_dff_0     STATUS.saturated register, scan chain 2
-spare_c15_nand2_0   STATUS read term, active low
+spare_c06_nand2_1   STATUS read term, active low
 spare_c15_mux2_0    INTEGRATIONS term gated by the STATUS term
