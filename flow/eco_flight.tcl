@@ -27,7 +27,7 @@ set max_moved       500
 # ============================================================================
 # Signed-off database and extracted wires
 # ============================================================================
-read_db [file join $flow_dir 11_finish.odb]
+read_db $::env(ECO_BASE_ODB)
 read_sdc $flow_sdc
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use

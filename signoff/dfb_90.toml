@@ -6,11 +6,25 @@ include = "signoff/dfb_90.limits.toml"
 name    = "dfb-90"
 design  = "signoff/dfb_90.design.json"
 
-# The grade is the layout of level dfb, timed at its own core clock.
+# The grade is the layout of level dfb, revision A1, timed at its own core
+# clock.
 [files]
 synth = "build/synth/dfb.v"
-def   = "build/flow/11_finish.def"
-gds   = "build/flow/dfb.gds"
+def   = "build/eco_metal/dfb.def"
+gds   = "build/eco_metal/dfb.gds"
+
+# ============================================================================
+# Metal-only change against the base
+# ============================================================================
+# Revision A1 is the base A0 with STATUS.saturated wired on spare cells.
+# li1 and mcon are left out of the layers, because the check counts every
+# new li1-to-met1 via as a change on both. make eco-metal-masks holds li1
+# to the base on the flat GDS.
+[frozen]
+start  = "build/eco_metal/base.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["met4", "via3", "via4", "met5"]
+reason = "A1 is made after tape-out of A0 by a change of wires and vias from mcon to met3 only, on spare cells that A0 already holds, so every cell, fill cell and place, the pins, the outline, and the met4, via3, via4 and met5 masks stay as in A0"
 
 # ============================================================================
 # Modes

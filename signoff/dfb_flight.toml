@@ -6,8 +6,8 @@ include = "signoff/dfb.limits.toml"
 name    = "dfb-flight"
 design  = "design.json"
 
-# The ECO changes no logic, so the synthesized netlist of the base
-# revision stays the reference for equivalence.
+# The ECO on revision A1 changes no logic, so the synthesized netlist of
+# the RTL with STATUS.saturated stays the reference for equivalence.
 [files]
 synth = "build/synth/dfb.v"
 def   = "build/eco/flight.def"
@@ -29,7 +29,7 @@ name = "capture"
 sdc  = ["constraints/flight_capture.sdc"]
 
 # ============================================================================
-# ECO against the base revision
+# ECO against revision A1
 # ============================================================================
 [frozen]
 start  = "build/eco/base.def"
