@@ -70,7 +70,8 @@
       "+test=apb_reset",
       "+test=min_reset +verilator+rand+reset+2 +verilator+seed+11 +apb_drift_ns=0.037",
       "+test=random +seed=3 +apb_phase_ns=21.77",
-      "+test=random +seed=8 +apb_phase_ns=33.1 +verilator+rand+reset+1"
+      "+test=random +seed=8 +apb_phase_ns=33.1 +verilator+rand+reset+1",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

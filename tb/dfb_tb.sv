@@ -22,12 +22,26 @@ module dfb_tb;
   localparam logic [11:0] TABLE        = 12'h400;
   localparam logic [11:0] COEF         = 12'h800;
 
-  localparam int STATUS_GAP      = 1;
-  localparam int STATUS_BEAM     = 2;
-  localparam int STATUS_DISABLED = 4;
-  localparam int STATUS_PARTIAL  = 8;
-  localparam int STATUS_OVERRUN  = 16;
-  localparam int STATUS_BUSY     = 256;
+  localparam int STATUS_GAP       = 1;
+  localparam int STATUS_BEAM      = 2;
+  localparam int STATUS_DISABLED  = 4;
+  localparam int STATUS_PARTIAL   = 8;
+  localparam int STATUS_OVERRUN   = 16;
+  localparam int STATUS_SATURATED = 32;
+  localparam int STATUS_STICKY    = 32'h3F;
+  localparam int STATUS_BUSY      = 256;
+
+  // Clamp timing: bin j of a frame whose last sample is at the west pins at
+  // edge L is summed by L + 43 + j, and the readout takes 6 clocks to the
+  // east pins. The status register may take 2 more edges to show a clamp.
+  localparam int SUM_REACH    = 43;
+  localparam int CELL_STAGES  = 6;
+  localparam int STATUS_DELAY = 2;
+
+  // Saturation test: a tap of 0.75 and an orbit bin whose tracking
+  // frequency is 0
+  localparam int CLAMP_TAP   = 24576;
+  localparam int CLAMP_ORBIT = 7;
 
   // ==========================================================================
   // Ports
@@ -117,7 +131,7 @@ module dfb_tb;
   int pulse_end_log   [$];
   event pulse_planned;
 
-  typedef enum int {ECHO, NOISE, TONE, FULL} style_t;
+  typedef enum int {ECHO, NOISE, TONE, FULL, CANCEL, LEVEL, IMPULSE, QUIET} style_t;
 
   dfb_tb_pulse pulse_queue [$];
   event        pulse_done;
@@ -174,6 +188,14 @@ module dfb_tb;
   int            scale_later        = 0;
   bit            saw_maximum        = 0;
   bit            saw_minimum        = 0;
+  int            cell_clamps        = 0;
+  int            first_clamp_cycle  = 0;
+  int            last_clamp_cycle   = 0;
+  int            clamp_mark [3]     = '{0, 0, 0};
+  int            last_latency       = 0;
+  real           core_edge_time     = 0.0;
+  real           core_edge_step     = 0.0;
+  int            core_edge_cycle    = 0;
 
   // ==========================================================================
   // Set-up
@@ -409,6 +431,30 @@ module dfb_tb;
       return {odd, even};
     endfunction
 
+    // Full-scale patterns of the saturation test. They are sent with a
+    // tracking frequency of 0, so the mixer passes I and Q straight through
+    // and 2047 becomes 16376.
+    static function int pattern_sample(style_t style, int n);
+      int frame = n / N;
+      int p     = n % N;
+      if (style == QUIET) begin
+        return 0;
+      end
+      if (style == LEVEL) begin
+        return 2047;
+      end
+      if (style == IMPULSE) begin
+        return p == 0 ? 2047 : 0;
+      end
+      if (frame == 0) begin
+        return p < N / 2 ? 2047 : -2047;
+      end
+      if (frame == 1) begin
+        return (p >= N / 2 && p < 3 * N / 4) ? 2047 : -2047;
+      end
+      return -2047;
+    endfunction
+
     static function void make_samples(dfb_tb_pulse request, int length, style_t style, int channel);
       real frequency = tracking_frequency(request.beam, request.orbit);
       real offset [3];
@@ -416,6 +462,14 @@ module dfb_tb;
       real start  [3];
       int  count  = style == TONE ? 1 : 3;
       real spread = style == NOISE ? 300.0 : (style == TONE ? 20.0 : 140.0);
+
+      if (style == CANCEL || style == LEVEL || style == IMPULSE || style == QUIET) begin
+        for (int n = 0; n < length; n++) begin
+          request.sample_i.push_back(pattern_sample(style, n));
+          request.sample_q.push_back(pattern_sample(style, n));
+        end
+        return;
+      end
 
       for (int t = 0; t < 3; t++) begin
         offset[t] = (real'($urandom_range(0, 2000)) / 100.0 - 10.0) / N;
@@ -502,9 +556,12 @@ module dfb_tb;
       current_config.reset_registers();
     endfunction
 
-    static function void clear_status(logic [4:0] mask);
+    static function void clear_status(logic [5:0] mask, int issue, int done);
       foreach (worlds[w]) begin
-        worlds[w].status &= ~int'(mask);
+        worlds[w].status &= ~int'(mask[4:0]);
+        if (mask[5]) begin
+          worlds[w].note_clear(issue, done);
+        end
       end
     endfunction
 
@@ -566,11 +623,13 @@ module dfb_tb;
 
       foreach (distinct[d]) begin
         power_t spectra [$];
+        bit     detector_clamps [$];
         bit     enable   = distinct[d].ctrl[0];
         bit     accepted = !drop_gap && !drop_beam && enable;
         if (accepted && frames > 0) begin
           pulse_spectra(pulse_i, pulse_q, distinct[d].table_word[{pulse_beam[2:0], pulse_orbit[4:0]}],
-                        distinct[d].coef, distinct[d].ctrl[1], distinct[d].ctrl[7:4], spectra);
+                        distinct[d].coef, distinct[d].ctrl[1], distinct[d].ctrl[7:4], spectra,
+                        detector_clamps);
         end
         foreach (worlds[w]) begin
           dfb_tb_world world = worlds[w];
@@ -591,7 +650,15 @@ module dfb_tb;
             world.status |= STATUS_PARTIAL;
           end
           foreach (spectra[f]) begin
-            world.accumulate(pulse_rxonly, pulse_beam, spectra[f]);
+            int frame_end = pulse_start + (f + 1) * N - 1;
+            int reach     = frame_end + SUM_REACH + N - 1 + STATUS_DELAY;
+            bit sum_clamp = world.accumulate(pulse_rxonly, pulse_beam, spectra[f]);
+            if (detector_clamps[f]) begin
+              world.note_clamp(CLAMP_DETECTOR, frame_end + 1, reach);
+            end
+            if (sum_clamp) begin
+              world.note_clamp(CLAMP_SUM, frame_end + 1, reach);
+            end
           end
           if (spectra.size() > 0) begin
             world.has_spectrum[world.pair] = 1;
@@ -737,6 +804,42 @@ module dfb_tb;
       return cell_word(candidate.echo[beam][bin], candidate.noise[beam][bin], scales.scale[beam]);
     endfunction
 
+    static function logic [WORDS-1:0] clamp_mask(dfb_tb_candidate candidate, dfb_tb_config scales, bit cut,
+                                                 int count);
+      logic [WORDS-1:0] mask = '0;
+      int               order [$];
+      readout_order(cut, candidate.cut_beam, order);
+      for (int i = 0; i < count; i++) begin
+        int beam = order[i / N];
+        int bin  = bit_reverse(i % N);
+        mask[i] = cell_clamped(candidate.echo[beam][bin], candidate.noise[beam][bin], scales.scale[beam]);
+      end
+      return mask;
+    endfunction
+
+    // Each clamped word seen at the east pins is a clamp in the readout
+    // some cycles earlier. A word that only some matching histories clamp
+    // may or may not have set the bit.
+    static function void note_cell_clamps(dfb_tb_world world, logic [WORDS-1:0] every, logic [WORDS-1:0] some,
+                                          bit record);
+      if (record) begin
+        cell_clamps = 0;
+      end
+      for (int i = 0; i < WORDS; i++) begin
+        int cycle = first_word_cycle + i;
+        if (some[i]) begin
+          world.note_clamp(CLAMP_CELL, cycle - CELL_STAGES - 1, cycle + STATUS_DELAY, every[i]);
+        end
+        if (record && every[i]) begin
+          if (cell_clamps == 0) begin
+            first_clamp_cycle = cycle;
+          end
+          last_clamp_cycle = cycle;
+          cell_clamps++;
+        end
+      end
+    endfunction
+
     static function bit candidate_fits(dfb_tb_candidate candidate, dfb_tb_config scales, bit cut, int count);
       for (int i = 0; i < count; i++) begin
         int          beam;
@@ -758,14 +861,17 @@ module dfb_tb;
       bit           any_ascending = 0;
       bit           first_candidate = 0;
       bit           first_scale = 0;
+      logic [WORDS-1:0] hit_masks [$];
 
       config_at(current.flag_cycle + 1, first_word_cycle, scales);
       foreach (current.candidates[c]) begin
         dfb_tb_candidate candidate = current.candidates[c];
         foreach (scales[s]) begin
           bit hit = 0;
+          bit cut = 0;
           if (candidate.cut && candidate_fits(candidate, scales[s], 1, count)) begin
             hit     = 1;
+            cut     = 1;
             any_cut = 1;
           end else if (candidate.ascending && candidate_fits(candidate, scales[s], 0, count)) begin
             hit           = 1;
@@ -773,6 +879,7 @@ module dfb_tb;
           end
           if (hit) begin
             matched.push_back(candidate.world);
+            hit_masks.push_back(clamp_mask(candidate, scales[s], cut, count));
             first_candidate |= c == 0;
             first_scale     |= s == 0;
           end
@@ -800,11 +907,18 @@ module dfb_tb;
       if (!partial) begin
         dfb_tb_world kept [$];
         foreach (worlds[w]) begin
-          bit keep = 0;
+          bit               keep  = 0;
+          logic [WORDS-1:0] every = '1;
+          logic [WORDS-1:0] some  = '0;
           foreach (matched[m]) begin
-            keep |= worlds[w].in_lineage(matched[m]);
+            if (worlds[w].in_lineage(matched[m])) begin
+              keep   = 1;
+              every &= hit_masks[m];
+              some  |= hit_masks[m];
+            end
           end
           if (keep) begin
+            note_cell_clamps(worlds[w], every, some, kept.size() == 0);
             kept.push_back(worlds[w]);
           end
         end
@@ -855,7 +969,8 @@ module dfb_tb;
           got_beam.delete();
           got_bin.delete();
           got_data.delete();
-          latency = core_cycle - current.flag_cycle;
+          latency      = core_cycle - current.flag_cycle;
+          last_latency = latency;
           if (latency > LATENCY_LIMIT) begin
             fail($sformatf("%s: first cell word after %0d clocks, limit %0d", current.label, latency,
                            LATENCY_LIMIT));
@@ -900,16 +1015,90 @@ module dfb_tb;
       end
     endtask
 
-    static task check_status(int extra = 0);
-      logic [31:0] data;
-      bit          found = 0;
+    // A readout that is running or due may clamp words at any time.
+    static function bit readout_may_clamp();
+      dfb_tb_readout pending [$];
+      if (collecting) begin
+        pending.push_back(current);
+      end
+      foreach (expected[r]) begin
+        pending.push_back(expected[r]);
+      end
+      foreach (pending[r]) begin
+        dfb_tb_config scales [$];
+        config_at(pending[r].flag_cycle + 1, core_cycle + LATENCY_LIMIT, scales);
+        foreach (pending[r].candidates[c]) begin
+          foreach (scales[s]) begin
+            for (int b = 0; b < BEAMS; b++) begin
+              for (int k = 0; k < N; k++) begin
+                if (cell_clamped(pending[r].candidates[c].echo[b][k], pending[r].candidates[c].noise[b][k],
+                                 scales[s].scale[b])) begin
+                  return 1;
+                end
+              end
+            end
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // STATUS of one history for a read taken between the core cycles issue
+    // and done, with the bits that the model leaves open
+    static function logic [31:0] status_model(dfb_tb_world world, int issue, int done, output logic [31:0] open);
+      bit value;
+      bit known;
+      world.saturated_read(issue, done, value, known);
+      open = 0;
+      if (!(known && value) && (!known || readout_may_clamp())) begin
+        open = STATUS_SATURATED;
+      end
+      return 32'(world.status) | (value ? STATUS_SATURATED : 0);
+    endfunction
+
+    static task read_status(output logic [31:0] data, output int issue, output int done);
+      issue = core_cycle;
       apb_read(STATUS, data);
+      done = core_cycle;
+    endtask
+
+    // Compare the bits of mask with every history, bits [7:6] always
+    static task compare_status(logic [31:0] data, int issue, int done, logic [31:0] mask, int extra = 0);
+      bit          found = 0;
+      logic [31:0] model;
+      logic [31:0] open;
       foreach (worlds[w]) begin
-        found |= data == 32'(worlds[w].status | extra);
+        logic [31:0] care;
+        model  = status_model(worlds[w], issue, done, open) | extra;
+        care   = (mask | 32'hC0) & ~open;
+        found |= (data & care) == (model & care);
       end
       if (!found) begin
-        fail($sformatf("STATUS reads 0x%08h, model 0x%08h", data, worlds[0].status | extra));
+        model = status_model(worlds[0], issue, done, open) | extra;
+        fail($sformatf("STATUS reads 0x%08h, model 0x%08h (open bits 0x%08h, mask 0x%08h, read between cycles %0d and %0d)",
+                       data, model, open, mask, issue, done));
       end
+    endtask
+
+    static task check_status(int extra = 0);
+      logic [31:0] data;
+      int          issue;
+      int          done;
+      read_status(data, issue, done);
+      compare_status(data, issue, done, '1, extra);
+    endtask
+
+    // STATUS while pulses run: no error bit and no clamp unless the model
+    // has one
+    static task check_running_status();
+      logic [31:0] data;
+      int          issue;
+      int          done;
+      read_status(data, issue, done);
+      if (data[4:0] != 0) begin
+        fail($sformatf("STATUS reads 0x%08h during clean traffic", data));
+      end
+      compare_status(data, issue, done, 32'hE0);
     endtask
 
     static task check_counters();
@@ -918,7 +1107,7 @@ module dfb_tb;
     endtask
 
     static task clear_all_status();
-      apb_write(STATUS, 32'h1F);
+      apb_write(STATUS, STATUS_STICKY);
       check_status();
     endtask
 
@@ -1044,7 +1233,7 @@ module dfb_tb;
         end
         begin
           while (!traffic_done) begin
-            apb_check(STATUS, 0, 32'h1F);
+            check_running_status();
             apb_check_mirror(coef_address($urandom_range(0, 2 * N - 1)));
             apb_check_mirror(table_address($urandom_range(0, 5), orbit_of($urandom_range(0, 3))));
             apb_check_mirror(NOISE_SCALE + 12'($urandom_range(0, 5) << 2));
@@ -1408,11 +1597,14 @@ module dfb_tb;
 
     static task check_busy_during_readout();
       logic [31:0] data;
+      int          issue;
+      int          done;
       bit          seen = 0;
       while (!collecting) begin
         @(posedge core_clk);
       end
-      apb_read(STATUS, data);
+      read_status(data, issue, done);
+      compare_status(data, issue, done, 32'hE0);
       if (collecting && words_seen < WORDS - 16) begin
         seen = data[8];
         if (!seen) begin
@@ -1529,7 +1721,7 @@ module dfb_tb;
           apb_write(table_address(7, 20), 32'h0246_8ACE);
           apb_check_mirror(table_address(7, 20));
           apb_check(INTEGRATIONS, readouts_done);
-          apb_check(STATUS, 0, 32'h1F);
+          check_running_status();
           check_registers();
           apb_check_mirror(coef_address(3 * N + 9));
         end
@@ -1961,6 +2153,299 @@ module dfb_tb;
       drain();
       check_counters();
     endtask
+
+    // --------------------------------------------------------------------------
+    // STATUS.saturated
+    // --------------------------------------------------------------------------
+    // Set 0 takes frames 0 and 1 of a CANCEL pulse to a DC bin of exactly 0
+    // and frame 2 to -32768 in every branch, so bin 0 of frame 2 has a power
+    // of 2^31 and nothing is added to it in the bank. Set 1 has every tap at
+    // 0.75, so a LEVEL pulse gives 12282, 24564 and then 32767.
+    static task load_clamp_coef();
+      for (int p = 0; p < N; p++) begin
+        bit          upper = p >= N / 2;
+        bit          third = upper && p < 3 * N / 4;
+        logic [15:0] tap   = 16'(CLAMP_TAP);
+        logic [15:0] tap1  = third ? -tap : tap;
+        logic [15:0] tap2  = upper ? tap : -tap;
+        apb_write(coef_address(p), {tap1, tap});
+        apb_write(coef_address(N + p), {16'h0, tap2});
+        apb_write(coef_address(2 * N + p), {tap, tap});
+        apb_write(coef_address(3 * N + p), {tap, tap});
+      end
+    endtask
+
+    static function void mark_clamps();
+      foreach (clamp_mark[k]) begin
+        clamp_mark[k] = worlds[0].clamp_count[k];
+      end
+    endfunction
+
+    // The model must find exactly the clamps that a step is meant to reach.
+    static function void expect_clamps(string step, bit detector, bit sum, bit readout);
+      int made [3];
+      foreach (made[k]) begin
+        made[k] = worlds[0].clamp_count[k] - clamp_mark[k];
+      end
+      $display("saturate, %s: %0d clamped spectra in the detector, %0d in the accumulator, %0d clamped words",
+               step, made[CLAMP_DETECTOR], made[CLAMP_SUM], made[CLAMP_CELL]);
+      if ((made[CLAMP_DETECTOR] > 0) != detector || (made[CLAMP_SUM] > 0) != sum || (made[CLAMP_CELL] > 0) != readout) begin
+        fail($sformatf("%s: the stimulus does not reach the intended clamps", step));
+      end
+    endfunction
+
+    static task check_saturated(bit value, string step);
+      logic [31:0] data;
+      int          issue;
+      int          done;
+      read_status(data, issue, done);
+      if (data[5] !== value) begin
+        fail($sformatf("%s: STATUS 0x%08h, saturated should read %0d", step, data, value));
+      end
+      compare_status(data, issue, done, '1);
+    endtask
+
+    // Core edge number of the first core edge after time moment, and how far
+    // moment lies from the nearest core edge
+    static function int edge_after(real moment, output real margin);
+      int  count = int'($floor((moment - core_edge_time) / core_edge_step)) + 1;
+      real next  = core_edge_time + count * core_edge_step;
+      margin = next - moment < moment - (next - core_edge_step) ? next - moment : moment - (next - core_edge_step);
+      return core_edge_cycle + count;
+    endfunction
+
+    // One STATUS access whose request is first sampled by the core a given
+    // number of cycles before the readout's first word, which alone is
+    // clamped (a noise frame of beam 4 scaled by 256). The access is pushed
+    // just after an APB edge, so its setup phase is two APB edges later.
+    static task access_against_clamp(bit write, int offset, int latency, output int achieved, output bit value);
+      dfb_tb_transfer request = new;
+      real            apb_step = apb_period + apb_drift;
+      real            margin;
+      int             edges = 0;
+      int             first_edge;
+      int             start;
+      logic [31:0]    data;
+      int             issue;
+      int             done;
+
+      @(posedge apb_pclk);
+      do begin
+        edges++;
+        first_edge = edge_after($realtime + (edges + 2) * apb_step, margin);
+        start      = first_edge + offset - latency - (N - 1);
+      end while (start < core_cycle + 4 || start - last_sample_cycle - 1 < 2 * N || margin < 0.1);
+
+      request.write   = write;
+      request.address = STATUS;
+      request.wdata   = STATUS_SATURATED;
+      fork
+        send_pulse(start - last_sample_cycle - 1, 4, CLAMP_ORBIT, 1, N, 1, LEVEL);
+        begin
+          repeat (edges) begin
+            @(posedge apb_pclk);
+          end
+          #1.5;
+          apb_queue.push_back(request);
+          while (!request.done) begin
+            @(apb_done);
+          end
+        end
+      join
+      drain();
+
+      achieved = first_word_cycle - request.setup_edge;
+      if (request.slverr || request.disturbed) begin
+        fail("STATUS access against a clamp did not complete");
+      end
+      if (request.setup_edge != first_edge || pulse_start_log[$] != start) begin
+        $display("saturate: access timing off its aim (first edge %0d for %0d, pulse at %0d for %0d)",
+                 request.setup_edge, first_edge, pulse_start_log[$], start);
+      end
+      if (write) begin
+        read_status(data, issue, done);
+        value = data[5];
+      end else begin
+        value = request.rdata[5];
+        check_saturated(1, "after a read against a clamp");
+      end
+      apb_write(STATUS, STATUS_SATURATED);
+      check_saturated(0, "cleared after an access against a clamp");
+    endtask
+
+    static function void check_access_sweep(ref int read_at [int], ref int write_at [int]);
+      int  previous_read  = 1;
+      int  previous_write = 0;
+      int  seen [4]       = '{0, 0, 0, 0};
+      for (int d = -2 * N; d <= 2 * N; d++) begin
+        if (!read_at.exists(d) || !write_at.exists(d)) begin
+          continue;
+        end
+        $display("saturate: request sampled %0d cycles before the clamped word: read %0d, after a write of 1 %0d",
+                 d, read_at[d], write_at[d]);
+        seen[2 * read_at[d] + write_at[d]]++;
+        if (read_at[d] == 0 && write_at[d] == 0) begin
+          fail($sformatf("request %0d cycles before the clamped word: the read has not seen the clamp, yet a write of 1 at the same offset lost it",
+                         d));
+        end
+        if (read_at[d] > previous_read || write_at[d] < previous_write) begin
+          fail($sformatf("request %0d cycles before the clamped word: outcome out of order", d));
+        end
+        previous_read  = read_at[d];
+        previous_write = write_at[d];
+      end
+      if (seen[1] == 0 || seen[2] == 0) begin
+        fail("the accesses did not cross the clamp, or offsets measured by a read and a write do not meet");
+      end
+    endfunction
+
+    static task test_saturate();
+      int issue;
+      int done;
+      int read_at  [int];
+      int write_at [int];
+      int latency;
+
+      start_block();
+      for (int b = 0; b < BEAMS; b++) begin
+        apb_write(table_address(b, CLAMP_ORBIT), 32'h0);
+      end
+      load_clamp_coef();
+      apb_write(CTRL, 32'h01);
+      check_saturated(0, "after reset");
+
+      // detector alone
+      mark_clamps();
+      send_pulse(10 * N, 1, CLAMP_ORBIT, 0, 3 * N, 1, CANCEL);
+      drain();
+      expect_clamps("detector", 1, 0, 0);
+      check_saturated(1, "detector clamp");
+      apb_write(STATUS, STATUS_SATURATED);
+      check_saturated(0, "cleared after the detector clamp");
+
+      // accumulator alone: bin 0 of frame 2 is 32767 + 32767j, whose power
+      // needs no clamp, on top of the sum of frames 0 and 1
+      apb_write(CTRL, 32'h03);
+      mark_clamps();
+      send_pulse(10 * N, 2, CLAMP_ORBIT, 0, 3 * N, 1, LEVEL);
+      drain();
+      expect_clamps("accumulator", 0, 1, 0);
+      check_saturated(1, "accumulator clamp");
+      apb_write(STATUS, STATUS_SATURATED);
+      check_saturated(0, "cleared after the accumulator clamp");
+
+      // readout alone: one noise frame scaled by 256 in bin 0 of beam 3
+      apb_write(NOISE_SCALE + 12'(3 << 2), 32'hFFFF);
+      mark_clamps();
+      send_pulse(10 * N, 3, CLAMP_ORBIT, 1, N, 1, LEVEL);
+      drain();
+      expect_clamps("readout", 0, 0, 1);
+      check_saturated(1, "readout clamp");
+      latency = last_latency;
+
+      // writes that leave it set
+      apb_write(STATUS, 32'h0);
+      check_saturated(1, "write of 0");
+      apb_write(STATUS, ~STATUS_SATURATED);
+      check_saturated(1, "write of 1 to every other bit");
+      @(posedge apb_pclk);
+      #2.7;
+      reset_pulse(0, 1, RESET_CYCLES);
+      access_after_release(0, CTRL, 0);
+      check_saturated(1, "APB reset");
+
+      // write of 1
+      apb_write(STATUS, STATUS_SATURATED);
+      check_saturated(0, "write of 1");
+      idle(4 * N);
+      check_saturated(0, "later read after the write of 1");
+
+      // A register read and a register write are both performed at the edge
+      // after the core sees the request, so a read and a write whose
+      // requests are sampled at the same offset from a clamp are taken in
+      // the same cycle. A read taken after the clamp returns 1, and a write
+      // of 1 taken in the cycle of the clamp or before it leaves the bit
+      // set, so at no offset can the read and the write both leave 0.
+      apb_write(NOISE_SCALE + 12'(4 << 2), 32'hFFFF);
+      for (int offset = -4; offset <= 14; offset++) begin
+        for (int write = 0; write < 2; write++) begin
+          int achieved;
+          bit value;
+          access_against_clamp(write, offset, latency, achieved, value);
+          if (write) begin
+            if (write_at.exists(achieved) && write_at[achieved] != value) begin
+              fail($sformatf("write of 1 %0d cycles before a clamp: outcome not repeatable", achieved));
+            end
+            write_at[achieved] = value;
+          end else begin
+            if (read_at.exists(achieved) && read_at[achieved] != value) begin
+              fail($sformatf("read %0d cycles before a clamp: outcome not repeatable", achieved));
+            end
+            read_at[achieved] = value;
+          end
+        end
+      end
+      check_access_sweep(read_at, write_at);
+
+      // core reset
+      send_pulse(10 * N, 3, CLAMP_ORBIT, 1, N, 1, LEVEL);
+      drain();
+      check_saturated(1, "before a core reset");
+      @(posedge apb_pclk);
+      #3.3;
+      reset_pulse(1, 0, RESET_CYCLES);
+      access_after_release(0, CTRL, 0);
+      check_saturated(0, "after a core reset");
+
+      // Write of 1 inside a readout whose every word is clamped. Twenty
+      // noise frames of an impulse give each bin of each beam a sum above
+      // 2^31 / 256.
+      apb_write(CTRL, 32'h03);
+      for (int b = 0; b < BEAMS; b++) begin
+        apb_write(NOISE_SCALE + 12'(b << 2), 32'hFFFF);
+      end
+      mark_clamps();
+      fork
+        begin
+          for (int b = 0; b < BEAMS; b++) begin
+            send_pulse(b == 0 ? 10 * N : 2 * N, b, CLAMP_ORBIT, 1, 20 * N, b == BEAMS - 1, IMPULSE);
+          end
+        end
+        begin
+          while (!(collecting && words_seen >= WORDS / 4)) begin
+            @(posedge core_clk);
+          end
+          issue = core_cycle;
+          apb_write(STATUS, STATUS_SATURATED);
+          done = core_cycle;
+        end
+      join
+      drain();
+      expect_clamps("run of clamped words", 0, 0, 1);
+      $display("saturate: write of 1 taken between cycles %0d and %0d, %0d clamped words at the east pins from cycle %0d to %0d",
+               issue, done, cell_clamps, first_clamp_cycle, last_clamp_cycle);
+      if (cell_clamps != WORDS || first_clamp_cycle + STATUS_DELAY >= issue ||
+          last_clamp_cycle - CELL_STAGES - 1 <= done) begin
+        fail("the write of 1 does not fall inside the run of clamped words");
+      end
+      check_saturated(1, "write of 1 inside the run of clamped words");
+      apb_write(STATUS, STATUS_SATURATED);
+      check_saturated(0, "write of 1 after the run");
+
+      // No word clamps in a readout that reads a large noise sum of beam 3
+      // at a scale of 1.0 next to the zero noise of beam 0 at a scale of
+      // 256, so the bit stays clear.
+      apb_write(NOISE_SCALE + 12'(3 << 2), 32'h0100);
+      mark_clamps();
+      send_pulse(2 * N, 0, CLAMP_ORBIT, 1, N, 0, QUIET);
+      send_pulse(2 * N, 3, CLAMP_ORBIT, 1, 20 * N, 0, IMPULSE);
+      send_pulse(2 * N, 1, CLAMP_ORBIT, 0, N, 0, QUIET);
+      send_pulse(2 * N, 1, CLAMP_ORBIT, 0, N, 1, QUIET);
+      drain();
+      expect_clamps("readout without a clamped word", 0, 0, 0);
+      check_saturated(0, "readout without a clamped word");
+      check_counters();
+    endtask
   endclass
 
 
@@ -2047,7 +2532,9 @@ module dfb_tb;
       apb_paddr   <= request.address;
       apb_pwdata  <= request.wdata;
       @(posedge apb_pclk);
+      request.setup_time = $realtime;
       #1;
+      request.setup_edge = core_edge_time > request.setup_time ? core_edge_cycle : core_edge_cycle + 1;
       if (apb_resets != apb_mark) begin
         request.disturbed = 1;
       end else begin
@@ -2083,7 +2570,7 @@ module dfb_tb;
         request.disturbed = core_resets != core_mark;
         if (!request.disturbed && !request.slverr && request.write) begin
           if (request.address == STATUS) begin
-            steps::clear_status(request.wdata[4:0]);
+            steps::clear_status(request.wdata[5:0], issue, core_cycle);
           end else begin
             steps::log_write(request.address, request.wdata, issue, core_cycle);
           end
@@ -2159,6 +2646,14 @@ module dfb_tb;
     core_cycle <= core_cycle + 1;
   end
 
+  // time and number of the last core edge, for APB timing in the saturation
+  // test
+  always @(posedge core_clk) begin
+    core_edge_step  = $realtime - core_edge_time;
+    core_edge_time  = $realtime;
+    core_edge_cycle = core_cycle;
+  end
+
   always @(posedge core_clk) begin
     if (case_active && core_rst_n && cel_valid) begin
       logic [43:0] word;
@@ -2196,6 +2691,7 @@ module dfb_tb;
       "apb_reset":  begin watchdog_us = 600.0;  steps::test_apb_reset();  end
       "min_reset":  begin watchdog_us = 900.0;  steps::test_min_reset();  end
       "random":     begin watchdog_us = 900.0;  steps::test_random();     end
+      "saturate":   begin watchdog_us = 1500.0; steps::test_saturate();   end
       default: begin
         steps::fail($sformatf("unknown test '%s'", test_name));
       end

@@ -9,7 +9,24 @@ package dfb_tb_model;
   localparam int     BEAMS   = 6;
   localparam longint SUM_MAX = 64'h7FFF_FFFF;
 
+  localparam int CLAMP_DETECTOR = 0;
+  localparam int CLAMP_SUM      = 1;
+  localparam int CLAMP_CELL     = 2;
+
   typedef longint power_t [N];
+
+  // A clamp and the core cycles within which the block can make it
+  typedef struct {
+    int earliest;
+    int latest;
+    bit certain;
+  } clamp_t;
+
+  // A STATUS write between its setup phase and its completion
+  typedef struct {
+    int issue;
+    int done;
+  } window_t;
 
   // ==========================================================================
   // Tables
@@ -115,7 +132,7 @@ package dfb_tb_model;
   function automatic void pulse_spectra(input int sample_i[$], input int sample_q[$],
                                         input logic [31:0] table_word, input logic [31:0] coef[256],
                                         input int coef_set, input int det_shift,
-                                        ref power_t spectra[$]);
+                                        ref power_t spectra[$], ref bit clamped[$]);
     int     frames = sample_i.size() / N;
     longint mixed_i [$];
     longint mixed_q [$];
@@ -124,6 +141,7 @@ package dfb_tb_model;
       build_tables();
     end
     spectra.delete();
+    clamped.delete();
     for (int n = 0; n < frames * N; n++) begin
       longint yi;
       longint yq;
@@ -136,6 +154,7 @@ package dfb_tb_model;
       longint re [N];
       longint im [N];
       power_t power;
+      bit     clip;
 
       // polyphase filter
       for (int p = 0; p < N; p++) begin
@@ -177,11 +196,14 @@ package dfb_tb_model;
       end
 
       // detector
+      clip = 0;
       for (int j = 0; j < N; j++) begin
         longint square = (re[j] * re[j] + im[j] * im[j]) >> det_shift;
         power[bit_reverse(j)] = square > SUM_MAX ? SUM_MAX : square;
+        clip |= square > SUM_MAX;
       end
       spectra.push_back(power);
+      clamped.push_back(clip);
     end
   endfunction
 
@@ -191,6 +213,11 @@ package dfb_tb_model;
   function automatic logic [31:0] cell_word(longint echo, longint noise, int scale);
     longint value = echo - ((longint'(scale) * noise) >>> 8);
     return 32'(saturate(value, -64'sh8000_0000, 64'sh7FFF_FFFF));
+  endfunction
+
+  function automatic bit cell_clamped(longint echo, longint noise, int scale);
+    longint value = echo - ((longint'(scale) * noise) >>> 8);
+    return value < -64'sh8000_0000 || value > 64'sh7FFF_FFFF;
   endfunction
 
   // ==========================================================================
@@ -208,10 +235,16 @@ package dfb_tb_model;
     bit     has_spectrum [2];
     int     newest_cycle [2];
     int     newest_beam  [2];
+    clamp_t  clamps [$];
+    window_t clears [$];
+    int      clamp_count [3];
 
     function new();
       pair   = 0;
       status = 0;
+      foreach (clamp_count[k]) begin
+        clamp_count[k] = 0;
+      end
       foreach (touched[p, k, b]) begin
         touched[p][k][b] = 0;
       end
@@ -228,16 +261,67 @@ package dfb_tb_model;
       return twin;
     endfunction
 
-    function void accumulate(int kind, int beam, power_t power);
+    function bit accumulate(int kind, int beam, power_t power);
+      bit clip = 0;
       for (int k = 0; k < N; k++) begin
         if (!touched[pair][kind][beam]) begin
           sum[pair][kind][beam][k] = power[k];
         end else begin
           longint total = sum[pair][kind][beam][k] + power[k];
           sum[pair][kind][beam][k] = total > SUM_MAX ? SUM_MAX : total;
+          clip |= total > SUM_MAX;
         end
       end
       touched[pair][kind][beam] = 1;
+      return clip;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // STATUS.saturated
+    // ------------------------------------------------------------------------
+    function void note_clamp(int kind, int earliest, int latest, bit certain = 1);
+      clamp_t entry;
+      entry.earliest = earliest;
+      entry.latest   = latest;
+      entry.certain  = certain;
+      clamps.push_back(entry);
+      if (certain) begin
+        clamp_count[kind]++;
+      end
+    endfunction
+
+    function void note_clear(int issue, int done);
+      window_t entry;
+      clamp_t  kept [$];
+      entry.issue = issue;
+      entry.done  = done;
+      clears.push_back(entry);
+      foreach (clamps[e]) begin
+        if (clamps[e].latest >= issue) begin
+          kept.push_back(clamps[e]);
+        end
+      end
+      clamps = kept;
+    endfunction
+
+    // A clamp in the cycle of a clear leaves the bit set, so a clear undoes
+    // a clamp only from the next cycle on. The read is taken in one cycle
+    // between issue and done, and every clear has completed before it.
+    function void saturated_read(int issue, int done, output bit value, output bit known);
+      bit surely = 0;
+      bit maybe  = 0;
+      foreach (clamps[e]) begin
+        bit cleared_surely = 0;
+        bit cleared_maybe  = 0;
+        foreach (clears[c]) begin
+          cleared_surely |= clears[c].issue > clamps[e].latest;
+          cleared_maybe  |= clears[c].done > clamps[e].earliest;
+        end
+        surely |= clamps[e].certain && clamps[e].latest < issue && !cleared_maybe;
+        maybe  |= clamps[e].earliest <= done && !cleared_surely;
+      end
+      value = maybe;
+      known = surely == maybe;
     endfunction
 
     function longint cell_sum(bit from_pair, int kind, int beam, int channel);
@@ -302,6 +386,8 @@ package dfb_tb_model;
     bit          slverr;
     bit          disturbed;
     bit          done;
+    real         setup_time;
+    int          setup_edge;
 
     function new();
       rdata     = 0;
