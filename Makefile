@@ -16,6 +16,21 @@ export FLOW_DIR  := build/flow
 export VIEW_DIR  := build/flow/views
 export ECO_DIR   := build/eco
 
+# Levels dfb and dfb-90 sign off revision A1: the base layout A0 of
+# flow/base.txt, rebuilt by make base, with the metal-only change of
+# eco/metal applied by make eco-metal.
+export ECO_METAL_DIR := build/eco_metal
+BASE_DIR       := build/base
+BASE_FLOW      := $(BASE_DIR)/build/flow
+DFB_LAYOUT     := $(ECO_METAL_DIR)/dfb
+DFB_NETLIST    := $(ECO_METAL_DIR)/dfb.v
+DFB_GDS        := $(ECO_METAL_DIR)/dfb.gds
+
+# the change, and the spare cells that it connects, one a line with its use
+ECO_CHANGE     ?= eco/metal/saturated.tcl
+ECO_USED        = $(basename $(ECO_CHANGE)).used
+ECO_TOUCHED     = $(basename $(ECO_CHANGE)).touched
+
 LOG_DIR        := $(FLOW_DIR)/logs
 HASH_DIR       := $(FLOW_DIR)/hash
 SLEW_DIR       := build/slew
@@ -139,6 +154,18 @@ check-floorplan-fails: $(FLOW_DIR)/7_detail.odb
 	sed '/- u_coef.u_macro sky130_sram/s/ N ;$$/ W ;/' $(FLOW_DIR)/7_detail.def > $(FLOW_DIR)/turned_sram.def
 	! CHECK_DEF=$(FLOW_DIR)/turned_sram.def openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
+# Revision A1's layout, whose listed spares are design cells, since the
+# metal-only change has connected them.
+check-floorplan-dfb: $(DFB_LAYOUT).def $(ECO_USED)
+	CHECK_DEF=$(DFB_LAYOUT).def SPARES_USED=$(ECO_USED) openroad -no_init -no_splash -threads 4 -exit \
+	  scripts/check_floorplan.tcl
+
+# The check must fail on the base layout with the change's list.
+check-floorplan-dfb-fails: $(ECO_METAL_DIR)/base.def $(ECO_USED)
+	! CHECK_DEF=$(ECO_METAL_DIR)/base.def SPARES_USED=$(ECO_USED) openroad -no_init -no_splash -threads 4 -exit \
+	  scripts/check_floorplan.tcl > $(ECO_METAL_DIR)/floorplan_base_listed.log
+	grep '^FAIL used spare flop .* is on no chain' $(ECO_METAL_DIR)/floorplan_base_listed.log
+
 # constraints and taps on the placed design
 signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/dfb.toml --early $(FLOW_DIR)/7_detail.def
@@ -147,7 +174,8 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/dfb.png \
 	  $(HASH_DIR) $(LOG_DIR)
 
-.PHONY: views synth floorplan place cts groute route finish gds image check-floorplan check-floorplan-fails signoff-early clean-flow FORCE
+.PHONY: views synth floorplan place cts groute route finish gds image check-floorplan check-floorplan-fails \
+  check-floorplan-dfb check-floorplan-dfb-fails signoff-early clean-flow FORCE
 
 # The flow's own checks must stop on a bad constraint, a missing clock and
 # a cell cut off its supply.
@@ -164,9 +192,9 @@ HANDOFF_MODES       := func shift capture
 
 # One folder for each revision. A revision gives its routed database, DEF,
 # netlist, GDS, design description and the prefix of its mode constraints.
-dfb_LAYOUT          := $(FLOW_DIR)/11_finish
-dfb_NETLIST         := $(FLOW_DIR)/final.v
-dfb_GDS             := $(FLOW_DIR)/dfb.gds
+dfb_LAYOUT          := $(DFB_LAYOUT)
+dfb_NETLIST         := $(DFB_NETLIST)
+dfb_GDS             := $(DFB_GDS)
 dfb_DESIGN          := design.json
 dfb_SDC             :=
 dfb-flight_LAYOUT   := $(ECO_DIR)/flight
@@ -330,7 +358,24 @@ SDC_COMMON := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FLIGHT_OUT    := $(HANDOFF_DIR)/dfb-flight
 FLIGHT_EXTRAS := $(FLIGHT_OUT)/eco_flight.tcl $(addprefix $(FLIGHT_OUT)/,$(EQUIV_RESULTS))
 
-$(eval $(call handoff_revision,dfb,,))
+# The engineering revision's folder also holds the metal-only change that
+# makes A1 from the base A0: the change file with its lists of used spares
+# and touched registers, the record of the base, the masks and the wire
+# that changed, and the stage's log with its timing read.
+CHANGE_OUT     := $(HANDOFF_DIR)/dfb/change
+CHANGE_FILES   := $(addprefix $(CHANGE_OUT)/,$(notdir $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED)) \
+                    base.txt masks.log wire_change.rpt eco_metal.log)
+
+$(CHANGE_FILES) &: $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) flow/base.txt $(DFB_LAYOUT).def scripts/wire_change.py
+	@mkdir -p $(CHANGE_OUT)
+	$(MAKE) eco-metal-masks
+	cp $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) $(CHANGE_OUT)/
+	cp flow/base.txt $(CHANGE_OUT)/base.txt
+	cp $(ECO_METAL_DIR)/logs/masks.log $(ECO_METAL_DIR)/logs/eco_metal.log $(CHANGE_OUT)/
+	python3 scripts/wire_change.py --base $(ECO_METAL_DIR)/base.def --changed $(DFB_LAYOUT).def \
+	  > $(CHANGE_OUT)/wire_change.rpt
+
+$(eval $(call handoff_revision,dfb,,$(CHANGE_FILES)))
 $(eval $(call handoff_revision,dfb-flight,$(HANDOFF_DIR)/dfb,$(FLIGHT_EXTRAS)))
 
 $(FLIGHT_OUT)/eco_flight.tcl: flow/eco_flight.tcl
@@ -431,24 +476,31 @@ clean-handoff:
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of the routed design and the project's own checks on
-# its final netlist and layout, the 90 MHz grade on the same layout, then
-# the flight revision, its sign-off and its checks. The hand-off of every
-# level comes last, because it takes its results from their sign-off runs.
+# Revision A1 first: the base rebuilt from its commit, the metal-only
+# change on it and its mask comparison, then the whole sign-off of A1 and
+# the project's own checks on its netlist and layout, the 90 MHz grade on
+# the same layout, then the flight revision by ECO on A1, its sign-off and
+# its checks. The hand-off of every level comes last, because it takes its
+# results from their sign-off runs.
 #
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v
+signoff: $(DFB_GDS) $(DFB_LAYOUT).def $(DFB_LAYOUT).odb $(DFB_NETLIST) $(SYNTH_DIR)/dfb.v
+	$(MAKE) eco-metal eco-metal-masks
 	signoff run signoff/dfb.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-dfb
 	$(MAKE) $(SPARE_DIR)/spares.rpt spare-image
-	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) xcheck XSIM_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(DFB_NETLIST)
+	$(MAKE) points-touched
+	$(MAKE) scan-sim SCAN_NETLIST=$(DFB_NETLIST) SCAN_SPARES_USED=$(ECO_USED) LOG_DIR=$(BASE_FLOW)/logs
+	$(MAKE) xcheck XSIM_NETLIST=$(DFB_NETLIST)
 	$(MAKE) clock-report
 	$(MAKE) port-report PORT_DIR=build/ports/dfb
 	$(MAKE) check-sram-slew
+	$(MAKE) clock-leaf-base
+	$(MAKE) clock-leaf
+	$(MAKE) clock-leaf REGISTER='u_regs.status_sticky[4]'
 	signoff run signoff/dfb_90.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb-90
 	$(MAKE) check-sram-slew-90
 	$(MAKE) port-report PORT_DIR=build/ports/dfb-90 PORT_PARASITICS=build/signoff/dfb-90/parasitics \
@@ -462,8 +514,17 @@ signoff: $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v
 	  PORT_PARASITICS=build/signoff/dfb-flight/parasitics PORT_SDC=constraints/flight_func.sdc
 	$(MAKE) handoff
 
-# README picture, reduced from the layout picture
-doc/layout.png: $(FLOW_DIR)/dfb.png
+# The routed database of A1, which the flight ECO and the hand-off read
+$(DFB_LAYOUT).odb: $(DFB_LAYOUT).def flow/eco_metal_db.tcl $(ECO_USED) | $(VIEWS)
+	set -o pipefail; ECO_METAL_DEF=$(DFB_LAYOUT).def ECO_METAL_ODB=$@ SPARES_USED=$(ECO_USED) \
+	  $(PNR_RUN) flow/eco_metal_db.tcl 2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal_db.log
+
+# README picture, reduced from the picture of revision A1
+$(ECO_METAL_DIR)/dfb.png: $(DFB_LAYOUT).def scripts/layout_image.tcl | $(VIEWS)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(DFB_LAYOUT).def IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/layout_image.tcl
+
+doc/layout.png: $(ECO_METAL_DIR)/dfb.png
 	convert $< -resize 640x -colors 64 $@
 
 .PHONY: signoff
@@ -475,14 +536,19 @@ CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # insertion delay, skew and worst clock-pin slew of both trees at each
 # corner, one session each, on the engineering revision's view parasitics
-clock-report: $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/dfb/dfb_$(corner).spef)
+clock-report: $(HANDOFF_DIR)/dfb/dfb.odb $(ECO_USED) $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/dfb/dfb_$(corner).spef)
 	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/dfb $(PNR_RUN) scripts/report_clocks.tcl || exit 1; \
+	  CLOCK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/dfb SPARES_USED=$(ECO_USED) \
+	    $(PNR_RUN) scripts/report_clocks.tcl || exit 1; \
 	done
 
-# The report must stop on a corner that has no parasitics.
+# The report must stop on a corner that has no parasitics, and on the base
+# layout with the change's list, whose used spare flop no tree reaches.
 clock-report-fails:
 	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(HANDOFF_DIR)/dfb $(PNR_RUN) scripts/report_clocks.tcl
+	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(HANDOFF_DIR)/dfb CLOCK_DEF=$(ECO_METAL_DIR)/base.def \
+	  SPARES_USED=$(ECO_USED) $(PNR_RUN) scripts/report_clocks.tcl > $(HANDOFF_DIR)/clocks_base_listed.log 2>&1
+	grep 'no tree reaches spare_c.* of a used spare flop' $(HANDOFF_DIR)/clocks_base_listed.log
 
 .PHONY: clock-report clock-report-fails
 
@@ -490,7 +556,7 @@ clock-report-fails:
 # Port report
 # ============================================================================
 PORT_CORNERS    := ss_100C_1v60 ff_n40C_1v95
-PORT_LAYOUT     ?= $(FLOW_DIR)/11_finish.def
+PORT_LAYOUT     ?= $(DFB_LAYOUT).def
 PORT_PARASITICS ?= build/signoff/dfb/parasitics
 PORT_SDC        ?= constraints/func.sdc
 PORT_DIR        ?= build/ports
@@ -534,21 +600,21 @@ $(ECO_DIR)/hash/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# The ECO starts from the signed-off database as it stands and never
-# remakes it, so make finish comes first. Its content is hashed here
-# without a prerequisite on the layout stages.
+# The ECO starts from the signed-off database of revision A1 as it stands
+# and never remakes it, so make eco-metal comes first. Its content is
+# hashed here without a prerequisite on the stages that make it.
 ECO_BASE_HASH  := $(ECO_DIR)/hash/base.sha256
 
 $(ECO_BASE_HASH): FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/11_finish.def $(VIEWS) > $@.new
+	@sha256sum $(DFB_LAYOUT).odb $(DFB_LAYOUT).def $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 eco: $(ECO_OUT) $(ECO_DIR)/flight.gds $(ECO_DIR)/base.def
 
 # The base DEF is kept beside the ECO as the start of its frozen check.
 $(ECO_DIR)/base.def: $(ECO_BASE_HASH)
-	cp $(FLOW_DIR)/11_finish.def $@
+	cp $(DFB_LAYOUT).def $@
 
 # base wires as sign-off extracts them, slow with max and fast with min RC,
 # one session each
@@ -559,13 +625,14 @@ $(ECO_DIR)/base_ff.spef: private EXTRACT_RC := min
 $(ECO_DIR)/base_ss.spef $(ECO_DIR)/base_ff.spef: $(ECO_DIR)/base_%.spef: \
   $(ECO_BASE_HASH) $(call eco_hash,flow/extract.tcl flow/config.tcl)
 	@mkdir -p $(ECO_DIR)/logs
-	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$(EXTRACT_RC) EXTRACT_SPEF=$@ \
+	set -o pipefail; EXTRACT_DEF=$(DFB_LAYOUT).def EXTRACT_RC=$(EXTRACT_RC) EXTRACT_SPEF=$@ \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl 2>&1 | tee $(ECO_DIR)/logs/base_$*.log
 
 $(ECO_OUT) &: $(ECO_BASE_HASH) $(call eco_hash,flow/eco_flight.tcl $(FLOW_COMMON) $(ECO_SDC) \
   $(ECO_DIR)/base_ss.spef $(ECO_DIR)/base_ff.spef)
 	@mkdir -p $(ECO_DIR)/logs
-	set -o pipefail; THREADS=$(THREADS) $(PNR_RUN) flow/eco_flight.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_flight.log
+	set -o pipefail; ECO_BASE_ODB=$(DFB_LAYOUT).odb THREADS=$(THREADS) $(PNR_RUN) flow/eco_flight.tcl 2>&1 | \
+	  tee $(ECO_DIR)/logs/eco_flight.log
 
 $(ECO_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 	@mkdir -p $(@D)
@@ -585,9 +652,11 @@ clean-eco:
 # ============================================================================
 # Metal-only ECO on the spare cells
 # ============================================================================
-export ECO_METAL_DIR := build/eco_metal
-ECO_CHANGE          ?= eco/metal/rehearsal.tcl
-ECO_METAL_OUT       := $(ECO_METAL_DIR)/dfb.def $(ECO_METAL_DIR)/dfb.v $(ECO_METAL_DIR)/dfb.gds
+# ECO_METAL_DIR and ECO_CHANGE are set with the revisions at the top.
+ECO_METAL_OUT       := $(ECO_METAL_DIR)/dfb.def $(ECO_METAL_DIR)/dfb.v $(ECO_METAL_DIR)/dfb.gds \
+                       $(ECO_METAL_DIR)/changed_nets.txt
+ECO_METAL_MODES     := func shift
+ECO_METAL_TIMING    := $(foreach mode,$(ECO_METAL_MODES),$(ECO_METAL_DIR)/logs/eco_metal_timing_$(mode).log)
 
 # A metal fix changes wires and vias from mcon to met3 only. The spare
 # cells' inputs are li1 pins, so they are reached through new mcon cuts,
@@ -601,13 +670,13 @@ $(ECO_METAL_DIR)/hash/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# The base is the signed-off layout as it stands, DEF and GDS, hashed here
-# without a prerequisite on the layout stages, as for the flight ECO.
+# The base is A0 as make base rebuilds it, DEF and GDS, hashed here with
+# the views. It is rebuilt only when missing.
 ECO_METAL_BASE_HASH := $(ECO_METAL_DIR)/hash/base.sha256
 
-$(ECO_METAL_BASE_HASH): FORCE
+$(ECO_METAL_BASE_HASH): $(BASE_FLOW)/11_finish.def $(BASE_FLOW)/dfb.gds FORCE | $(VIEWS)
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/dfb.gds $(VIEWS) > $@.new
+	@sha256sum $(BASE_FLOW)/11_finish.def $(BASE_FLOW)/dfb.gds $(VIEWS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # The name of the change is kept, so that another change given on the
@@ -617,21 +686,44 @@ $(ECO_METAL_DIR)/change.name: FORCE
 	@echo $(ECO_CHANGE) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-eco-metal: $(ECO_METAL_OUT) $(ECO_METAL_DIR)/base.def
+eco-metal: $(ECO_METAL_OUT) $(ECO_METAL_DIR)/base.def $(ECO_METAL_TIMING) $(DFB_LAYOUT).odb
 
 # The base DEF is kept beside the ECO as the start of its frozen check.
 $(ECO_METAL_DIR)/base.def: $(ECO_METAL_BASE_HASH)
-	cp $(FLOW_DIR)/11_finish.def $@
+	cp $(BASE_FLOW)/11_finish.def $@
 
 $(ECO_METAL_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(ECO_METAL_OUT) &: $(ECO_METAL_DIR)/base.def $(ECO_METAL_DIR)/change.name $(ECO_METAL_DIR)/sky130hd.lyt \
-  $(call eco_metal_hash,$(ECO_CHANGE) flow/eco_metal.tcl flow/config.tcl scripts/def_to_gds.py)
+  $(call eco_metal_hash,$(ECO_CHANGE) flow/eco_metal.tcl flow/config.tcl scripts/def_to_gds.py) | $(VIEWS)
 	@mkdir -p $(ECO_METAL_DIR)/logs
 	set -o pipefail; ECO_BASE_DEF=$(ECO_METAL_DIR)/base.def ECO_CHANGE=$(ECO_CHANGE) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal.log
+
+# Wires of the base and of the change, max RC for the slow corner and min
+# RC for the fast one, extracted as sign-off extracts them.
+$(ECO_METAL_DIR)/%_max.spef $(ECO_METAL_DIR)/%_min.spef &: $(ECO_METAL_DIR)/%.def \
+  $(call eco_metal_hash,flow/extract.tcl flow/config.tcl)
+	@mkdir -p $(ECO_METAL_DIR)/logs
+	set -o pipefail; for rc in max min; do \
+	  EXTRACT_DEF=$< EXTRACT_RC=$$rc EXTRACT_SPEF=$(ECO_METAL_DIR)/$*_$$rc.spef \
+	    taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl \
+	    > $(ECO_METAL_DIR)/logs/extract_$*_$$rc.log 2>&1 || exit 1; \
+	done
+
+# Setup at ss and hold at ff through every changed net, base then change,
+# one mode a log.
+$(ECO_METAL_DIR)/logs/eco_metal_timing_%.log: $(ECO_METAL_OUT) constraints/%.sdc \
+  $(foreach layout,base dfb,$(foreach rc,max min,$(ECO_METAL_DIR)/$(layout)_$(rc).spef)) \
+  $(call eco_metal_hash,flow/eco_metal_timing.tcl)
+	set -o pipefail; for layout in base dfb; do \
+	  ECO_TIMING_LAYOUT=$$layout ECO_TIMING_SDC=constraints/$*.sdc THREADS=$(THREADS) \
+	    $(PNR_RUN) flow/eco_metal_timing.tcl || exit 1; \
+	done 2>&1 | tee $@.new
+	grep -q '^eco_metal: worst setup' $@.new
+	mv -f $@.new $@
 
 # CHANGE: the stage run on a bad change in its own folder, log kept
 eco_metal_bad = ! ECO_METAL_DIR=$(ECO_METAL_DIR)/bad ECO_BASE_DEF=$(ECO_METAL_DIR)/base.def \
@@ -639,8 +731,12 @@ eco_metal_bad = ! ECO_METAL_DIR=$(ECO_METAL_DIR)/bad ECO_BASE_DEF=$(ECO_METAL_DI
   > $(ECO_METAL_DIR)/bad/$(1).log 2>&1
 
 # The stage must stop on a change that moves a cell (the rehearsal with its
-# spare one site to the east) and on one that drops the wire of a held net
-# (the rehearsal without the wire of net432).
+# spare one site to the east), on one that drops the wire of a held net
+# (the rehearsal without the wire of net432), on one whose pruning reaches
+# met4 (a sink of net1570 moved to a spare), on a new undriven net of
+# 1.1 mm between two spare gates, which the router would cure with a
+# diode, and on forty new nets out of one spare cluster, which the router
+# cannot finish without shorts.
 eco-metal-fails: $(ECO_METAL_DIR)/base.def
 	@mkdir -p $(ECO_METAL_DIR)/bad
 	$(call eco_metal_bad,eco_metal_moved_spare)
@@ -650,11 +746,22 @@ eco-metal-fails: $(ECO_METAL_DIR)/base.def
 	grep 'eco_metal: routing' $(ECO_METAL_DIR)/bad/eco_metal_lost_wire.log
 	grep -q 'eco_metal: routing: 1 of shapes differ from the base, such as net432' \
 	  $(ECO_METAL_DIR)/bad/eco_metal_lost_wire.log
+	$(call eco_metal_bad,eco_metal_upper_prune)
+	grep 'pruning removes' $(ECO_METAL_DIR)/bad/eco_metal_upper_prune.log
+	grep -q 'eco_metal: changed net net1570: pruning removes 6 base shapes above met3' \
+	  $(ECO_METAL_DIR)/bad/eco_metal_upper_prune.log
+	$(call eco_metal_bad,eco_metal_antenna)
+	grep 'antenna violations' $(ECO_METAL_DIR)/bad/eco_metal_antenna.log
+	grep -q 'eco_metal: routing: 1 antenna violations, cured by diodes .* on eco_floating' \
+	  $(ECO_METAL_DIR)/bad/eco_metal_antenna.log
+	$(call eco_metal_bad,eco_metal_crowded)
+	grep 'routing violations\|routing leaves' $(ECO_METAL_DIR)/bad/eco_metal_crowded.log
+	grep -q 'eco_metal: routing leaves [1-9][0-9]* violations' $(ECO_METAL_DIR)/bad/eco_metal_crowded.log
 
 # base GDS against the ECO's, layer by layer
 eco-metal-masks: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
 	@mkdir -p $(ECO_METAL_DIR)/logs
-	set -o pipefail; klayout -zz -r scripts/compare_masks.py -rd base=$(FLOW_DIR)/dfb.gds \
+	set -o pipefail; klayout -zz -r scripts/compare_masks.py -rd base=$(BASE_FLOW)/dfb.gds \
 	  -rd eco=$(ECO_METAL_DIR)/dfb.gds -rd allowed="$(ECO_METAL_LAYERS)" 2>&1 | tee $(ECO_METAL_DIR)/logs/masks.log
 
 # The comparison must fail on a copy of the ECO's GDS with one met4 shape
@@ -665,7 +772,7 @@ eco-metal-masks-fails: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
 	  top = layout.top_cell(); center = top.bbox().center(); \
 	  top.shapes(layout.layer(71, 20)).insert(db.Box(center.x, center.y, center.x + 10000, center.y + 300)); \
 	  layout.write(sys.argv[2])' $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_DIR)/bad/met4_added.gds
-	! klayout -zz -r scripts/compare_masks.py -rd base=$(FLOW_DIR)/dfb.gds \
+	! klayout -zz -r scripts/compare_masks.py -rd base=$(BASE_FLOW)/dfb.gds \
 	  -rd eco=$(ECO_METAL_DIR)/bad/met4_added.gds -rd allowed="$(ECO_METAL_LAYERS)" \
 	  > $(ECO_METAL_DIR)/bad/masks.log 2>&1
 	grep 'NOT ALLOWED\|compare_masks: layers' $(ECO_METAL_DIR)/bad/masks.log
@@ -677,21 +784,69 @@ clean-eco-metal:
 .PHONY: eco-metal eco-metal-fails eco-metal-masks eco-metal-masks-fails clean-eco-metal
 
 # ============================================================================
+# Proof and clock of the change
+# ============================================================================
+ECO_REGISTER ?= spare_c06_dff_0
+POINTS       ?= build/signoff/dfb/rtl/points.txt
+
+# Every register and output that the change touches must be proved by the
+# sign-off rtl check, none left to its random cycles.
+points-touched: $(ECO_TOUCHED)
+	python3 scripts/points_touched.py --points $(POINTS) --names $(ECO_TOUCHED) \
+	  --registers $(SYNTH_DIR)/registers.txt --netlist $(DFB_NETLIST)
+
+# The script must fail on a list that holds a register left to random cycles.
+points-touched-fails:
+	! python3 scripts/points_touched.py --points $(POINTS) --names tests/cases/points_touched_bad.txt \
+	  --registers $(SYNTH_DIR)/registers.txt --netlist $(DFB_NETLIST) > build/signoff/points_touched_bad.log
+	grep '^FAIL 1 of 9 listed names are not proved' build/signoff/points_touched_bad.log
+
+# REGISTER's clock arrival and its leaf buffer's load at ss and ff, on the
+# layout and the wires given. The targets name no file as a prerequisite,
+# so that they never remake a layout.
+LEAF_DEF     ?= $(DFB_LAYOUT).def
+LEAF_SPEF_SS ?= $(SLEW_DIR)/dfb_max.spef
+LEAF_SPEF_FF ?= $(SLEW_DIR)/dfb_min.spef
+REGISTER     ?= $(ECO_REGISTER)
+
+clock-leaf:
+	LEAF_CORNER=ss_100C_1v60 LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$(LEAF_SPEF_SS) LEAF_REGISTER='$(REGISTER)' \
+	  $(TIMER_RUN) scripts/clock_leaf.tcl
+	LEAF_CORNER=ff_n40C_1v95 LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$(LEAF_SPEF_FF) LEAF_REGISTER='$(REGISTER)' \
+	  $(TIMER_RUN) scripts/clock_leaf.tcl
+
+# the same leaf in the base, read at a register that it already clocked
+clock-leaf-base:
+	$(MAKE) --no-print-directory clock-leaf LEAF_DEF=$(BASE_FLOW)/11_finish.def \
+	  LEAF_SPEF_SS=$(BASE_FLOW)/11_finish_slow.spef LEAF_SPEF_FF=$(BASE_FLOW)/11_finish_fast.spef \
+	  REGISTER='u_regs.status_sticky[4]'
+
+# The script must stop on a register that the layout does not hold.
+clock-leaf-fails:
+	! LEAF_CORNER=ss_100C_1v60 LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$(LEAF_SPEF_SS) LEAF_REGISTER='u_regs.status_sticky[9]' \
+	  $(TIMER_RUN) scripts/clock_leaf.tcl
+
+.PHONY: points-touched points-touched-fails clock-leaf clock-leaf-base clock-leaf-fails
+
+# ============================================================================
 # Hold buffer share
 # ============================================================================
-HOLD_SHARE_RUN = python3 scripts/check_hold_share.py --synth $(SYNTH_DIR)/dfb.v \
+HOLD_SHARE_RUN = python3 scripts/check_hold_share.py --synth $(SYNTH_DIR)/dfb.v --spares-used $(ECO_USED) \
                    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                    $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
 
 # hold buffers of both revisions against their cell area
-check-hold-share: $(ECO_DIR)/flight.def
-	$(HOLD_SHARE_RUN) --def $(FLOW_DIR)/11_finish.def
+check-hold-share: $(ECO_DIR)/flight.def $(ECO_USED)
+	$(HOLD_SHARE_RUN) --def $(DFB_LAYOUT).def
 	$(HOLD_SHARE_RUN) --def $(ECO_DIR)/flight.def
 
-# The check must fail on the flight layout against a bound of 0.1%.
+# The check must fail on the flight layout against a bound of 0.1%, and on
+# the base layout with the change's list of used spares.
 check-hold-share-fails: $(ECO_DIR)/flight.def
 	$(HOLD_SHARE_RUN) --def $(ECO_DIR)/flight.def --max-pct 0.1 > $(ECO_DIR)/hold_share_bad.log; test $$? -eq 1
 	grep '^FAIL .* hold cells' $(ECO_DIR)/hold_share_bad.log
+	$(HOLD_SHARE_RUN) --def $(ECO_METAL_DIR)/base.def > $(ECO_DIR)/hold_share_base_listed.log; test $$? -eq 1
+	grep '^FAIL .* spares where the layout and the used list disagree' $(ECO_DIR)/hold_share_base_listed.log
 
 .PHONY: check-hold-share check-hold-share-fails
 
@@ -704,9 +859,9 @@ check-hold-share-fails: $(ECO_DIR)/flight.def
 SLEW_RC    := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 SLEW_MODES := func shift capture
 
-$(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef): $(SLEW_DIR)/dfb_%.spef: $(call hash,$(FLOW_DIR)/11_finish.def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
+$(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef): $(SLEW_DIR)/dfb_%.spef: $(call hash,$(DFB_LAYOUT).def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(@D)
-	set -o pipefail; EXTRACT_DEF=$(FLOW_DIR)/11_finish.def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
+	set -o pipefail; EXTRACT_DEF=$(DFB_LAYOUT).def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
 	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/dfb_$*.log 2>&1
 
 $(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).spef): $(SLEW_DIR)/dfb-flight_%.spef: $(call eco_hash,$(ECO_DIR)/flight.def flow/extract.tcl flow/config.tcl)
@@ -730,14 +885,14 @@ slew_check = failed=0; \
   test $$failed -eq 0
 
 check-sram-slew: $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef)
-	@$(call slew_check,dfb,dfb,$(FLOW_DIR)/11_finish.def,$(foreach mode,$(SLEW_MODES),$(mode):constraints/$(mode).sdc))
+	@$(call slew_check,dfb,dfb,$(DFB_LAYOUT).def,$(foreach mode,$(SLEW_MODES),$(mode):constraints/$(mode).sdc))
 
 check-sram-slew-flight: $(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).spef)
 	@$(call slew_check,dfb-flight,dfb-flight,$(ECO_DIR)/flight.def,$(foreach mode,$(SLEW_MODES),$(mode):constraints/flight_$(mode).sdc))
 
 # The 90 MHz grade on the wires of the dfb layout, with its own constraints
 check-sram-slew-90: $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef)
-	@$(call slew_check,dfb-90,dfb,$(FLOW_DIR)/11_finish.def,$(foreach mode,$(SLEW_MODES),$(mode):$(GRADE_SDC_$(mode))))
+	@$(call slew_check,dfb-90,dfb,$(DFB_LAYOUT).def,$(foreach mode,$(SLEW_MODES),$(mode):$(GRADE_SDC_$(mode))))
 
 .PHONY: check-sram-slew check-sram-slew-flight check-sram-slew-90
 
@@ -745,8 +900,6 @@ check-sram-slew-90: $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef)
 # Rebuild of the base layout
 # ============================================================================
 BASE_FILE  ?= flow/base.txt
-BASE_DIR   := build/base
-BASE_FLOW  := $(BASE_DIR)/build/flow
 BASE_CHECK := python3 scripts/check_base.py
 
 # The inner make gets none of this make's flags or overrides, so that the
@@ -769,6 +922,11 @@ base:
 	$(BASE_MAKE) gds CPUS=$(CPUS) > $(BASE_DIR)/gds.log 2>&1 || { tail -20 $(BASE_DIR)/gds.log; exit 1; }
 	$(BASE_CHECK) compare --base $(BASE_FILE) --tools $(BASE_DIR)/tools.txt \
 	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds
+
+# The metal-only change starts from the rebuilt base, made once when it is
+# missing and never remade from here.
+$(BASE_FLOW)/11_finish.def $(BASE_FLOW)/dfb.gds &:
+	$(MAKE) base
 
 # flow/base.txt from the release build, for the commit that it was made at
 base-record: $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/dfb.gds
@@ -797,11 +955,11 @@ base-fails:
 # ============================================================================
 # Spare cells
 # ============================================================================
-SPARE_DEF   ?= $(FLOW_DIR)/11_finish.def
-SPARE_GDS   ?= $(FLOW_DIR)/dfb.gds
+SPARE_DEF   ?= $(DFB_LAYOUT).def
+SPARE_GDS   ?= $(DFB_GDS)
 SPARE_LIMIT ?= 200
 SPARE_DIR   := build/spares
-SPARE_RUN    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT) \
+SPARE_RUN    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT) --spares-used $(ECO_USED) \
                  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                  $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
 
@@ -809,10 +967,10 @@ SPARE_RUN    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT) \
 # of the engineering revision and of the flight revision
 spare-report: $(SPARE_DIR)/spares.rpt $(SPARE_DIR)/flight/spares.rpt
 
-$(SPARE_DIR)/spares.rpt: $(FLOW_DIR)/11_finish.def scripts/report_spares.py | $(VIEWS)
-	$(SPARE_RUN) --def $(FLOW_DIR)/11_finish.def --out $@
+$(SPARE_DIR)/spares.rpt: $(DFB_LAYOUT).def $(ECO_USED) scripts/report_spares.py | $(VIEWS)
+	$(SPARE_RUN) --def $(DFB_LAYOUT).def --out $@
 
-$(SPARE_DIR)/flight/spares.rpt: $(ECO_DIR)/flight.def scripts/report_spares.py | $(VIEWS)
+$(SPARE_DIR)/flight/spares.rpt: $(ECO_DIR)/flight.def $(ECO_USED) scripts/report_spares.py | $(VIEWS)
 	$(SPARE_RUN) --def $(ECO_DIR)/flight.def --out $@
 
 # The report must fail on the layout with the output of one spare inverter
@@ -823,15 +981,39 @@ spare-report-fails: $(SPARE_DEF) | $(VIEWS)
 	! $(SPARE_RUN) --def $(SPARE_DIR)/output_joined.def --out $(SPARE_DIR)/output_joined.rpt > $(SPARE_DIR)/output_joined.log
 	grep '^FAIL output spare_c00_inv_0/Y is connected to net spare_c00_lo_0$$' $(SPARE_DIR)/output_joined.log
 
+# The report must fail where the list and the layout disagree: the base
+# layout with the change's list, and the changed layout with one spare
+# listed that the change leaves tied.
+spare-report-list-fails: $(SPARE_DEF) $(ECO_USED) | $(VIEWS)
+	@mkdir -p $(SPARE_DIR)
+	! $(SPARE_RUN) --def $(ECO_METAL_DIR)/base.def --out $(SPARE_DIR)/base_listed.rpt > $(SPARE_DIR)/base_listed.log
+	grep -q '^FAIL used spare .* is still tied, every input on a tie net$$' $(SPARE_DIR)/base_listed.log
+	(cat $(ECO_USED); echo 'spare_c00_inv_0  listed but left tied') > $(SPARE_DIR)/extra.used
+	! $(SPARE_RUN) --spares-used $(SPARE_DIR)/extra.used --def $(SPARE_DEF) --out $(SPARE_DIR)/extra.rpt > $(SPARE_DIR)/extra.log
+	grep '^FAIL used spare spare_c00_inv_0 is still tied, every input on a tie net$$' $(SPARE_DIR)/extra.log
+
 # layout picture with every spare and cluster marked
 spare-image: $(SPARE_DIR)/spares.png
 
-$(SPARE_DIR)/spares.png: $(SPARE_DEF) $(SPARE_GDS) scripts/spare_image.py
+$(SPARE_DIR)/spares.png: $(SPARE_DEF) $(SPARE_GDS) $(ECO_USED) scripts/spare_image.py
 	@mkdir -p $(@D)
-	taskset -c $(CPUS) klayout -zz -r scripts/spare_image.py -rd gds=$(SPARE_GDS) -rd source=$(SPARE_DEF) -rd out=$@
+	SPARES_USED=$(ECO_USED) taskset -c $(CPUS) klayout -zz -r scripts/spare_image.py -rd gds=$(SPARE_GDS) -rd source=$(SPARE_DEF) -rd out=$@
 
 # picture for the integration notes, reduced
 doc/spares.png: $(SPARE_DIR)/spares.png
 	convert $< -resize 800x -colors 64 $@
 
-.PHONY: spare-report spare-report-fails spare-image
+.PHONY: spare-report spare-report-fails spare-report-list-fails spare-image
+
+# ============================================================================
+# Mutants of STATUS.saturated
+# ============================================================================
+# Every mutation of the list is applied to a copy of the RTL and must fail
+# the testbench's saturate run, which must pass on the unmutated copy.
+MUTANTS_SATURATED_DIR ?= build/mutants_saturated
+
+mutants-saturated:
+	taskset -c $(CPUS) python3 scripts/mutants_saturated.py --list tests/cases/mutants_saturated.txt \
+	  --out $(MUTANTS_SATURATED_DIR)
+
+.PHONY: mutants-saturated

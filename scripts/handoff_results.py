@@ -350,7 +350,7 @@ if not spare_layout:
 if args.layout and os.path.normpath(spare_layout.group(1)) not in [os.path.normpath(path) for path in args.layout]:
     fail(f"{args.spares} is of {spare_layout.group(1)}, not of {', '.join(args.layout)}")
 spare_sections = re.findall(r"^={10,}\n([^\n]+)\n={10,}\n(.*?)(?=^={10,}\n|\Z)", spare_text, re.S | re.M)
-spare_wanted = ["Inventory by kind", "Reach from the registers", "Area"]
+spare_wanted = ["Inventory by kind", "Used spares", "Reach from the registers", "Area"]
 spare_found = {heading: body.strip("\n") for heading, body in spare_sections}
 missing = [heading for heading in spare_wanted if heading not in spare_found]
 if missing:

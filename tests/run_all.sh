@@ -43,6 +43,7 @@ step vectors      python3 scripts/gen_cases.py --check
 # testbench at its own clock
 step signoff-bench signoff_step signoff/dfb.toml build/signoff/ci --only lock,design,bench,coverage,mutants
 step grade-bench   signoff_step signoff/dfb_90.toml build/signoff/ci-90 --only lock,design,bench
+step mutants-sat   make mutants-saturated
 
 # layout through placement, with the flow's own checks
 step place        make place
@@ -52,6 +53,13 @@ step grade-early  signoff_step signoff/dfb_90.toml build/signoff/ci-90-early --e
 step floorplan    make check-floorplan
 step floorplan-bad make check-floorplan-fails
 step flow-bad     make check-flow-fails
+
+# revision A1: the base rebuilt from its commit, the metal-only change on
+# it, its masks against the base and its netlist against the RTL
+step base         make base
+step eco-metal    make eco-metal
+step eco-masks    make eco-metal-masks
+step eco-equiv    make equiv EQUIV_NETLIST=build/eco_metal/dfb.v
 
 echo
 if [ -n "$failures" ]; then

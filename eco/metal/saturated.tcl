@@ -46,10 +46,13 @@ rewire spare_c07_aoi21_0 A2 _03617_
 rewire spare_c07_aoi21_0 B1 saturated_detector
 rewire spare_c07_aoi21_0 Y  saturated_accumulator_n
 
-# readout limit on a cell word that is sent, active low
-rewire spare_c03_nand2_0 A u_rd.pipe_valid[4]
+# readout limit on a cell word that is sent, active low, driven the 370 um
+# to c07 by a buf_8, since the nand2_1 alone gave it 1.22 ns at ss
+rewire spare_c03_nand2_0 A {u_rd.pipe_valid[4]}
 rewire spare_c03_nand2_0 B _01359_
-rewire spare_c03_nand2_0 Y saturated_readout_n
+rewire spare_c03_nand2_0 Y saturated_readout_near
+rewire spare_c03_buf_0   A saturated_readout_near
+rewire spare_c03_buf_0   X saturated_readout_n
 
 # any event, driven across the die
 rewire spare_c07_nand2_2 A saturated_accumulator_n
@@ -69,10 +72,10 @@ rewire spare_c06_buf_0 X saturated_event_local
 
 # next state: event, or held unless written with 1
 rewire spare_c06_nand2_0 A _01068_
-rewire spare_c06_nand2_0 B u_apb.req_wdata[5]
+rewire spare_c06_nand2_0 B {u_apb.req_wdata[5]}
 rewire spare_c06_nand2_0 Y saturated_keep
 rewire spare_c06_aoi21_0 A1 saturated_keep
-rewire spare_c06_aoi21_0 A2 u_regs.status_sticky[5]
+rewire spare_c06_aoi21_0 A2 {u_regs.status_sticky\[5\]}
 rewire spare_c06_aoi21_0 B1 saturated_event_local
 rewire spare_c06_aoi21_0 Y  saturated_next_n
 rewire spare_c06_inv_0   A saturated_next_n
@@ -83,12 +86,12 @@ rewire spare_c06_dff_0 D       saturated_next
 rewire spare_c06_dff_0 CLK     clknet_leaf_126_core_clk
 rewire spare_c06_dff_0 RESET_B net2801
 rewire spare_c06_dff_0 SCE     net2491
-rewire spare_c06_dff_0 Q       u_regs.status_sticky[5]
+rewire spare_c06_dff_0 Q       {u_regs.status_sticky\[5\]}
 
 # Chain 2 runs status_sticky[1] to status_sticky[4]; the new flop goes
 # between them, so the chain grows from 1055 to 1056 flops.
-rewire spare_c06_dff_0 SCD u_regs.status_sticky[1]
-rewire {u_regs.status_sticky[4]$_DFF_PP0_} SCD u_regs.status_sticky[5]
+rewire spare_c06_dff_0 SCD {u_regs.status_sticky[1]}
+rewire {u_regs.status_sticky[4]$_DFF_PP0_} SCD {u_regs.status_sticky\[5\]}
 
 # ============================================================================
 # Read-back
@@ -99,7 +102,7 @@ rewire {u_regs.status_sticky[4]$_DFF_PP0_} SCD u_regs.status_sticky[5]
 # The STATUS term is formed in c06, because the read select comes from a
 # nor2_1 beside it that cannot drive the 160 um to c15 (1.78 ns at ss).
 rewire spare_c06_nand2_1 A _00822_
-rewire spare_c06_nand2_1 B u_regs.status_sticky[5]
+rewire spare_c06_nand2_1 B {u_regs.status_sticky\[5\]}
 rewire spare_c06_nand2_1 Y saturated_read_n
 rewire spare_c15_mux2_0  S  saturated_read_n
 rewire spare_c15_mux2_0  A1 _00889_

@@ -6,6 +6,7 @@ spare_c07_aoi21_0   either accumulator event, active low
 spare_c07_nand2_2   any event
 spare_c07_buf_1     event driver across the die
 spare_c03_nand2_0   readout limit on a sent word, active low
+spare_c03_buf_0     readout event driver to c07
 spare_c06_buf_0     event receiver
 spare_c06_nand2_0   STATUS write of 1 to bit 5, active low
 spare_c06_aoi21_0   next state, active low
