@@ -365,6 +365,78 @@ after the fixes.
        reasons name their level's check.
      - ``make handoff``, run 019
 
+2.4 Release 1.2 Review
+----------------------
+
+The hand-off of release 1.2 (runs 017 to 019) was read as a block owner's
+hand-off, before the first functional change was made in metal only. Cases
+K1 to K4 are listed in the next table, with the run that shows each and
+the run that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The metal-only stage's stops on a routing violation and on an
+       antenna violation were never seen to fail, and the stage read no
+       timing. The rehearsal's slack at ``u_hist1.rd_rdata[4]`` (4.320 to
+       4.073 ns) was read once by hand.
+     - moderate
+     - ``make eco-metal-fails`` runs five bad changes, each stopped by its
+       own message: a moved spare, a lost wire, pruning above met3, an
+       antenna that the router cures with a diode (a cell, which a
+       metal-only change may not add) and a crowded route that leaves 79
+       shorts. ``make eco-metal`` extracts both layouts and prints, for
+       every changed net, its wire, largest transition, setup at ss and
+       hold at ff, base against change, in func and shift mode.
+     - run 020, timing read of the change in run 023
+   * - K2
+     - The stage rerouted every changed net whole, so it could not change a
+       net whose base wire reaches met4 or met5 without changing those
+       masks. A functional change adds loads to existing nets, whatever
+       layers their wires use.
+     - major
+     - A changed net keeps every base wiring statement that still joins
+       its kept pins, loses only the branches of pins taken off it (the
+       stage stops if that would remove a shape above met3), and only the
+       new connections are routed, on met1 to met3. A net with a met4 leg
+       took a new load with mcon to met3 changed alone. The frozen check
+       of ``dfb`` and ``dfb-90`` holds met4, via3, via4 and met5, every
+       mask that the change does not touch apart from li1 and mcon, which
+       it counts at every new contact.
+     - runs 020 and 023
+   * - K3
+     - The ``core_clk`` spread over all registers at ss rose from 0.325 to
+       0.470 ns and the mean insertion from 4.539 to 4.661 ns in release
+       1.2, and the cause was not traced. Tree buffer inputs reached
+       197 ps at tt, which no limit bounds.
+     - minor
+     - Traced to the tree builder's first split, which moved from
+       x = 1935 um to x = 1150 um and left ``u_regs`` at the east edge of
+       the west half, two levels deeper behind a 931 um branch. The base
+       keeps its tree, since a metal-only change must. A new full layout
+       would widen the sink clusters from 80 to 160 um, which gave
+       0.322 ns of spread in a trial (integration notes, section 4).
+     - run 021, clock arrival at the new register in run 023
+   * - K4
+     - The sign-off ``rtl`` check rested 1,212 of 23,016 compare points of
+       the base on random cycles, and the record did not say which logic
+       they are.
+     - minor
+     - All are register next states in the upper bits of the multipliers
+       and product sums of ``u_fft``, ``u_pfb``, ``u_mix``, ``u_det`` and
+       ``u_rd``. Every register and output that the change touches
+       (``eco/metal/saturated.touched``) is proved by the sign-off
+       ``equiv`` and ``rtl`` checks and by ``make equiv``, and
+       ``make points-touched`` fails if one is not.
+     - runs 022 and 023
+
 3 Notes
 =======
 

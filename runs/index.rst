@@ -33,6 +33,9 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 017    017_spares_port_buffers.rst       sign-off    +2.080 ns    0           +0.132 ns   11 tracks  0      486,373
 018    018_metal_eco_rehearsal.rst       ECO         -            -           -           -          0      486,373
 019    019_release.rst                   release     +2.080 ns    0           +0.132 ns   11 tracks  0      486,373
+020    020_eco_metal_stage.rst           ECO         -            -           -           -          -      486,373
+021    021_clock_spread.rst              clock tree  -            -           -           -          -      486,373
+022    022_rtl_points.rst                equivalence -            -           -           -          -      -
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 From run 011 on, setup is that of the 90 MHz grade at 11.111 ns. Run 012
@@ -40,7 +43,8 @@ gives the layout of release 1.0 under the grade's constraints, and runs 013
 and 014 the final layout, whose figures run 015 reproduces from an empty
 build folder. Run 017 gives the layout with spare cells from partial runs,
 run 018 the metal-only rehearsal on it, which sign-off did not time, and run
-019 the release 1.2 build. Cell area is the standard-cell area in um2, without macros. Run 002
+019 the release 1.2 build. Runs 020 to 022 change or read the stage, the clock
+tree and the equivalence points without a sign-off run. Cell area is the standard-cell area in um2, without macros. Run 002
 counts taps and runs 001, 004, 005 and 007 to 010 do not. Runs 009 and
 010 give the engineering revision, and their flight figures are in their
 records. Overflow at global route
