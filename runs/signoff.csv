@@ -12,7 +12,7 @@ dfb,hold_slack_ns,0.132235
 dfb,max_delays_ns,11.1
 dfb,period_ns,13.333
 dfb,power_mw,116.472
-dfb,setup_slack_ns,2.80714
+dfb,setup_slack_ns,3.53076
 dfb,synth_cells,36805
 dfb,timed_endpoints,47398
 dfb,wire_length_um,2.04273e+06
@@ -29,7 +29,7 @@ dfb-90,hold_slack_ns,0.132235
 dfb-90,max_delays_ns,11.1
 dfb-90,period_ns,11.111
 dfb-90,power_mw,138.634
-dfb-90,setup_slack_ns,0.585141
+dfb-90,setup_slack_ns,1.40397
 dfb-90,synth_cells,36805
 dfb-90,timed_endpoints,47398
 dfb-90,wire_length_um,2.04273e+06
@@ -43,11 +43,11 @@ dfb-flight,die_area_um2,5.78379e+06
 dfb-flight,eco_changed_cells,175
 dfb-flight,excepted_endpoints,2624
 dfb-flight,exceptions,9
-dfb-flight,hold_slack_ns,0.112713
+dfb-flight,hold_slack_ns,0.112188
 dfb-flight,max_delays_ns,11.1
 dfb-flight,period_ns,13.333
 dfb-flight,power_mw,116.488
-dfb-flight,setup_slack_ns,3.52859
+dfb-flight,setup_slack_ns,3.5307
 dfb-flight,synth_cells,36805
 dfb-flight,timed_endpoints,47398
 dfb-flight,wire_length_um,2.04376e+06
