@@ -988,7 +988,8 @@ are review cases R3 and R10 in ``doc/design_review.rst``.
 ----------------
 
 The engineering revision carries spare cells, so that a functional fix after
-tape-out can be made in metal and vias alone. A fix of that kind changes a few
+tape-out can be made in metal and vias alone. Release 1.3 uses 13 of them for
+STATUS.saturated (section 16). A fix of that kind changes a few
 control or status registers with their reset, their next-state logic, a bit
 of a read multiplexer and a wire across the spine. The mix follows the
 netlist, in which the registers with a reset (``sdfrtp``) hold the control
@@ -1203,11 +1204,12 @@ hold buffers stays near zero and free.
 ==================
 
 The engineering revision signs off on the base limits. The flight revision is
-an ECO on its signed-off routed database, with 60 ps hold uncertainty and a
-1.0 ns maximum transition. It changes no logic, clock tree, macro, flop or
-pin, adds or resizes at most 1,500 cells and moves at most 500, keeps setup
-WNS at zero or better at the slow corner, and keeps hold buffers under 8% of
-cell area. It is proved equivalent to the frozen RTL and has its own sign-off
+an ECO on its signed-off routed database, revision A1 from release 1.3, with
+60 ps hold uncertainty and a 1.0 ns maximum transition. It changes no logic,
+clock tree, macro, flop or pin, adds or resizes at most 1,500 cells and moves
+at most 500, keeps setup WNS at zero or better at the slow corner, and keeps
+hold buffers under 8% of cell area. It is proved equivalent to the RTL of
+that revision, STATUS.saturated included, and has its own sign-off
 configuration with the same locked limits, its own constraints for the tighter
 figures, a frozen table against the base database and its own targets. The
 long channel routes are where the tighter transition limit applies, and the
@@ -1273,7 +1275,11 @@ Release 1.3 of the engineering revision adds STATUS.saturated (bit 5) and
 changes the RTL of the detector, the accumulator, the readout and the
 registers to set it. The flight revision and the 90 MHz grade carry the bit
 as well. Every other register, field, port, timing figure and latency is
-unchanged, and STATUS bits [7:6] stay reserved.
+unchanged, and STATUS bits [7:6] stay reserved. The layout of release 1.2 has
+taped out, so the bit is added in metal only on that layout with its spare
+cells (section 11.5), as revision A1, and the RTL change is written so that
+each of its terms is a net that the base netlist already computes or a
+spare cell of one of the kinds of section 11.5.
 
 The change is made because a clamp left no trace before it. The detector
 clamps P at 2^31 - 1 (section 5.4), the accumulator clamps its sum at
