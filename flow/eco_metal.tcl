@@ -683,11 +683,17 @@ foreach name $changed {
     set joined_part -1
     if {[llength $joining] > 0} {
       set best {}
+      # A join on met2 or met3 is taken where the kept wire has one, since
+      # new met1 that ends on kept met1 beside the cells' pins can leave a
+      # spacing fault within the net.
       foreach end $joining {
         lassign [box_center [end_boxes $block $end]] x y
         set index 0
         foreach part $parts {
-          set found [nearest_node $usable_statements $part $x $y $bottom_number $top_number]
+          set found [nearest_node $usable_statements $part $x $y [expr {$bottom_number + 1}] $top_number]
+          if {$found eq ""} {
+            set found [nearest_node $usable_statements $part $x $y $bottom_number $top_number]
+          }
           if {$found ne "" && ($best eq "" || [lindex $found 1] < [lindex $best 1])} {
             set best [list {*}$found $end $index]
           }
@@ -916,6 +922,30 @@ foreach {kind term net} $detached {
   }
 }
 
+# The new wire of each such net. A violation that touches it is counted,
+# even between the net and its own pins, since the base was clean without
+# it: a new wire that ends too close to a kept one of its own net on met1
+# left a spacing fault that sign-off found.
+set new_boxes {}
+foreach name [dict keys $detached_pins] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set record [list via [$via getName] {*}[$shape getViaXY]]
+    } else {
+      set box [$shape getBox]
+      set record [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box [shape_boxes $record] { dict lappend new_boxes $name $box }
+  }
+}
+
 set channel [open $drc_report r]
 set report [read $channel]
 close $channel
@@ -942,7 +972,8 @@ foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline \
   }
   set box [list $layer [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}]]
   set near [expr {[dict exists $kept_boxes $name] && [boxes_touch [list $box] [dict get $kept_boxes $name]]}]
-  if {$own && (([llength $terms] > 0 && $near) || $inside)} {
+  set new  [expr {[dict exists $new_boxes $name] && [boxes_touch [list $box] [dict get $new_boxes $name]]}]
+  if {$own && !$new && (([llength $terms] > 0 && $near) || $inside)} {
     puts "eco_metal: set aside $type on $layer at ($x1, $y1) between $name and its own pins"
     incr set_aside
   }
