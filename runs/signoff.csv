@@ -40,7 +40,7 @@ dfb-flight,cell_area_um2,486946
 dfb-flight,clocks_per_spectrum_channel,1
 dfb-flight,core_area_um2,5.6336e+06
 dfb-flight,die_area_um2,5.78379e+06
-dfb-flight,eco_changed_cells,171
+dfb-flight,eco_changed_cells,169
 dfb-flight,excepted_endpoints,2624
 dfb-flight,exceptions,9
 dfb-flight,hold_slack_ns,0.112188
