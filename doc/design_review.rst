@@ -409,8 +409,11 @@ the run that closes it.
        took a new load with mcon to met3 changed alone. The frozen check
        of ``dfb`` and ``dfb-90`` holds met4, via3, via4 and met5, every
        mask that the change does not touch apart from li1 and mcon, which
-       it counts at every new contact.
-     - runs 020 and 023
+       it counts at every new contact. A violation that touches new wire
+       is never set aside, and new pins join kept wire on met2 or met3
+       where it has a node there, after sign-off found a met1 spacing fault
+       at a join on met1 that the stage had set aside.
+     - runs 020, 023 and 024
    * - K3
      - The ``core_clk`` spread over all registers at ss rose from 0.325 to
        0.470 ns and the mean insertion from 4.539 to 4.661 ns in release

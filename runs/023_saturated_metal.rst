@@ -105,6 +105,25 @@ The worst setup through the change runs through the STATUS read select to
 ``ack_rdata[5]``. Sign-off reads +3.531 ns for the design at ss, on its
 own extraction.
 
+The first release build of this layout (commit cf69c3b) stopped at
+sign-off's routing check of ``dfb``, with every other group that had run
+passing::
+
+  fail rules/Metal_Spacing/met1: 1 in .../signoff/dfb/routing/violations.txt: net2801 at 1080.188 1337.368 um
+
+The new branch of the reset net to ``spare_c06_dff_0/RESET_B`` ended on a
+kept met1 node at (1080.065, 1337.390) um beside a flop's pin. The router
+had reported the fault, but the stage had set it aside, because during the
+route the kept pins are detached and the fault read as one between the net
+and its own pins. The stage now counts every violation that touches new
+wire, and joins new pins to kept wire on met2 or met3 where the wire has
+such a node. A copy of the stage with the join on met1 and the new rule
+stopped on this change (``routing leaves 3 violations``). With the fix all
+14 joins are on met2, the route has no violation, and sign-off's routing
+check passes on the result (6 of 6 items). The timing read moved by 5 ps
+(worst setup through the change +3.385 ns), and the flight ECO on it
+changes 169 cells.
+
 4 Checks on A1
 ==============
 
