@@ -364,7 +364,8 @@ FLIGHT_EXTRAS := $(FLIGHT_OUT)/eco_flight.tcl $(addprefix $(FLIGHT_OUT)/,$(EQUIV
 # that changed, and the stage's log with its timing read.
 CHANGE_OUT     := $(HANDOFF_DIR)/dfb/change
 CHANGE_FILES   := $(addprefix $(CHANGE_OUT)/,$(notdir $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED)) \
-                    base.txt masks.log wire_change.rpt eco_metal.log)
+                    base.txt masks.log wire_change.rpt eco_metal.log eco_metal_timing_func.log \
+                    eco_metal_timing_shift.log)
 
 $(CHANGE_FILES) &: $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) flow/base.txt $(DFB_LAYOUT).def scripts/wire_change.py
 	@mkdir -p $(CHANGE_OUT)
@@ -372,6 +373,7 @@ $(CHANGE_FILES) &: $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) flow/base.txt $(DFB_
 	cp $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) $(CHANGE_OUT)/
 	cp flow/base.txt $(CHANGE_OUT)/base.txt
 	cp $(ECO_METAL_DIR)/logs/masks.log $(ECO_METAL_DIR)/logs/eco_metal.log $(CHANGE_OUT)/
+	cp $(ECO_METAL_DIR)/logs/eco_metal_timing_func.log $(ECO_METAL_DIR)/logs/eco_metal_timing_shift.log $(CHANGE_OUT)/
 	python3 scripts/wire_change.py --base $(ECO_METAL_DIR)/base.def --changed $(DFB_LAYOUT).def \
 	  > $(CHANGE_OUT)/wire_change.rpt
 
