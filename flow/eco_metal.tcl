@@ -1040,6 +1040,56 @@ write_def $scratch_def
 # Patched DEF
 # ============================================================================
 
+# A DEF reader joins a wiring statement to the net only at its first
+# point, where that point ends an earlier statement, and the extractor
+# follows those joins alone. The new statements are therefore put in an
+# order in which each starts where the wire already reaches, a segment
+# turned round or a via entered from its top where needed.
+proc ordered_statements {kept new} {
+  set reached {}
+  foreach text $kept {
+    foreach node [lindex [statement_shape $text] 1] { dict set reached $node 1 }
+  }
+  set ordered {}
+  set pending $new
+  while {[llength $pending] > 0} {
+    set left {}
+    foreach text $pending {
+      lassign [statement_shape $text] shape nodes kind
+      lassign $nodes first last
+      if {$kind eq "rect"} {
+        # a patch of metal joins nothing
+        lappend ordered $text
+      } elseif {$kind eq "via" && [dict exists $reached $first]} {
+        lassign $first layer x y
+        lappend ordered "$layer ( $x $y ) [lindex $shape 1]"
+      } elseif {[dict exists $reached $first]} {
+        lappend ordered $text
+      } elseif {$kind eq "segment" && [dict exists $reached $last]} {
+        if {![regexp {^(\S+) \( (\S+) (\S+)((?: \S+)?) \) \( (\S+) (\S+)((?: \S+)?) \)$} $text \
+              -> layer x1 y1 end1 x2 y2 end2]} {
+          error "eco_metal: cannot turn the wiring statement $text round"
+        }
+        if {$x2 eq "*"} { set x2 $x1 }
+        if {$y2 eq "*"} { set y2 $y1 }
+        lappend ordered "$layer ( $x2 $y2$end2 ) ( $x1 $y1$end1 )"
+      } elseif {$kind eq "via" && [dict exists $reached $last]} {
+        lassign $last layer x y
+        lappend ordered "$layer ( $x $y ) [lindex $shape 1]"
+      } else {
+        lappend left $text
+        continue
+      }
+      foreach node $nodes { dict set reached $node 1 }
+    }
+    if {[llength $left] == [llength $pending]} {
+      error "eco_metal: [llength $left] new wiring statements do not reach the kept wire, such as [lindex $left 0]"
+    }
+    set pending $left
+  }
+  return $ordered
+}
+
 # A changed net's entry takes its pins from the scratch DEF, and its
 # wiring is the kept base statements followed by the new ones.
 set scratch_lines [def_entries $scratch_def $changed]
@@ -1053,7 +1103,11 @@ foreach name $changed {
   if {$read_shapes ne [dict get $plan $name new_shapes]} {
     error "eco_metal: changed net $name: the new wiring read from the scratch DEF differs from the database"
   }
-  set statements [concat [dict get $plan $name statements] $texts]
+  set kept [dict get $plan $name statements]
+  if {[llength $kept] > 0} {
+    set texts [ordered_statements $kept $texts]
+  }
+  set statements [concat $kept $texts]
   set lines $header
   set first 1
   foreach statement $statements {
