@@ -124,6 +124,30 @@ check passes on the result (6 of 6 items). The timing read moved by 5 ps
 (worst setup through the change +3.385 ns), and the flight ECO on it
 changes 169 cells.
 
+The second release build (commit bf833c8) passed routing and stopped at
+sign-off's ``parasitics`` and ``record`` checks of ``dfb``::
+
+  fail ss_100C_1v60: 1 of 47583 loaded nets have no or partial parasitics (unrouted or open?): _00822_
+  fail excepted_endpoints: 2632, recorded as 2624 (within 0.02)
+
+The extracted ``_00822_`` held the new branch to ``spare_c06_nand2_1/A``
+as a resistor to a node of its own, apart from the other six pins. The
+stage wrote the new wiring after the kept wire in the router's order, in
+which the first new statements began at points that only later statements
+define, and a DEF reader joins a statement to the wire only at its first
+point. The stage now orders the new statements so that each starts where
+the wire already reaches, turning a segment round or entering a via from
+its top where needed, and stops if one reaches nothing. The extracted net
+then joins all seven pins::
+
+  10 *994:14 *515050:A 32.2782
+
+The timing read of the earlier builds had rested on that open branch, so
+its figures for ``_00822_`` were not those of the connected net. The
+excepted endpoints, which the record runs of ``size``, ``slack`` and
+``constrained`` had left at release 1.2's count, were recorded again from
+the ``exceptions`` check.
+
 4 Checks on A1
 ==============
 
