@@ -6,7 +6,7 @@ dfb,cell_area_um2,486373
 dfb,clocks_per_spectrum_channel,1
 dfb,core_area_um2,5.6336e+06
 dfb,die_area_um2,5.78379e+06
-dfb,excepted_endpoints,2624
+dfb,excepted_endpoints,2632
 dfb,exceptions,9
 dfb,hold_slack_ns,0.132235
 dfb,max_delays_ns,11.1
@@ -23,7 +23,7 @@ dfb-90,cell_area_um2,486373
 dfb-90,clocks_per_spectrum_channel,1
 dfb-90,core_area_um2,5.6336e+06
 dfb-90,die_area_um2,5.78379e+06
-dfb-90,excepted_endpoints,2624
+dfb-90,excepted_endpoints,2632
 dfb-90,exceptions,9
 dfb-90,hold_slack_ns,0.132235
 dfb-90,max_delays_ns,11.1
@@ -41,7 +41,7 @@ dfb-flight,clocks_per_spectrum_channel,1
 dfb-flight,core_area_um2,5.6336e+06
 dfb-flight,die_area_um2,5.78379e+06
 dfb-flight,eco_changed_cells,169
-dfb-flight,excepted_endpoints,2624
+dfb-flight,excepted_endpoints,2632
 dfb-flight,exceptions,9
 dfb-flight,hold_slack_ns,0.112188
 dfb-flight,max_delays_ns,11.1
