@@ -35,7 +35,7 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 019    019_release.rst                   release     +2.080 ns    0           +0.132 ns   11 tracks  0      486,373
 020    020_eco_metal_stage.rst           ECO         -            -           -           -          -      486,373
 021    021_clock_spread.rst              clock tree  -            -           -           -          -      486,373
-022    022_rtl_points.rst                equivalence -            -           -           -          -      -
+022    022_rtl_points.rst                proof       -            -           -           -          -      -
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 From run 011 on, setup is that of the 90 MHz grade at 11.111 ns. Run 012
