@@ -12,6 +12,17 @@ foreach master $sram_masters {
 read_def $::env(ECO_METAL_DEF)
 set block [ord::get_db_block]
 
+# A DEF carries no global connection rules, so the flight ECO would leave
+# the supply pins of the cells that it adds or places again (fillers) on
+# no net. The rules of the power grid stage are set again here.
+add_global_connection -net $power_net  -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net  -pin_pattern {^VPB$}
+add_global_connection -net $power_net  -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
+global_connect
+
 # ============================================================================
 # Spare cells
 # ============================================================================
