@@ -13,9 +13,11 @@ The block ``dfb`` is a hard macro of 3042.05 um by 1901.28 um, with signal
 pins on met2 and met3 and its supply on met5. It holds nine sky130 SRAM
 macros, which have typical Liberty views only. Every signal pin is listed
 in ``doc/interface.rst``. Samples enter on the west edge, cells leave on the
-east edge, and APB, clocks, resets and scan are on the north edge. One
-layout serves two speed grades, 75 MHz (``dfb``) and 90 MHz (``dfb-90``),
-and the flight revision (``dfb-flight``) is an ECO of it at 75 MHz.
+east edge, and APB, clocks, resets and scan are on the north edge. The
+engineering revision is A1, which is the base layout A0 of release 1.2 with
+STATUS.saturated added in metal only (section 10). Layout A1 serves two
+speed grades, 75 MHz (``dfb``) and 90 MHz (``dfb-90``), and the flight
+revision (``dfb-flight``) is an ECO of it at 75 MHz.
 
 The block holds filler cells but no metal fill, and its metal density was
 not checked. The kit's density rules apply to windows of the finished die,
@@ -61,8 +63,14 @@ SHA-256 in ``build/handoff/dfb/`` instead of copying them. The timing views
 of the two grades are equal, because the clock period does not enter a
 timing model, so only the SDC tells them apart.
 
-The flight folder also holds the ECO script (``eco_flight.tcl``) and the
-result of the equivalence check of its netlist against the RTL. The SDC
+The folder of ``dfb`` also holds ``change/``, with the metal-only change
+that makes A1 from A0 (``saturated.tcl``), its lists of used spares and of
+touched registers, the record of the base (``base.txt``), the mask
+comparison (``masks.log``), the wire and vias added and removed per layer
+(``wire_change.rpt``), the stage's log (``eco_metal.log``) and its timing
+read in func and shift mode (``eco_metal_timing_<mode>.log``). The flight folder also holds the ECO script
+(``eco_flight.tcl``) and the result of the equivalence check of its netlist
+against the RTL. The SDC
 files are written flat from the project's mode constraints on the final
 layout, with the slow corner's parasitics, so they read without this
 repository. The port delays refer to the register whose clock arrival lies
@@ -97,7 +105,7 @@ met1 to met5 for signals, so the chip must not route across it.
 ``core_clk`` (13.333 ns, or 11.111 ns in the 90 MHz grade) and ``apb_pclk``
 (40 ns) are asynchronous, and each has its own tree inside the block. Their
 insertion delays at each corner are given below (``make clock-report``,
-run 019), and they are the same for all three levels. The flight ECO leaves the
+run 024, on layout A1), and they are the same for all three levels. The flight ECO leaves the
 clock tree as it is, and the sign-off of each revision gives the same mean
 arrivals within 1 ps (``results.rst`` of each hand-off folder). The chip's
 clock tree should balance against these figures at the block's clock pins.
@@ -105,16 +113,56 @@ clock tree should balance against these figures at the block's clock pins.
 ==========  =============  ============  ==============  ============
 Clock       Corner         Mean (ns)     Spread (ns)     Sinks
 ==========  =============  ============  ==============  ============
-core_clk    ss_100C_1v60   4.661         4.455 to 4.925  7,387 flops
-core_clk    ss_100C_1v60   4.672         4.428 to 4.889  18 SRAM pins
+core_clk    ss_100C_1v60   4.662         4.458 to 4.926  7,388 flops
+core_clk    ss_100C_1v60   4.672         4.429 to 4.889  18 SRAM pins
 apb_pclk    ss_100C_1v60   0.940         0.936 to 0.944  86 flops
-core_clk    tt_025C_1v80   2.583         2.474 to 2.711  7,387 flops
+core_clk    tt_025C_1v80   2.584         2.476 to 2.711  7,388 flops
 apb_pclk    tt_025C_1v80   0.528         0.524 to 0.531  86 flops
-core_clk    ff_n40C_1v95   1.726         1.648 to 1.814  7,387 flops
+core_clk    ff_n40C_1v95   1.726         1.649 to 1.814  7,388 flops
 apb_pclk    ff_n40C_1v95   0.358         0.355 to 0.361  86 flops
 ==========  =============  ============  ==============  ============
 
-The 108 spare flops have their clock pins tied low and are on no tree.
+The 108 spare flops have their clock pins tied low and are on no tree,
+except the one that revision A1 uses (section 10), which joins the leaf
+``clknet_leaf_126_core_clk`` beside the other STATUS flops.
+
+The ``core_clk`` pin stands on the north edge at (1311.2, 1901.0) um, and
+the root buffer of the tree is placed beside it. One 863 um net carries the
+clock south to the first branch at (1434.3, 1143.8) um, which accounts for
+0.35 ns of every arrival at ss. The tree then runs 13 to 15 buffer and gate
+levels down to the registers. The spread at ss is regional, as the next
+table shows (sinks, mean and latest arrival in ns at ss_100C_1v60, on the
+base layout, run 021).
+
+==============  ================  ================  ================  ================
+Row of the die  x 0 to 760 um     760 to 1521 um    1521 to 2281 um   2281 to 3042 um
+==============  ================  ================  ================  ================
+North           239, 4.772,       553, 4.717,       58, 4.628,        194, 4.578,
+                4.883             4.924             4.690             4.647
+Middle          1358, 4.759,      3322, 4.632,      1297, 4.603,      338, 4.606,
+                4.796             4.784             4.699             4.680
+South           21, 4.786, 4.791  7, 4.721, 4.721   none              none
+==============  ================  ================  ================  ================
+
+The latest registers are the configuration registers of ``u_regs`` (up to
+4.924 ns) and those of ``u_pfb``, ``u_table``, ``u_mix`` and ``u_coef`` in
+the north-west, which share one branch of the tree. The tree builder split
+the sinks at x = 1150 um and placed the branch points of the west half at
+that half's centroid, west of ``u_regs``, so their clock runs about 530 um
+west, 314 um north and 931 um back east, through two more levels than in
+release 1.1, which split at x = 1935 um. Routing then made that deeper
+branch 0.14 ns later than the builder's estimate. The earliest sinks are
+the signal SRAM clock pins and ``u_seq`` at 4.43 to 4.46 ns. The sample
+registers on the west edge arrive at 4.675 to 4.684 ns and the readout,
+which drives the east cell pins, at 4.518 to 4.712 ns. The port budgets
+count from the mean arrival.
+
+The base layout keeps this tree, because a metal-only change must leave it
+as it is. A new full layout would let the tree's sink clusters span 160 um
+instead of 80 um, so that each ``u_regs`` gate drives two leaves over
+75 um. In a trial on the same placement that gave a spread of 0.322 ns and
+a mean of 4.901 ns at ss, for 0.32 ns less setup slack at 11.111 ns, but it
+was not signed off (run 021).
 
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
 through a synchronizer in each domain. Each must be held low for at least
@@ -170,26 +218,30 @@ test enable, through its own buffer tree.
 7 Levels
 ========
 
-The engineering revision is the signed-off base layout (``make finish``),
-signed off at 75 MHz as ``dfb`` and at 90 MHz as ``dfb-90``. The flight
-revision is an ECO on that database (``make eco``), with hold timed at
-60 ps of uncertainty and transitions held to 1.0 ns. It adds 127 buffers,
-resizes 43 cells and moves 8, and changes no logic, clock tree, SRAM, flop,
-spare cell or pin, so the pins and the outline of all three levels are the
-same. The differences are listed in the next table (run 019).
+The engineering revision A1 is the base layout A0 (``make base``) with the
+metal-only change of section 10 (``make eco-metal``), signed off at 75 MHz
+as ``dfb`` and at 90 MHz as ``dfb-90``. The flight revision is an ECO on the
+database of A1 (``make eco``), with hold timed at 60 ps of uncertainty and
+transitions held to 1.0 ns. It adds 125 buffers, resizes 44 cells and
+moves 9, and changes no logic, clock tree, SRAM, flop, spare cell or
+pin, so the pins and the outline of all three levels are the same. The
+differences are listed in the next table (run 024). The flight column
+comes from a sign-off that failed its grid check, since A1's database then
+lacked the supply connection rules (fixed, not signed off again), and its
+slew check was not run.
 
 ==================================  ==================  ==================  ==================
 Figure                              dfb                 dfb-90              dfb-flight
 ==================================  ==================  ==================  ==================
 Core clock period                   13.333 ns           11.111 ns           13.333 ns
 Hold uncertainty, transition limit  40 ps, 1.5 ns       40 ps, 1.5 ns       60 ps, 1.0 ns
-Standard-cell area                  486,373 um2         486,373 um2         486,946 um2
-Setup WNS at ss                     +3.526 ns           +2.080 ns           +3.525 ns
+Standard-cell area                  486,373 um2         486,373 um2         486,945 um2
+Setup WNS at ss                     +3.384 ns           +1.407 ns           +3.526 ns
 Hold WNS at ff                      +0.132 ns           +0.132 ns           +0.113 ns
-Largest transition at ss            1.046 ns            1.046 ns            0.800 ns
-Worst SRAM input transition at ss   0.437 ns            0.437 ns            0.437 ns
+Largest transition at ss            1.047 ns            1.047 ns            not run
+Worst SRAM input transition at ss   0.437 ns            0.437 ns            not run
 Power on the workload               116.5 mW            138.6 mW            116.5 mW
-IR drop VDD / VSS                   0.270% / 0.269%     0.322% / 0.321%     0.270% / 0.269%
+IR drop, worse rail                 0.270%              0.323%              0.270%
 Constraints                         ``dfb_<mode>.sdc``  ``dfb_<mode>.sdc``  ``dfb_<mode>.sdc``,
                                                         at 11.111 ns        flight figures
 ==================================  ==================  ==================  ==================
@@ -202,48 +254,63 @@ the pin, so each revision's own LEF must be used.
 8 Spare Cells
 =============
 
-The engineering revision carries 648 spare cells in 33 clusters for a
-metal-only change after tape-out. The flight revision and the 90 MHz grade
-hold the same cells in the same places. The kinds are given in the next
-table (``make spare-report``, run 019).
+The base layout A0 carries 648 spare cells in 33 clusters for metal-only
+changes after tape-out, and revision A1 uses 13 of them (section 10). The
+flight revision and the 90 MHz grade hold the same cells in the same
+places. The kinds are given in the next table, with the spares that A1
+uses and leaves free (``make spare-report``, run 024).
 
-======  ===========================  =====  ===========  ===================
-Kind    Cell                         Count  Area (um2)   Farthest register
-                                                         (um)
-======  ===========================  =====  ===========  ===================
-dff     sky130_fd_sc_hd__sdfrtp_1      108       3378.2  164.4
-nand2   sky130_fd_sc_hd__nand2_1       108        405.4  159.8
-nor2    sky130_fd_sc_hd__nor2_1        108        405.4  158.6
-inv     sky130_fd_sc_hd__inv_2         108        405.4  157.6
-aoi21   sky130_fd_sc_hd__a21oi_1        54        270.3  162.8
-oai21   sky130_fd_sc_hd__o21ai_1        54        270.3  161.6
-mux2    sky130_fd_sc_hd__mux2_1         54        608.1  164.6
-buf     sky130_fd_sc_hd__buf_8          54        810.8  165.6
-tie     sky130_fd_sc_hd__conb_1         54        202.7  -
-======  ===========================  =====  ===========  ===================
+======  ===========================  =====  ====  ====  ===========  ===================
+Kind    Cell                         Count  Used  Free  Free area    Farthest register
+                                                        (um2)        (um)
+======  ===========================  =====  ====  ====  ===========  ===================
+dff     sky130_fd_sc_hd__sdfrtp_1      108     1   107       3347.0  164.4
+nand2   sky130_fd_sc_hd__nand2_1       108     4   104        390.4  159.8
+nor2    sky130_fd_sc_hd__nor2_1        108     0   108        405.4  158.6
+inv     sky130_fd_sc_hd__inv_2         108     1   107        401.6  157.6
+aoi21   sky130_fd_sc_hd__a21oi_1        54     2    52        260.2  162.8
+oai21   sky130_fd_sc_hd__o21ai_1        54     0    54        270.3  161.6
+mux2    sky130_fd_sc_hd__mux2_1         54     2    52        585.6  164.6
+buf     sky130_fd_sc_hd__buf_8          54     3    51        765.7  165.6
+tie     sky130_fd_sc_hd__conb_1         54     0    54        202.7  -
+======  ===========================  =====  ====  ====  ===========  ===================
 
 The last column is the largest distance from any register of the design to
-the nearest spare of that kind. Spares and ties take 6,756.5 um2, 1.39% of
-the standard-cell area and 0.12% of the core, so utilization is 46.8% with
-them and 46.7% without (sign-off's figure, cells and macros over the core). A cluster holds one to four sets of twelve spares
-and a tie cell per set. Every input of a set, clock and reset pins
-included, is on the low output of its tie cell, so the spare flops stay in
-reset and off the clock trees, and every output is open. The names are
-``spare_c<cluster>_<kind>_<index>``, the ties ``spare_c<cluster>_tie_<index>``
-on nets ``spare_c<cluster>_lo_<index>``. The hand-off results of each level
-list the inventory, the reach and the area share, and ``build/spares/``
-holds the report by cluster. The clusters are marked on the placement in
-the next figure (``make doc/spares.png``), numbered as in that report.
+the nearest spare of that kind, used or free. The spares and ties of A0
+take 6,756.5 um2, 1.39% of the standard-cell area and 0.12% of the core,
+so utilization is 46.8% with them and 46.7% without (sign-off's figure,
+cells and macros over the core). A cluster holds one to four sets of
+twelve spares and a tie cell per set. Every input of a free spare, clock
+and reset pins included, is on the low output of its tie cell, so the free
+spare flops stay in reset and off the clock trees, and every output of a
+free spare is open. The names are ``spare_c<cluster>_<kind>_<index>``, the
+ties ``spare_c<cluster>_tie_<index>`` on nets ``spare_c<cluster>_lo_<index>``.
+
+The spares that a change uses are listed in its ``.used`` file beside the
+change file, one name a line with its use. The spare report, the
+floorplan check, the clock report, the hold-share check and the scan chain
+tracer read that list (``SPARES_USED``). A listed spare is a design cell:
+it must drive a load and have an input off its tie net, and a listed flop
+must be on a scan chain and on the clock tree. An unlisted spare is held to
+the free rules above, and any disagreement between the list and the layout
+fails the check. The hand-off results of each level list the inventory,
+the used spares, the reach and the area share, and ``build/spares/`` holds
+the report by cluster. The clusters are marked on the placement in the next
+figure (``make doc/spares.png``), with the used spares in green.
 
 .. image:: spares.png
    :width: 800
    :alt: spare-cell clusters of dfb
 
 A change is made with ``make eco-metal ECO_CHANGE=eco/metal/NAME.tcl`` on
-the rebuilt base (section 9). The stage routes the changed nets on met1 to
-met3 and holds every other wire, and ``make eco-metal-masks`` lists the
-masks that changed. A net whose wire reaches met4 or met5 cannot be changed
-by it.
+the rebuilt base (section 9). Each changed net keeps the part of its base
+wire that still joins its kept pins, and only the new connections are
+routed, on met1 to met3, so a net routed on met4 or met5 can take a new
+load without a change to those masks. The stage stops if a change moves a
+cell, if the route leaves a violation or needs an antenna diode, or if
+pruning a net would remove a shape above met3. It then prints the timing
+read of every changed net, and ``make eco-metal-masks`` lists the masks
+that changed (run 020).
 
 9 Base Layout Rebuild
 =====================
@@ -284,6 +351,8 @@ stops at the first step that fails.
 4. The SHA-256 of the rebuilt DEF and GDS are compared with the file,
    and each difference is printed on a line starting ``FAIL``.
 
+``make signoff`` runs ``make base`` when ``build/base`` holds no rebuilt
+base, and the metal-only change starts from that rebuilt DEF and GDS.
 ``make base-fails`` shows the comparison failing on a changed GDS hash.
 The GDS is written without dates (``scripts/def_to_gds.py``), because
 KLayout otherwise dates the library and every structure with the time of
@@ -296,26 +365,97 @@ flow (8 threads, set in ``flow/setup.tcl`` and in the synthesis script)
 and must not be overridden, since exact rebuilds have been made at that
 count only. The CPU set may differ from the release build's.
 
-The base of the next change is given in the next table. It was recorded
+The base A0 of revision A1 is given in the next table. It was recorded
 from a build of commit 694047e, whose flow the release build of run 019
 (commit cf43097) shares and whose two files it reproduced. ``make base`` in
-a fresh clone rebuilt it with both files equal (run 019).
+a fresh clone rebuilt it with both files equal (run 019), and so did the
+release build of run 024.
 
 =================================  ==========================================
-Figure                             Base
+Figure                             Base A0
 =================================  ==========================================
 Commit                             694047e6cdc350996cc3ebede435d59ade95a2e3
 DEF SHA-256                        e096315573f5bf1f...bbf2b4ed
 GDS SHA-256                        a7e2860e1b88b070...16bf7b6c
 Spare cells and clusters           648 spares, 54 tie cells, 33 clusters
-Rebuild time of ``make base``      3 min 14 s on three CPUs
+Rebuild time of ``make base``      3 min 14 s on three CPUs (run 019)
 =================================  ==========================================
 
-The change itself starts from ``build/base/build/flow/11_finish.def`` and
-the database beside it. It connects spare cells (``make spare-report``
-lists them by kind and cluster) and rewires only metal. Its sign-off
-configuration names the same DEF as the start of its ``[frozen]`` check,
-with ``base_layers``, ``pins``, ``pin_order`` and ``outline`` kept, so
-that any cell that is added, moved or resized fails sign-off.
-The RTL change is a patch in ``eco/`` that make applies to a copy, so the
-base commit still rebuilds the base.
+The change starts from ``build/base/build/flow/11_finish.def``, copied to
+``build/eco_metal/base.def``. The sign-off configurations of ``dfb`` and
+``dfb-90`` name that copy as the start of their ``[frozen]`` check, with
+``base_layers``, ``pins`` and ``outline`` kept and the met4, via3, via4 and
+met5 layers held, so that any cell that is added, moved or resized, and any
+change above met3, fails sign-off. The RTL of A1 is the committed RTL,
+which carries the change, and the base's RTL and scripts stay in its
+commit, from which ``make base`` rebuilds them.
+
+10 Revision A1: STATUS.saturated
+================================
+
+Revision A1 adds STATUS bit 5, ``saturated``, which records that the
+detector, the accumulator or the readout clamped a value (specification,
+sections 5.4 to 5.6 and 16). The change is wired on 13 spare cells of A0
+by ``eco/metal/saturated.tcl``, and ``eco/metal/saturated.used`` lists
+them. Each event is taken from the net where the base netlist already
+decides that limit, and each such net was matched to its RTL expression by
+simulating its cone. The spares are listed in the next table.
+
+==========  ========================  ==============================================
+Cluster     Spares                    Function
+==========  ========================  ==============================================
+c07         mux2_0, aoi21_0           detector limit on a valid bin (``valid_2``),
+                                      accumulator limit on a written sum
+                                      (``valid_4``), combined active low
+c03         nand2_0, buf_0            readout limit on a sent word (``pipe_valid[4]``),
+                                      driven 370 um to c07
+c07         nand2_2, buf_1            any event, driven 1.2 mm to c06
+c06         buf_0, nand2_0, aoi21_0,  event receiver, write of 1 to bit 5, next
+            inv_0, dff_0, nand2_1     state, the register ``u_regs.status_sticky[5]``
+                                      and the STATUS read term
+c15         mux2_0                    the INTEGRATIONS term of ``ack_rdata[5]``
+                                      gated by the STATUS term
+==========  ========================  ==============================================
+
+Cluster c07 lies between the detector's limit and the accumulator's valid
+flops, c03 beside the readout's last pipeline stage, c06 among the STATUS
+flops and c15 beside ``ack_rdata[5]``. The event crosses the die between
+two buf_8 spares, because a 1.2 mm wire on met1 to met3 into one small gate
+breaks the antenna ratio. The new flop is clocked from the leaf
+``clknet_leaf_126_core_clk`` of the other STATUS flops, reset from their
+reset net and stitched into scan chain 2 between ``status_sticky[1]`` and
+``status_sticky[4]``, which grows from 1055 to 1056 flops, so the core
+chains stay within one flop of each other.
+
+The change changes 40 nets: 19 existing nets keep their base wire and gain
+or lose a branch, 13 new nets connect the spares, and the met1 of 8 nets
+that ran across a spare input was cut and joined again. Every new pin
+joins its net's kept wire on met2. The wire and vias
+added and removed are given in the next table (``wire_change.rpt`` of the
+hand-off, run 024). li1 and every layer from via3 up are unchanged
+(``make eco-metal-masks``).
+
+=====  ==========  ============
+Layer  Added       Removed
+=====  ==========  ============
+met1   38.0 um     132.0 um
+met2   1132.6 um   3.1 um
+met3   2255.6 um   0
+mcon   41 cuts     28 cuts
+via    70 cuts     12 cuts
+via2   156 cuts    0
+=====  ==========  ============
+
+The leaf that the new flop joins is given before and after in the next
+table (``make clock-leaf-base`` and ``make clock-leaf``, run 024).
+
+=================================  ==============  ==============
+Figure at ``clknet_leaf_126``      A0              A1
+=================================  ==============  ==============
+Load pins                          6               7
+Load at ss, pins and wire          24.55 fF        29.51 fF
+Wire                               66.3 um         74.4 um
+Output slew at ss                  94.3 ps         106.4 ps
+Late arrival at ss                 4.713 ns        4.726 ns
+Late arrival at ff                 1.739 ns        1.744 ns
+=================================  ==============  ==============
