@@ -287,12 +287,12 @@ and 7 ps at ff, and its own arrival equals theirs.
   sign-off, hold check at every mode or clock report was run on them, and
   the tree inputs at tt of the skew-limit and timing-free trials were not
   read.
-- The typical SPEF of release 1.1 was taken from its hand-off in the shared
+- The typical SPEF of release 1.1 was taken from its hand-off in the working
   build folder, whose slow and fast SPEF equal those of the rebuild byte
   for byte. The typical one was not extracted again.
 - The tree builder's reasons for its first split were not read. The cause
   of section 4 rests on the two trees that it built, not on its internals.
-- The clock reports in the shared build folder (``build/flow/clocks_*.rpt``,
+- The clock reports in the working build folder (``build/flow/clocks_*.rpt``,
   dated before the base layout there) are those of release 1.1. The
   figures of release 1.2 were taken from the clean sign-off build of run
   019.
