@@ -699,7 +699,8 @@ $(ECO_METAL_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 	cp $< $@
 
 $(ECO_METAL_OUT) &: $(ECO_METAL_DIR)/base.def $(ECO_METAL_DIR)/change.name $(ECO_METAL_DIR)/sky130hd.lyt \
-  $(call eco_metal_hash,$(ECO_CHANGE) flow/eco_metal.tcl flow/config.tcl scripts/def_to_gds.py) | $(VIEWS)
+  $(call eco_metal_hash,$(ECO_CHANGE) flow/eco_metal.tcl flow/eco_metal_lib.tcl flow/config.tcl \
+    scripts/def_to_gds.py) | $(VIEWS)
 	@mkdir -p $(ECO_METAL_DIR)/logs
 	set -o pipefail; ECO_BASE_DEF=$(ECO_METAL_DIR)/base.def ECO_CHANGE=$(ECO_CHANGE) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal.log
@@ -760,6 +761,48 @@ eco-metal-fails: $(ECO_METAL_DIR)/base.def
 	grep 'routing violations\|routing leaves' $(ECO_METAL_DIR)/bad/eco_metal_crowded.log
 	grep -q 'eco_metal: routing leaves [1-9][0-9]* violations' $(ECO_METAL_DIR)/bad/eco_metal_crowded.log
 
+# The stage's checks of a patched layout, run alone on the change's DEF.
+# The target names no prerequisite, so that it never remakes the layout.
+eco_metal_check = ECO_CHECK_BASE=$(ECO_METAL_DIR)/base.def ECO_CHECK_DEF=$(1) ECO_CHECK_CHANGED=$(2) \
+  THREADS=$(THREADS) $(PNR_RUN) flow/eco_metal_check.tcl
+
+eco-metal-check:
+	@mkdir -p $(ECO_METAL_DIR)/logs
+	set -o pipefail; $(call eco_metal_check,$(ECO_METAL_DIR)/dfb.def,$(ECO_METAL_DIR)/changed_nets.txt) \
+	  2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal_check.log
+	grep -q 'eco_metal: patched DEF: [0-9]* changed nets pass' $(ECO_METAL_DIR)/logs/eco_metal_check.log
+
+# The same checks must stop on copies of the change's DEF with a net in two
+# parts, with a new wire on another net's met2, and with the base's antenna
+# diodes taken off their nets. The ordering of new wiring statements must
+# stop on a segment that reaches no kept wire.
+eco_metal_bad_def = python3 scripts/eco_metal_bad_def.py --case $(1) --def $(ECO_METAL_DIR)/dfb.def \
+  --base $(ECO_METAL_DIR)/base.def --changed $(ECO_METAL_DIR)/changed_nets.txt \
+  --out $(ECO_METAL_DIR)/bad/check_$(1).def --out-changed $(ECO_METAL_DIR)/bad/check_$(1).txt
+
+eco-metal-check-fails:
+	@mkdir -p $(ECO_METAL_DIR)/bad
+	$(call eco_metal_bad_def,apart)
+	! $(call eco_metal_check,$(ECO_METAL_DIR)/bad/check_apart.def,$(ECO_METAL_DIR)/bad/check_apart.txt) \
+	  > $(ECO_METAL_DIR)/bad/check_apart.log 2>&1
+	grep 'falls into' $(ECO_METAL_DIR)/bad/check_apart.log
+	grep -q 'eco_metal: patched DEF: net saturated_detector falls into 2 parts' $(ECO_METAL_DIR)/bad/check_apart.log
+	$(call eco_metal_bad_def,contact)
+	! $(call eco_metal_check,$(ECO_METAL_DIR)/bad/check_contact.def,$(ECO_METAL_DIR)/bad/check_contact.txt) \
+	  > $(ECO_METAL_DIR)/bad/check_contact.log 2>&1
+	grep 'touch another net' $(ECO_METAL_DIR)/bad/check_contact.log
+	grep -q 'eco_metal: patched DEF: [0-9]* new wires touch another net, such as .*_00822_ _00001_' \
+	  $(ECO_METAL_DIR)/bad/check_contact.log
+	$(call eco_metal_bad_def,antenna)
+	! $(call eco_metal_check,$(ECO_METAL_DIR)/bad/check_antenna.def,$(ECO_METAL_DIR)/bad/check_antenna.txt) \
+	  > $(ECO_METAL_DIR)/bad/check_antenna.log 2>&1
+	grep 'antenna violations' $(ECO_METAL_DIR)/bad/check_antenna.log
+	grep -q 'eco_metal: [1-9][0-9]* antenna violations on the patched layout' $(ECO_METAL_DIR)/bad/check_antenna.log
+	! $(PNR_RUN) tests/cases/eco_metal_order.tcl > $(ECO_METAL_DIR)/bad/order.log 2>&1
+	grep 'eco_metal: order\|do not reach' $(ECO_METAL_DIR)/bad/order.log
+	grep -q 'eco_metal: 1 new wiring statements do not reach the kept wire, such as met2 ( 900000 900000 )' \
+	  $(ECO_METAL_DIR)/bad/order.log
+
 # base GDS against the ECO's, layer by layer
 eco-metal-masks: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
 	@mkdir -p $(ECO_METAL_DIR)/logs
@@ -783,7 +826,8 @@ eco-metal-masks-fails: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
 clean-eco-metal:
 	rm -rf $(ECO_METAL_DIR)
 
-.PHONY: eco-metal eco-metal-fails eco-metal-masks eco-metal-masks-fails clean-eco-metal
+.PHONY: eco-metal eco-metal-fails eco-metal-check eco-metal-check-fails eco-metal-masks \
+  eco-metal-masks-fails clean-eco-metal
 
 # ============================================================================
 # Proof and clock of the change

@@ -58,6 +58,8 @@ step flow-bad     make check-flow-fails
 # it, its masks against the base and its netlist against the RTL
 step base         make base
 step eco-metal    make eco-metal
+step eco-check    make eco-metal-check
+step eco-check-bad make eco-metal-check-fails
 step eco-masks    make eco-metal-masks
 step eco-equiv    make equiv EQUIV_NETLIST=build/eco_metal/dfb.v
 
