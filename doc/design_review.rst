@@ -394,8 +394,13 @@ the run that closes it.
        metal-only change may not add) and a crowded route that leaves 79
        shorts. ``make eco-metal`` extracts both layouts and prints, for
        every changed net, its wire, largest transition, setup at ss and
-       hold at ff, base against change, in func and shift mode.
-     - run 020, timing read of the change in run 023
+       hold at ff, base against change, in func and shift mode. The
+       checks of the patched layout (contact with another net, one
+       connected set per net, antennas) and the ordering of new wiring
+       statements stop on faulty copies of A1's DEF and on a unit case
+       (``make eco-metal-check-fails``, in CI).
+     - run 020, timing read of the change in run 023, layout checks in
+       run 025
    * - K2
      - The stage rerouted every changed net whole, so it could not change a
        net whose base wire reaches met4 or met5 without changing those

@@ -105,7 +105,7 @@ met1 to met5 for signals, so the chip must not route across it.
 ``core_clk`` (13.333 ns, or 11.111 ns in the 90 MHz grade) and ``apb_pclk``
 (40 ns) are asynchronous, and each has its own tree inside the block. Their
 insertion delays at each corner are given below (``make clock-report``,
-run 024, on layout A1), and they are the same for all three levels. The flight ECO leaves the
+run 025, on layout A1), and they are the same for all three levels. The flight ECO leaves the
 clock tree as it is, and the sign-off of each revision gives the same mean
 arrivals within 1 ps (``results.rst`` of each hand-off folder). The chip's
 clock tree should balance against these figures at the block's clock pins.
@@ -225,10 +225,7 @@ database of A1 (``make eco``), with hold timed at 60 ps of uncertainty and
 transitions held to 1.0 ns. It adds 125 buffers, resizes 44 cells and
 moves 9, and changes no logic, clock tree, SRAM, flop, spare cell or
 pin, so the pins and the outline of all three levels are the same. The
-differences are listed in the next table (run 024). The flight column
-comes from a sign-off that failed its grid check, since A1's database then
-lacked the supply connection rules (fixed, not signed off again), and its
-slew check was not run.
+differences are listed in the next table (run 025).
 
 ==================================  ==================  ==================  ==================
 Figure                              dfb                 dfb-90              dfb-flight
@@ -238,8 +235,8 @@ Hold uncertainty, transition limit  40 ps, 1.5 ns       40 ps, 1.5 ns       60 p
 Standard-cell area                  486,373 um2         486,373 um2         486,945 um2
 Setup WNS at ss                     +3.384 ns           +1.407 ns           +3.526 ns
 Hold WNS at ff                      +0.132 ns           +0.132 ns           +0.113 ns
-Largest transition at ss            1.047 ns            1.047 ns            not run
-Worst SRAM input transition at ss   0.437 ns            0.437 ns            not run
+Largest transition at ss            1.047 ns            1.047 ns            0.857 ns
+Worst SRAM input transition at ss   0.437 ns            0.437 ns            0.437 ns
 Power on the workload               116.5 mW            138.6 mW            116.5 mW
 IR drop, worse rail                 0.270%              0.323%              0.270%
 Constraints                         ``dfb_<mode>.sdc``  ``dfb_<mode>.sdc``  ``dfb_<mode>.sdc``,
@@ -258,7 +255,7 @@ The base layout A0 carries 648 spare cells in 33 clusters for metal-only
 changes after tape-out, and revision A1 uses 13 of them (section 10). The
 flight revision and the 90 MHz grade hold the same cells in the same
 places. The kinds are given in the next table, with the spares that A1
-uses and leaves free (``make spare-report``, run 024).
+uses and leaves free (``make spare-report``, run 025).
 
 ======  ===========================  =====  ====  ====  ===========  ===================
 Kind    Cell                         Count  Used  Free  Free area    Farthest register
@@ -369,7 +366,7 @@ The base A0 of revision A1 is given in the next table. It was recorded
 from a build of commit 694047e, whose flow the release build of run 019
 (commit cf43097) shares and whose two files it reproduced. ``make base`` in
 a fresh clone rebuilt it with both files equal (run 019), and so did the
-release build of run 024.
+release builds of runs 024 and 025.
 
 =================================  ==========================================
 Figure                             Base A0
@@ -432,7 +429,7 @@ or lose a branch, 13 new nets connect the spares, and the met1 of 8 nets
 that ran across a spare input was cut and joined again. Every new pin
 joins its net's kept wire on met2. The wire and vias
 added and removed are given in the next table (``wire_change.rpt`` of the
-hand-off, run 024). li1 and every layer from via3 up are unchanged
+hand-off, run 025). li1 and every layer from via3 up are unchanged
 (``make eco-metal-masks``).
 
 =====  ==========  ============
@@ -447,7 +444,7 @@ via2   156 cuts    0
 =====  ==========  ============
 
 The leaf that the new flop joins is given before and after in the next
-table (``make clock-leaf-base`` and ``make clock-leaf``, run 024).
+table (``make clock-leaf-base`` and ``make clock-leaf``, run 025).
 
 =================================  ==============  ==============
 Figure at ``clknet_leaf_126``      A0              A1

@@ -38,6 +38,7 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 022    022_rtl_points.rst                proof       -            -           -           -          -      -
 023    023_saturated_metal.rst           ECO         +1.404 ns    0           +0.132 ns   -          0      486,373
 024    024_release.rst                   release     +1.407 ns    0           +0.132 ns   -          0      486,373
+025    025_release.rst                   release     +1.407 ns    0           +0.132 ns   -          0      486,373
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 From run 011 on, setup is that of the 90 MHz grade at 11.111 ns. Run 012
@@ -46,7 +47,7 @@ and 014 the final layout, whose figures run 015 reproduces from an empty
 build folder. Run 017 gives the layout with spare cells from partial runs,
 run 018 the metal-only rehearsal on it, which sign-off did not time, and run
 019 the release 1.2 build. Runs 020 to 022 change or read the stage, the clock
-tree and the equivalence points without a sign-off run. Runs 023 and 024
+tree and the equivalence points without a sign-off run. Runs 023 to 025
 give revision A1, the base with the metal-only change, whose layout has no
 global route of its own. Cell area is the standard-cell area in um2, without macros. Run 002
 counts taps and runs 001, 004, 005 and 007 to 010 do not. Runs 009 and
