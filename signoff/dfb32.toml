@@ -1,0 +1,116 @@
+# ============================================================================
+# dfb32.toml : sign-off configuration of level dfb32
+# ============================================================================
+
+include = "signoff/dfb32.limits.toml"
+name    = "dfb32"
+design  = "signoff/dfb32.design.json"
+
+# The routed design is read as DEF, since the layout databases are the
+# router's own format.
+[files]
+synth = "build/dfb32/synth/dfb32.v"
+def   = "build/dfb32/flow/11_finish.def"
+gds   = "build/dfb32/flow/dfb32.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The LEF copies add gate areas to the SRAM inputs, which the kit's LEF lacks,
+# so that antenna repair protects the nets into them.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the kit view limits address and mask slew to 0.04 ns, which no cell of the library drives; the specification limits every SRAM input to 0.5 ns at the slow corner, which the flow holds through its view copy and make check-sram-slew reads at each corner and mode"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dfb.u_apb.req"]
+reason = "APB request level, synchronized in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dfb.u_regs.ack"]
+reason = "core acknowledge level, synchronized in the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_dfb.u_apb.req_addr", "u_dfb.u_apb.req_write", "u_dfb.u_apb.req_wdata"]
+reason = "held stable from the request until the acknowledge, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_dfb.u_regs.ack_rdata"]
+reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge"
+
+# core reset into the APB domain
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_dfb.u_apb.u_core_reset.stage1"]
+reason = "core reset state, synchronized on both edges in the APB domain"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only with both clocks stopped"
+
+# test mode
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "set before the clocks start and held for the whole test or mission"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The slave starts a transfer on apb_psel in either phase, so that one whose
+# setup cycle falls while the APB reset synchronizer releases is still
+# served. apb_penable then carries nothing that the slave needs.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave starts a transfer on apb_psel in the setup or the access phase, so apb_penable is not read"
