@@ -2,7 +2,7 @@
 # eqcheck.mk : equivalence of the placed netlist with the RTL
 # ============================================================================
 
-EQUIV_DIR     := build/eqcheck
+EQUIV_DIR     := $(LEVEL_DIR)/eqcheck
 EQUIV_NETLIST ?= $(FLOW_DIR)/7_detail.v
 EQUIV_CPUS    ?= 8-11
 EQUIV_THREADS ?= 4
@@ -22,7 +22,7 @@ space         := $(subst ,, )
 
 # $(call equiv_run,NAME,NETLIST): job NAME on in/NETLIST, exit status of eqcheck
 equiv_run = sed -e "s|NETLIST|$(2)|" -e "s|LIBERTY|$(EQUIV_LIBERTY)|" -e "s|NAME|$(1)|g" \
-              -e "s|THREADS|$(EQUIV_THREADS)|" -e "s|WALL|$(EQUIV_WALL_S)|" \
+              -e "s|THREADS|$(EQUIV_THREADS)|" -e "s|TOP|$(DESIGN)|g" -e "s|WALL|$(EQUIV_WALL_S)|" \
               tools/eqcheck.yaml > $(EQUIV_DIR)/$(1).yaml && \
             cd $(EQUIV_REAL) && /usr/bin/time -f "$(1): %e s wall, %M kB" \
               taskset -c $(EQUIV_CPUS) eqcheck --config $(1).yaml
@@ -38,7 +38,7 @@ $(FLOW_DIR)/7_detail.v: $(FLOW_DIR)/7_detail.odb ;
 # chains, so the port is taken off both sides. Scan is held off by the job.
 $(EQUIV_DIR)/in/ref.v: $(RTL) $(VIEWS) tools/eqcheck.mk
 	@mkdir -p $(@D)
-	taskset -c $(EQUIV_CPUS) gatesyn ref --top dfb --threads $(EQUIV_THREADS) \
+	taskset -c $(EQUIV_CPUS) gatesyn ref --top $(DESIGN) --threads $(EQUIV_THREADS) \
 	  --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/ref.findings -o $@ $(RTL)
 

@@ -1,10 +1,11 @@
 # ============================================================================
-# synth.tcl : gatesyn synthesis of dfb at the slow corner
+# synth.tcl : gatesyn synthesis of a level at the slow corner
 # ============================================================================
 
 set out_dir  [lindex $argv 0]
 set view_dir [lindex $argv 1]
 set sources  [lrange $argv 2 end]
+set design   [expr {[info exists env(DESIGN)] ? $env(DESIGN) : "dfb"}]
 set platform [file join $env(FLOW_HOME) platforms sky130hd]
 set cell_lib [file join $env(PDK_ROOT) sky130A libs.ref sky130_fd_sc_hd lib sky130_fd_sc_hd__ss_100C_1v60.lib]
 file mkdir $out_dir
@@ -36,7 +37,7 @@ set_dont_use {
 # ============================================================================
 # Design
 # ============================================================================
-read_rtl -top dfb {*}$sources
+read_rtl -top $design {*}$sources
 
 # Registers keep their names and polarity for sign-off's register-by-register
 # comparison with the RTL, which cannot follow joined or constant registers.
@@ -44,7 +45,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-link_design dfb
+link_design $design
 
 # The instantiated clock gates stay, also one whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
@@ -70,4 +71,4 @@ report_checks -path_count 20        > [file join $out_dir checks.rpt]
 report_wns                          > [file join $out_dir wns.rpt]
 report_tns                          > [file join $out_dir tns.rpt]
 write_register_record               [file join $out_dir registers.txt]
-write_netlist                       [file join $out_dir dfb.v]
+write_netlist                       [file join $out_dir $design.v]
