@@ -11,8 +11,21 @@ SHELL          := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
-export SYNTH_DIR := build/synth
-export FLOW_DIR  := build/flow
+
+# Level of the flow targets: dfb (N = 64) builds in build/, any other
+# level in build/LEVEL/ from its own design description. The SRAM views
+# are shared.
+LEVEL          ?= dfb
+export DESIGN  := $(LEVEL)
+ifeq ($(LEVEL),dfb)
+LEVEL_DIR      := build
+DESIGN_JSON    := design.json
+else
+LEVEL_DIR      := build/$(LEVEL)
+DESIGN_JSON    := signoff/$(LEVEL).design.json
+endif
+export SYNTH_DIR := $(LEVEL_DIR)/synth
+export FLOW_DIR  := $(LEVEL_DIR)/flow
 export VIEW_DIR  := build/flow/views
 export ECO_DIR   := build/eco
 
@@ -35,9 +48,9 @@ LOG_DIR        := $(FLOW_DIR)/logs
 HASH_DIR       := $(FLOW_DIR)/hash
 SLEW_DIR       := build/slew
 
-RTL            := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL            := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC            := constraints/flow.sdc constraints/dfb.sdc
-FLOW_COMMON    := flow/setup.tcl flow/config.tcl flow/extract.tcl scripts/spare_sites.py $(SDC)
+FLOW_COMMON    := flow/setup.tcl flow/config.tcl flow/levels/$(LEVEL).tcl flow/extract.tcl scripts/spare_sites.py $(SDC)
 VIEWS          := $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                   $(VIEW_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
                   $(VIEW_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
@@ -76,9 +89,9 @@ $(VIEW_DIR)/views.stamp: $(call hash,$(VIEW_SOURCE))
 
 $(VIEWS): $(VIEW_DIR)/views.stamp ;
 
-synth: $(SYNTH_DIR)/dfb.v
+synth: $(SYNTH_DIR)/$(DESIGN).v
 
-$(SYNTH_DIR)/dfb.v: $(call hash,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(VIEW_SOURCE)) | $(VIEWS)
+$(SYNTH_DIR)/$(DESIGN).v: $(call hash,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(SYNTH_DIR)
 	set -o pipefail; $(SYNTH_RUN) $(SYNTH_DIR) $(VIEW_DIR) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
@@ -87,7 +100,7 @@ $(SYNTH_DIR)/dfb.v: $(call hash,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(VIEW_SOURCE)) | 
 # ============================================================================
 STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_place 6_stitch 7_detail 8_cts 9_groute 10_droute 11_finish
 
-$(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_DIR)/dfb.v $(VIEW_SOURCE) flow/1_floorplan.tcl $(FLOW_COMMON)) | $(VIEWS)
+$(FLOW_DIR)/1_floorplan.odb: $(call hash,$(SYNTH_DIR)/$(DESIGN).v $(VIEW_SOURCE) flow/1_floorplan.tcl $(FLOW_COMMON)) | $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	set -o pipefail; $(PNR_RUN) flow/1_floorplan.tcl 2>&1 | tee $(LOG_DIR)/1_floorplan.log
 
@@ -128,16 +141,16 @@ $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_finish.odb ;
 $(FLOW_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
 	cp $< $@
 
-gds: $(FLOW_DIR)/dfb.gds
+gds: $(FLOW_DIR)/$(DESIGN).gds
 
-$(FLOW_DIR)/dfb.gds: $(call hash,$(FLOW_DIR)/11_finish.def scripts/def_to_gds.py $(VIEW_SOURCE)) $(FLOW_DIR)/sky130hd.lyt | $(VIEWS)
+$(FLOW_DIR)/$(DESIGN).gds: $(call hash,$(FLOW_DIR)/11_finish.def scripts/def_to_gds.py $(VIEW_SOURCE)) $(FLOW_DIR)/sky130hd.lyt | $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	set -o pipefail; klayout -zz -r scripts/def_to_gds.py -rd source=$(FLOW_DIR)/11_finish.def \
 	  -rd lyt=$(FLOW_DIR)/sky130hd.lyt -rd views=$(VIEW_DIR) -rd out=$@ 2>&1 | tee $(LOG_DIR)/gds.log
 
-image: $(FLOW_DIR)/dfb.png
+image: $(FLOW_DIR)/$(DESIGN).png
 
-$(FLOW_DIR)/dfb.png: $(call hash,$(FLOW_DIR)/11_finish.def scripts/layout_image.tcl $(VIEW_SOURCE)) | $(VIEWS)
+$(FLOW_DIR)/$(DESIGN).png: $(call hash,$(FLOW_DIR)/11_finish.def scripts/layout_image.tcl $(VIEW_SOURCE)) | $(VIEWS)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/11_finish.def IMAGE_FILE=$@ \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/layout_image.tcl
 
@@ -171,7 +184,7 @@ signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/dfb.toml --early $(FLOW_DIR)/7_detail.def
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/dfb.gds $(FLOW_DIR)/dfb.png \
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.spef $(FLOW_DIR)/$(DESIGN).gds $(FLOW_DIR)/$(DESIGN).png \
 	  $(HASH_DIR) $(LOG_DIR)
 
 .PHONY: views synth floorplan place cts groute route finish gds image check-floorplan check-floorplan-fails \

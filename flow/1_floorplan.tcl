@@ -9,8 +9,8 @@ read_lef $cell_lef
 foreach master $sram_masters {
   read_lef [file join $view_dir $master.lef]
 }
-read_verilog [file join $::env(SYNTH_DIR) dfb.v]
-link_design dfb
+read_verilog [file join $::env(SYNTH_DIR) $design.v]
+link_design $design
 read_sdc $flow_sdc
 source [file join $platform_dir setRC.tcl]
 
@@ -84,13 +84,6 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
 # ============================================================================
 # Macros
 # ============================================================================
-set sram_256   [$db findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
-set sram_512   [$db findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
-set height_256 [um [$sram_256 getHeight]]
-set height_512 [um [$sram_512 getHeight]]
-set width_256  [um [$sram_256 getWidth]]
-set width_512  [um [$sram_512 getWidth]]
-
 # Top edges go on the macro grid, the highest line at or below a bound or
 # the lowest at or above it.
 proc grid_below {top} {
@@ -106,13 +99,23 @@ proc grid_above {top} {
 proc sram_of {wrapper} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "${wrapper}\[./\]*" [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match "${::instance_prefix}${wrapper}\[./\]*" [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} { error "floorplan: [llength $found] SRAMs match $wrapper" }
   return [lindex $found 0]
 }
+
+# The filter macros and the accumulator banks take the size of the parts
+# that the level's netlist holds.
+set filter_master [[sram_of u_hist0] getMaster]
+set bank_master   [[sram_of u_sig0] getMaster]
+set filter_height [um [$filter_master getHeight]]
+set filter_width  [um [$filter_master getWidth]]
+set bank_height   [um [$bank_master getHeight]]
+set bank_width    [um [$bank_master getWidth]]
+puts [format "floorplan: filter macros %s, banks %s" [$filter_master getName] [$bank_master getName]]
 
 proc place_sram {wrapper x y orientation} {
   place_macro -macro_name [[sram_of $wrapper] getName] -location [list $x $y] -orientation $orientation -exact
@@ -122,28 +125,28 @@ proc place_sram {wrapper x y orientation} {
 # West and east, the rows stand flush with the core edge, which only a
 # select pin faces. North and south, the port 1 pins face a channel of rows
 # along the core edge, where their read capture flops stand.
-set west_inner [expr {$core_x0 + ceil(($width_256 + $channel) / $site_width) * $site_width}]
-set east_outer [expr {$core_x1 - $width_512}]
-set east_inner [expr {$core_x0 + floor(($east_outer - $channel - $width_512 - $core_x0) / $site_width) * $site_width}]
+set west_inner [expr {$core_x0 + ceil(($filter_width + $channel) / $site_width) * $site_width}]
+set east_outer [expr {$core_x1 - $bank_width}]
+set east_inner [expr {$core_x0 + floor(($east_outer - $channel - $bank_width - $core_x0) / $site_width) * $site_width}]
 
 # North row: port 0 faces the spine. The tracking table stands in the
 # north-west corner, above the first filter macro, with a channel between.
 set north_top   [grid_below [expr {$core_y1 - $channel}]]
-set table_y     [expr {$north_top - $height_256}]
-set hist0_y     [expr {[grid_below [expr {$table_y - $channel}]] - $height_256}]
-place_sram u_table  $core_x0    $table_y                           R0
-place_sram u_hist0  $core_x0    $hist0_y                           R0
-place_sram u_coef   $west_inner [expr {$north_top - $height_256}]  R0
-place_sram u_sig0   $east_inner [expr {$north_top - $height_512}]  R0
-place_sram u_noise0 $east_outer [expr {$north_top - $height_512}]  R0
+set table_y     [expr {$north_top - $filter_height}]
+set hist0_y     [expr {[grid_below [expr {$table_y - $channel}]] - $filter_height}]
+place_sram u_table  $core_x0    $table_y                            R0
+place_sram u_hist0  $core_x0    $hist0_y                            R0
+place_sram u_coef   $west_inner [expr {$north_top - $filter_height}] R0
+place_sram u_sig0   $east_inner [expr {$north_top - $bank_height}]   R0
+place_sram u_noise0 $east_outer [expr {$north_top - $bank_height}]   R0
 
 # South row, mirrored so that port 0 faces the spine here too.
-set south_256_y [expr {[grid_above [expr {$core_y0 + $channel + $height_256}]] - $height_256}]
-set south_512_y [expr {[grid_above [expr {$core_y0 + $channel + $height_512}]] - $height_512}]
-place_sram u_hist1  $core_x0    $south_256_y MX
-place_sram u_hist2  $west_inner $south_256_y MX
-place_sram u_sig1   $east_inner $south_512_y MX
-place_sram u_noise1 $east_outer $south_512_y MX
+set south_filter_y [expr {[grid_above [expr {$core_y0 + $channel + $filter_height}]] - $filter_height}]
+set south_bank_y   [expr {[grid_above [expr {$core_y0 + $channel + $bank_height}]] - $bank_height}]
+place_sram u_hist1  $core_x0    $south_filter_y MX
+place_sram u_hist2  $west_inner $south_filter_y MX
+place_sram u_sig1   $east_inner $south_bank_y MX
+place_sram u_noise1 $east_outer $south_bank_y MX
 
 # ============================================================================
 # Channel blockages
@@ -181,11 +184,11 @@ foreach first $macros {
 # ============================================================================
 
 # West samples and east cells enter at the spine, between the macro rows.
-set spine_west_low  [expr {$south_256_y + $height_256 + 10.0}]
+set spine_west_low  [expr {$south_filter_y + $filter_height + 10.0}]
 set spine_west_high [expr {$hist0_y - 10.0}]
-set spine_east_low  [expr {$south_512_y + $height_512 + 10.0}]
-set spine_east_high [expr {$north_top - $height_512 - 10.0}]
-set north_low       [expr {$west_inner + $width_256 + 20.0}]
+set spine_east_low  [expr {$south_bank_y + $bank_height + 10.0}]
+set spine_east_high [expr {$north_top - $bank_height - 10.0}]
+set north_low       [expr {$west_inner + $filter_width + 20.0}]
 set north_high      [expr {$east_inner - 20.0}]
 
 set_io_pin_constraint -pin_names [get_ports smp_*] -region left:$spine_west_low-$spine_west_high

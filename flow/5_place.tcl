@@ -51,7 +51,7 @@ set sample_flops {}
 set cell_flops {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} continue
-  if {[string match u_in.* [$inst getName]]} { lappend sample_flops $inst }
+  if {[string match ${instance_prefix}u_in.* [$inst getName]]} { lappend sample_flops $inst }
   set output [$inst findITerm Q]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   foreach term [[$output getNet] getBTerms] {

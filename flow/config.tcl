@@ -23,10 +23,6 @@ set site_width    0.46
 # ============================================================================
 
 # outline
-# The core was sized at RTL freeze for 46% utilization of the 75 MHz
-# netlist. The 90 MHz grade shares the layout, so the core keeps that area
-# and its utilization is reported against the target.
-set core_area     5633639
 set utilization   0.46
 set aspect        1.6
 set growth        0.08
@@ -140,7 +136,6 @@ set clock_buffers  {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root     sky130_fd_sc_hd__clkbuf_16
 set clock_slew     0.14
 set clock_cluster  24
-set clock_diameter 80
 set clock_layers   met3-met5
 
 # Hold is repaired to 0.15 ns beyond the SDC's 0.04 ns of uncertainty,
@@ -183,3 +178,12 @@ set fill_masters {
   sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
   sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+
+# ============================================================================
+# Level
+# ============================================================================
+
+# The outline, the tree's sink clusters and the design's instance names are
+# the level's own.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dfb"}]
+source [file join [file dirname [info script]] levels $design.tcl]
