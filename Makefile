@@ -164,7 +164,7 @@ check-floorplan: $(FLOW_DIR)/7_detail.odb
 
 # The floorplan check must fail on the placed design with one SRAM turned.
 check-floorplan-fails: $(FLOW_DIR)/7_detail.odb
-	sed '/- u_coef.u_macro sky130_sram/s/ N ;$$/ W ;/' $(FLOW_DIR)/7_detail.def > $(FLOW_DIR)/turned_sram.def
+	sed '/u_coef\.u_macro sky130_sram/s/ N ;$$/ W ;/' $(FLOW_DIR)/7_detail.def > $(FLOW_DIR)/turned_sram.def
 	! CHECK_DEF=$(FLOW_DIR)/turned_sram.def openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # Revision A1's layout, whose listed spares are design cells, since the

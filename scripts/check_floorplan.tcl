@@ -5,8 +5,9 @@
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
 if {![info exists ::env(VIEW_DIR)]}  { set ::env(VIEW_DIR) build/flow/views }
 if {![info exists ::env(FLOW_DIR)]}  { set ::env(FLOW_DIR) build/flow }
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/7_detail.def"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : [file join $::env(FLOW_DIR) 7_detail.def]}]
 source flow/config.tcl
+puts "check_floorplan: level $design, $def_file"
 
 set failures 0
 proc fail {text} {
@@ -188,6 +189,7 @@ foreach first $macros {
     incr channels
     set pair "[$first getName] and [$second getName]"
     if {$gap < $channel} { fail [format "channel of %.2f um between %s" $gap $pair] }
+    puts [format "channel %.2f um between %s" $gap $pair]
     set covered 0
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
@@ -200,6 +202,29 @@ foreach first $macros {
   }
 }
 pass "$channels macro channels checked"
+
+# West column: the rows beside the macros that stand flush with the west
+# core edge, where the input strip and the sample registers are placed.
+set column_x1 [$core xMin]
+foreach macro $macros {
+  if {[[$macro getBBox] xMin] == [$core xMin]} { set column_x1 [expr {max($column_x1, [[$macro getBBox] xMax])}] }
+}
+set column_free [expr {[um [expr {$column_x1 - [$core xMin]}]] * [um [$core dy]]}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] == [$core xMin]} { set column_free [expr {$column_free - [um [$box getDX]] * [um [$box getDY]]}] }
+}
+set column_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} continue
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 < $column_x1} {
+    set column_cells [expr {$column_cells + [um [$box getDX]] * [um [$box getDY]]}]
+  }
+}
+puts [format "west column: %.1f um wide, %.0f um2 of rows beside the macros, %.0f um2 of cells, utilization %.1f%%" \
+  [um [expr {$column_x1 - [$core xMin]}]] $column_free $column_cells [expr {100.0 * $column_cells / $column_free}]]
 
 # keep-outs: no cell within the halo of a macro
 set intruders 0
