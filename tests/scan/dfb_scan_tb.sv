@@ -6,8 +6,8 @@
 
 module dfb_scan_tb;
 
-  // Chain lengths, flop outputs in shift order and inversions, written from
-  // the netlist under test by tests/scan/scan_chains.py.
+  // Design name, chain lengths, flop outputs in shift order and inversions,
+  // written from the netlist under test by tests/scan/scan_chains.py.
   `include "scan_chains.svh"
 
   localparam real PERIOD_NS = 50.0;
@@ -29,7 +29,7 @@ module dfb_scan_tb;
   wire  [2:0]  cel_beam;
   wire  [5:0]  cel_bin;
 
-  dfb dut (
+  `SCAN_DESIGN dut (
     .core_clk    (tester_clk),
     .core_rst_n  (core_rst_n),
     .smp_valid   (1'b0),

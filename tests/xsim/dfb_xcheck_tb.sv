@@ -19,6 +19,14 @@ module dfb_xcheck_tb;
   localparam      SCALE_ADDR     = 12'h010;
   localparam      TABLE_ADDR     = 12'h400;
   localparam      COEF_ADDR      = 12'h800;
+  localparam int  MACROS         = 9;
+  localparam string MACRO_NAME [MACROS] = '{"u_table", "u_hist0", "u_hist1", "u_hist2", "u_coef",
+                                             "u_sig0", "u_sig1", "u_noise0", "u_noise1"};
+
+  // Design name and the csb0, csb1 and web0 pins of every SRAM, MACRO_NAME
+  // order from bit 0 up, written from the netlist under test by
+  // tests/xsim/xcheck_design.py.
+  `include "xcheck_design.svh"
 
   // ==========================================================================
   // Design under test
@@ -37,7 +45,7 @@ module dfb_xcheck_tb;
   wire  [5:0]  cel_bin;
   wire  [7:0]  scan_out;
 
-  dfb dut (
+  `XCHECK_DESIGN dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .smp_valid   (smp_valid),
@@ -73,28 +81,6 @@ module dfb_xcheck_tb;
     #7;
     forever #(APB_PERIOD_NS / 2) apb_pclk = ~apb_pclk;
   end
-
-  // ==========================================================================
-  // SRAM control pins
-  // ==========================================================================
-  localparam int MACROS = 9;
-  localparam string MACRO_NAME [MACROS] = '{"u_table", "u_hist0", "u_hist1", "u_hist2", "u_coef",
-                                             "u_sig0", "u_sig1", "u_noise0", "u_noise1"};
-  wire [MACROS-1:0] csb0 = {dut.\u_noise1.u_macro .csb0, dut.\u_noise0.u_macro .csb0,
-                            dut.\u_sig1.u_macro .csb0,   dut.\u_sig0.u_macro .csb0,
-                            dut.\u_coef.u_macro .csb0,   dut.\u_hist2.u_macro .csb0,
-                            dut.\u_hist1.u_macro .csb0,  dut.\u_hist0.u_macro .csb0,
-                            dut.\u_table.u_macro .csb0};
-  wire [MACROS-1:0] csb1 = {dut.\u_noise1.u_macro .csb1, dut.\u_noise0.u_macro .csb1,
-                            dut.\u_sig1.u_macro .csb1,   dut.\u_sig0.u_macro .csb1,
-                            dut.\u_coef.u_macro .csb1,   dut.\u_hist2.u_macro .csb1,
-                            dut.\u_hist1.u_macro .csb1,  dut.\u_hist0.u_macro .csb1,
-                            dut.\u_table.u_macro .csb1};
-  wire [MACROS-1:0] web0 = {dut.\u_noise1.u_macro .web0, dut.\u_noise0.u_macro .web0,
-                            dut.\u_sig1.u_macro .web0,   dut.\u_sig0.u_macro .web0,
-                            dut.\u_coef.u_macro .web0,   dut.\u_hist2.u_macro .web0,
-                            dut.\u_hist1.u_macro .web0,  dut.\u_hist0.u_macro .web0,
-                            dut.\u_table.u_macro .web0};
 
   // ==========================================================================
   // Watch
