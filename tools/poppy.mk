@@ -18,7 +18,7 @@ SIM_RUN = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) --build-thre
 # Scan shift
 # ============================================================================
 
-SCAN_DIR     := build/scansim
+SCAN_DIR     := $(LEVEL_DIR)/scansim
 SCAN_NETLIST ?= $(FLOW_DIR)/7_detail.v
 SCAN_BENCH   := tests/scan/dfb_scan_tb.sv tests/scan/sram_shells.v
 
@@ -26,7 +26,7 @@ SCAN_BENCH   := tests/scan/dfb_scan_tb.sv tests/scan/sram_shells.v
 # of used spare flops can change without a newer file.
 $(SCAN_DIR)/scan_chains.svh: $(SCAN_NETLIST) tests/scan/scan_chains.py $(SCAN_SPARES_USED) FORCE
 	@mkdir -p $(@D)
-	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $@ --stitch-log $(LOG_DIR)/6_stitch.log \
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $@ --top $(DESIGN) --stitch-log $(LOG_DIR)/6_stitch.log \
 	  $(if $(SCAN_SPARES_USED),--spares-used $(SCAN_SPARES_USED))
 
 # $(call scan_run,NAME,NETLIST,INCLUDE_DIR): shift simulation, log in SCAN_DIR/NAME.log
@@ -34,6 +34,7 @@ scan_run = $(SIM_RUN) --top dfb_scan_tb --seed 1 +incdir+$(3) $(SCAN_BENCH) $(2)
              > $(SCAN_DIR)/$(1).log 2>&1
 
 scan-sim: $(SCAN_DIR)/scan_chains.svh
+	@echo "scan-sim: level $(LEVEL), netlist $(SCAN_NETLIST)"
 	status=0; /usr/bin/time -f "scan-sim: %e s wall" $(call scan_run,scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)) || status=$$?; \
 	  grep -E '^chain|SCAN|ERROR|scan-sim' $(SCAN_DIR)/scan_sim.log | head -40; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_sim.log
@@ -44,21 +45,23 @@ scan-sim: $(SCAN_DIR)/scan_chains.svh
 # through the flop contents, since the flush alone cannot see an order. A
 # stitch report that disagrees with the netlist must stop the walk.
 scan-sim-fails: $(SCAN_DIR)/scan_chains.svh
+	@echo "scan-sim-fails: level $(LEVEL), netlist $(SCAN_NETLIST)"
 	@mkdir -p $(SCAN_DIR)/cut $(SCAN_DIR)/swap $(SCAN_DIR)/report
-	python3 tests/scan/break_chain.py cut $(SCAN_NETLIST) $(SCAN_DIR)/cut/dfb.v
-	python3 tests/scan/break_chain.py swap $(SCAN_NETLIST) $(SCAN_DIR)/swap/dfb.v
-	! python3 tests/scan/scan_chains.py $(SCAN_DIR)/cut/dfb.v $(SCAN_DIR)/cut/scan_chains.svh \
+	python3 tests/scan/break_chain.py cut $(SCAN_NETLIST) $(SCAN_DIR)/cut/$(DESIGN).v
+	python3 tests/scan/break_chain.py swap $(SCAN_NETLIST) $(SCAN_DIR)/swap/$(DESIGN).v
+	! python3 tests/scan/scan_chains.py $(SCAN_DIR)/cut/$(DESIGN).v $(SCAN_DIR)/cut/scan_chains.svh --top $(DESIGN) \
 	  > $(SCAN_DIR)/cut_walk.log 2>&1
 	grep 'chain 3 is cut' $(SCAN_DIR)/cut_walk.log
 	sed 's/^stitch: chain 3, \([0-9]*\) flops/stitch: chain 3, 1\1 flops/' $(LOG_DIR)/6_stitch.log \
 	  > $(SCAN_DIR)/report/6_stitch.log
-	! python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/report/scan_chains.svh \
-	  --stitch-log $(SCAN_DIR)/report/6_stitch.log > $(SCAN_DIR)/report_walk.log 2>&1
+	! python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/report/scan_chains.svh --top $(DESIGN) \
+	  --stitch-log $(SCAN_DIR)/report/6_stitch.log $(if $(SCAN_SPARES_USED),--spares-used $(SCAN_SPARES_USED)) \
+	  > $(SCAN_DIR)/report_walk.log 2>&1
 	grep 'the stitch stage reports' $(SCAN_DIR)/report_walk.log
-	! $(call scan_run,cut,$(SCAN_DIR)/cut/dfb.v,$(SCAN_DIR))
+	! $(call scan_run,cut,$(SCAN_DIR)/cut/$(DESIGN).v,$(SCAN_DIR))
 	grep -E 'SCAN FAIL|ERROR' $(SCAN_DIR)/cut.log | head -5
 	grep -q '^SCAN FAIL' $(SCAN_DIR)/cut.log
-	! $(call scan_run,swap,$(SCAN_DIR)/swap/dfb.v,$(SCAN_DIR))
+	! $(call scan_run,swap,$(SCAN_DIR)/swap/$(DESIGN).v,$(SCAN_DIR))
 	grep -E 'SCAN FAIL|ERROR' $(SCAN_DIR)/swap.log | head -5
 	grep -q '^SCAN FAIL' $(SCAN_DIR)/swap.log
 	@echo "scan-sim-fails: the cut chain, the swapped flops and the wrong report were all found, as expected"
@@ -69,27 +72,35 @@ scan-sim-fails: $(SCAN_DIR)/scan_chains.svh
 # Unknowns after reset
 # ============================================================================
 
-XSIM_DIR     := build/xsim
+XSIM_DIR     := $(LEVEL_DIR)/xsim
 XSIM_NETLIST ?= $(FLOW_DIR)/7_detail.v
 
-# $(call xsim_run,NAME,NETLIST): four-state run, log in XSIM_DIR/NAME.log
-xsim_run = $(SIM_RUN) --top dfb_xcheck_tb --seed 1 $(SRAM_MODELS) $(2) tests/xsim/dfb_xcheck_tb.sv \
-             > $(XSIM_DIR)/$(1).log 2>&1
+# The design's name and SRAM pins are read again on every run, like the
+# scan chains.
+$(XSIM_DIR)/xcheck_design.svh: $(XSIM_NETLIST) tests/xsim/xcheck_design.py FORCE
+	@mkdir -p $(@D)
+	python3 tests/xsim/xcheck_design.py $(XSIM_NETLIST) $@ --top $(DESIGN)
 
-xcheck: $(XSIM_NETLIST)
-	@mkdir -p $(XSIM_DIR)
+# $(call xsim_run,NAME,NETLIST): four-state run, log in XSIM_DIR/NAME.log
+xsim_run = $(SIM_RUN) --top dfb_xcheck_tb --seed 1 +incdir+$(XSIM_DIR) $(SRAM_MODELS) $(2) \
+             tests/xsim/dfb_xcheck_tb.sv > $(XSIM_DIR)/$(1).log 2>&1
+
+xcheck: $(XSIM_DIR)/xcheck_design.svh
+	@echo "xcheck: level $(LEVEL), netlist $(XSIM_NETLIST)"
 	status=0; /usr/bin/time -f "xcheck: %e s wall" $(call xsim_run,xcheck,$(XSIM_NETLIST)) || status=$$?; \
 	  grep -E 'XCHECK|ERROR| is |reads|readout|xcheck' $(XSIM_DIR)/xcheck.log | head -40; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XSIM_DIR)/xcheck.log
 
 # A netlist copy whose apb_pready flop has lost its reset connection must
-# fail: the output stays unknown until the first transfer.
-xcheck-fails: $(XSIM_NETLIST)
+# fail: the output stays unknown until the first transfer. The flop is
+# matched under any instance prefix.
+xcheck-fails: $(XSIM_DIR)/xcheck_design.svh
+	@echo "xcheck-fails: level $(LEVEL), netlist $(XSIM_NETLIST)"
 	@mkdir -p $(XSIM_DIR)/no_reset
-	sed "/sdfrtp_[0-9] \\\\u_apb\.apb_pready\$$_DFFE_PP0P_ /,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" \
-	  $(XSIM_NETLIST) > $(XSIM_DIR)/no_reset/dfb.v
-	! cmp -s $(XSIM_NETLIST) $(XSIM_DIR)/no_reset/dfb.v
-	! $(call xsim_run,no_reset,$(XSIM_DIR)/no_reset/dfb.v)
+	sed "/sdfrtp_[0-9] \\\\[^ ]*u_apb\.apb_pready\$$_DFFE_PP0P_ /,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" \
+	  $(XSIM_NETLIST) > $(XSIM_DIR)/no_reset/$(DESIGN).v
+	! cmp -s $(XSIM_NETLIST) $(XSIM_DIR)/no_reset/$(DESIGN).v
+	! $(call xsim_run,no_reset,$(XSIM_DIR)/no_reset/$(DESIGN).v)
 	grep -E 'XCHECK|ERROR' $(XSIM_DIR)/no_reset.log | head -5
 	grep -q 'apb_pready is x' $(XSIM_DIR)/no_reset.log
 	grep -q '^XCHECK FAIL' $(XSIM_DIR)/no_reset.log
