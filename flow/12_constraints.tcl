@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] config.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 set mode        $::env(HANDOFF_MODE)
 
-set_thread_count 4
-
 # The open timer writes the SDC and the slacks for its read-back, which
 # runs in the same timer. The router's own timer put a port path 2 ps
 # apart from it.
@@ -31,13 +29,13 @@ foreach master $sram_masters {
 # the mean. The SDC is written out flat, with every port delay, exception
 # and limit as a plain command, so that it reads without this checkout.
 set clock_tree_built 1
-set spef [file join $handoff_dir dfb_ss_100C_1v60.spef]
+set spef [file join $handoff_dir ${design}_ss_100C_1v60.spef]
 read_sdc $::env(HANDOFF_MODE_SDC)
 read_spef $spef
 read_sdc $::env(HANDOFF_MODE_SDC)
 read_spef $spef
 
-write_sdc -no_timestamp [file join $handoff_dir dfb_$mode.sdc]
+write_sdc -no_timestamp [file join $handoff_dir ${design}_$mode.sdc]
 
 # ============================================================================
 # Figures for the read-back

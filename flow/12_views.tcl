@@ -6,8 +6,6 @@ source [file join [file dirname [info script]] config.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
 set corner      $::env(VIEW_CORNER)
 
-set_thread_count 4
-
 # ============================================================================
 # Corner
 # ============================================================================
@@ -23,8 +21,8 @@ set rc_rules {
 if {![dict exists $rc_rules $corner]} {
   error "12_views: no extraction rules for corner $corner"
 }
-set spef      [file join $handoff_dir dfb_$corner.spef]
-set view      [file join $handoff_dir dfb_$corner.lib]
+set spef      [file join $handoff_dir ${design}_$corner.spef]
+set view      [file join $handoff_dir ${design}_$corner.lib]
 
 # Only this corner's libraries are loaded, because with several corners in
 # one session every view takes the slow clock-to-output.
@@ -62,4 +60,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-write_timing_model -library_name dfb_$corner $view
+write_timing_model -library_name ${design}_$corner $view

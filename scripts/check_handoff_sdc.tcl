@@ -11,6 +11,7 @@ if {[info exists ::env(HANDOFF_SHARED)] && $::env(HANDOFF_SHARED) ne ""} {
   set layout_dir $::env(HANDOFF_SHARED)
 }
 set mode        $::env(HANDOFF_MODE)
+set design      [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dfb"}]
 set corner      ss_100C_1v60
 set platform    [file join $::env(FLOW_HOME) platforms sky130hd]
 set kit         [file join $::env(PDK_ROOT) sky130A libs.ref]
@@ -34,18 +35,18 @@ read_lef [file join $platform lef sky130_fd_sc_hd_merged.lef]
 foreach macro $macros {
   read_lef [file join $kit sky130_sram_macros lef $macro.lef]
 }
-read_def [file join $layout_dir dfb.def]
+read_def [file join $layout_dir $design.def]
 
 read_liberty [file join $kit sky130_fd_sc_hd lib sky130_fd_sc_hd__$corner.lib]
 foreach macro $macros {
   read_liberty [file join $kit sky130_sram_macros lib ${macro}_TT_1p8V_25C.lib]
 }
-read_spef [file join $layout_dir dfb_$corner.spef]
+read_spef [file join $layout_dir ${design}_$corner.spef]
 
 # ============================================================================
 # Constraints
 # ============================================================================
-set sdc [file join $handoff_dir dfb_$mode.sdc]
+set sdc [file join $handoff_dir ${design}_$mode.sdc]
 check {[file exists $sdc]} "[file tail $sdc] exists"
 set status [catch {read_sdc $sdc} message]
 check {$status == 0} "[file tail $sdc] reads without error"
@@ -53,7 +54,7 @@ if {$status} { puts $message }
 
 # A load that the SDC sets after the wires are read is timed wrongly until
 # the SPEF is read again, as it is in the writing session.
-read_spef [file join $layout_dir dfb_$corner.spef]
+read_spef [file join $layout_dir ${design}_$corner.spef]
 check {[pwd] ne [file dirname [file normalize $handoff_dir]]} "session runs in [pwd]"
 
 set clocks [get_clocks *]

@@ -6,6 +6,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set reference   [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : ""}]
 set core_period [expr {[info exists ::env(HANDOFF_CORE_PERIOD)] ? $::env(HANDOFF_CORE_PERIOD) : ""}]
 set view_dir    $::env(VIEW_DIR)
+set design      [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "dfb"}]
 set corners     $::env(VIEW_CORNERS)
 set platform    [file join $::env(FLOW_HOME) platforms sky130hd]
 set failures    {}
@@ -37,8 +38,8 @@ read_lef [file join $platform lef sky130_fd_sc_hd_merged.lef]
 foreach master {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
   read_lef [file join $view_dir $master.lef]
 }
-read_verilog [file join $layout_dir dfb.v]
-link_design dfb
+read_verilog [file join $layout_dir $design.v]
+link_design $design
 
 set ports [lsort [lmap term [[ord::get_db_block] getBTerms] { $term getName }]]
 check {[llength $ports] > 0} "netlist has [llength $ports] ports"
@@ -80,16 +81,16 @@ proc lef_pins {path} {
 }
 
 # die of the routed layout, from the revision's DEF
-lassign [def_outline [file join $layout_dir dfb.def]] die def_pins
+lassign [def_outline [file join $layout_dir $design.def]] die def_pins
 check {[llength $die] == 2} "DEF gives the die ($die)"
 check {[llength $def_pins] > [llength $ports]} "DEF has a pin section of [llength $def_pins] lines"
 
 # ============================================================================
 # Abstract
 # ============================================================================
-read_lef [file join $layout_dir dfb.lef]
-set master [[ord::get_db] findMaster dfb]
-check {$master ne "NULL"} "LEF holds macro dfb"
+read_lef [file join $layout_dir $design.lef]
+set master [[ord::get_db] findMaster $design]
+check {$master ne "NULL"} "LEF holds macro $design"
 if {$master ne "NULL"} {
   set size [list [$master getWidth] [$master getHeight]]
   check {$size eq $die} "LEF size $size equals the die $die (database units)"
@@ -126,11 +127,11 @@ if {$master ne "NULL"} {
 # Outline and pins against the engineering revision
 # ============================================================================
 if {$reference ne ""} {
-  lassign [def_outline [file join $reference dfb.def]] reference_die reference_pins
+  lassign [def_outline [file join $reference $design.def]] reference_die reference_pins
   check {$die eq $reference_die} "die $die equals the engineering revision's $reference_die"
   check {$def_pins eq $reference_pins} "DEF pins ([llength $def_pins] lines) equal the engineering revision's"
-  set lef_own [lef_pins [file join $layout_dir dfb.lef]]
-  set lef_reference [lef_pins [file join $reference dfb.lef]]
+  set lef_own [lef_pins [file join $layout_dir $design.lef]]
+  set lef_reference [lef_pins [file join $reference $design.lef]]
   check {[llength $lef_own] > 0 && $lef_own eq $lef_reference} \
     "LEF size and pins ([llength $lef_own] lines) equal the engineering revision's"
 }
@@ -143,7 +144,7 @@ if {$reference ne ""} {
 # define a proc, and names no path of the checkout.
 set checkout [file normalize [pwd]]
 foreach mode {func shift capture} {
-  set path [file join $handoff_dir dfb_$mode.sdc]
+  set path [file join $handoff_dir ${design}_$mode.sdc]
   if {![file exists $path]} {
     check 0 "SDC of mode $mode exists"
     continue
@@ -199,17 +200,17 @@ proc clock_to_output {path} {
 }
 
 foreach corner $corners {
-  set library dfb_$corner
+  set library ${design}_$corner
   set path [file join $handoff_dir $library.lib]
   if {[catch {read_liberty $path} message]} {
     check 0 "$library reads back ($message)"
     continue
   }
-  set cell [get_lib_cells -quiet $library/dfb]
-  check {[llength $cell] == 1} "$library holds cell dfb"
+  set cell [get_lib_cells -quiet $library/$design]
+  check {[llength $cell] == 1} "$library holds cell $design"
   if {[llength $cell] != 1} continue
   set names {}
-  foreach pin [get_lib_pins $library/dfb/*] {
+  foreach pin [get_lib_pins $library/$design/*] {
     if {[$pin is_bus] || [$pin is_pwr_gnd]} continue
     lappend names [get_name $pin]
   }
@@ -280,7 +281,7 @@ proc total_capacitance {path} {
 
 set previous ""
 foreach corner $corners {
-  set path [file join $layout_dir dfb_$corner.spef]
+  set path [file join $layout_dir ${design}_$corner.spef]
   if {![file exists $path]} {
     check 0 "SPEF of $corner exists"
     continue

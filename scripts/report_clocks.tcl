@@ -8,7 +8,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set corner      $::env(CLOCK_CORNER)
 set report_file [file join $flow_dir clocks_$corner.rpt]
 
-set spef [file join $handoff_dir dfb_$corner.spef]
+set spef [file join $handoff_dir ${design}_$corner.spef]
 if {![file exists $spef]} {
   error "report_clocks: no parasitics for corner $corner ($spef)"
 }
@@ -50,7 +50,7 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
 if {[info exists ::env(CLOCK_DEF)]} {
   set layout $::env(CLOCK_DEF)
 } else {
-  set layout [file join $handoff_dir dfb.odb]
+  set layout [file join $handoff_dir $design.odb]
 }
 if {![file exists $layout]} {
   error "report_clocks: no layout $layout"
@@ -238,6 +238,6 @@ foreach row $sink_rows {
 close $channel
 
 set channel [open $report_file]
-puts "report_clocks: $corner"
+puts "report_clocks: $design $corner"
 puts [read $channel]
 close $channel

@@ -354,7 +354,7 @@ foreach {group direction patterns} $groups {
 puts $channel ""
 puts $channel "port registers"
 puts $channel [format "%-9s %-12s %6s %9s %9s" group registers count mean_um max_um]
-foreach {group prefix} {smp u_in.* cel * apb_in * apb_out *} {
+foreach {group prefix} [list smp ${instance_prefix}u_in.* cel * apb_in * apb_out *] {
   set gaps {}
   dict for {register gap} [dict get $readings $group registers] {
     if {[string match $prefix $register]} { lappend gaps $gap }
@@ -375,6 +375,6 @@ foreach row $chains {
 close $channel
 
 set channel [open $report_file]
-puts "report_ports: $corner"
+puts "report_ports: $design $corner"
 puts [read $channel]
 close $channel
