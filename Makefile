@@ -204,20 +204,34 @@ export VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES       := func shift capture
 
 # One folder for each revision. A revision gives its routed database, DEF,
-# netlist, GDS, design description and the prefix of its mode constraints.
+# netlist, GDS, design description, the prefix of its mode constraints,
+# its cell name, the spares that a metal-only change uses and its spare
+# report. The level dfb32 hands off its final layout.
 dfb_LAYOUT          := $(DFB_LAYOUT)
 dfb_NETLIST         := $(DFB_NETLIST)
 dfb_GDS             := $(DFB_GDS)
 dfb_DESIGN          := design.json
 dfb_SDC             :=
+dfb_CELL            := dfb
+dfb_USED            := $(ECO_USED)
+dfb_SPARES          := build/spares/spares.rpt
 dfb-flight_LAYOUT   := $(ECO_DIR)/flight
 dfb-flight_NETLIST  := $(ECO_DIR)/flight.v
 dfb-flight_GDS      := $(ECO_DIR)/flight.gds
 dfb-flight_DESIGN   := design.json
 dfb-flight_SDC      := flight_
-dfb_SPARES          := build/spares/spares.rpt
+dfb-flight_CELL     := dfb
+dfb-flight_USED     := $(ECO_USED)
 dfb-flight_SPARES   := build/spares/flight/spares.rpt
-REVISIONS           := dfb dfb-flight
+dfb32_LAYOUT        := build/dfb32/flow/11_finish
+dfb32_NETLIST       := build/dfb32/flow/final.v
+dfb32_GDS           := build/dfb32/flow/dfb32.gds
+dfb32_DESIGN        := signoff/dfb32.design.json
+dfb32_SDC           :=
+dfb32_CELL          := dfb32
+dfb32_USED          :=
+dfb32_SPARES        := build/spares/dfb32/spares.rpt
+REVISIONS           := dfb dfb-flight dfb32
 
 handoff: $(foreach level,$(REVISIONS) dfb-90,$(HANDOFF_DIR)/$(level)/MANIFEST.txt)
 
@@ -229,7 +243,7 @@ build/signoff/%/report.json:
 	@exit 1
 
 $(SLEW_DIR)/%.log:
-	@echo "handoff: no slew check log $@ (make check-sram-slew, check-sram-slew-90 or check-sram-slew-flight writes it)"
+	@echo "handoff: no slew check log $@ (make check-sram-slew with the level, check-sram-slew-90 or check-sram-slew-flight writes it)"
 	@exit 1
 
 # LEVEL: the slew check's log of each corner and mode
@@ -245,19 +259,20 @@ core_period = $(shell python3 -c 'import json; print(next(clock["period_ns"] \
 
 # FOLDER LEVEL: the view check of a level's folder. A level that shares
 # the layout of another names that folder in LEVEL_SHARED.
-view_check = HANDOFF_DIR=$(1) HANDOFF_SHARED=$($(2)_SHARED) HANDOFF_REFERENCE=$($(2)_REFERENCE) \
+view_check = DESIGN=$($(2)_CELL) HANDOFF_DIR=$(1) HANDOFF_SHARED=$($(2)_SHARED) HANDOFF_REFERENCE=$($(2)_REFERENCE) \
   HANDOFF_CORE_PERIOD=$(call core_period,$($(2)_DESIGN)) \
-  taskset -c $(CPUS) openroad -no_init -no_splash -threads 4 -exit scripts/check_views.tcl
+  taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_views.tcl
 
 # LEVEL: each mode's SDC is read back on the hand-off files alone, in a
 # session that starts in an empty folder outside the checkout. The log is
 # kept under its run name when a mode fails.
 define sdc_readback
+@echo "check_handoff_sdc: level $(1), design $($(1)_CELL)"
 rm -f $(HANDOFF_DIR)/$(1)/check_sdc.log.run
 for mode in $(HANDOFF_MODES); do \
   scratch=$$(mktemp -d /tmp/dfb-sdc.XXXXXX) || exit 1; \
-  ( cd $$scratch && HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) HANDOFF_SHARED=$(if $($(1)_SHARED),$(abspath $($(1)_SHARED))) \
-    HANDOFF_MODE=$$mode taskset -c $(CPUS) openroad -no_init -no_splash -threads 4 -exit $(abspath scripts/check_handoff_sdc.tcl) ) \
+  ( cd $$scratch && DESIGN=$($(1)_CELL) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) HANDOFF_SHARED=$(if $($(1)_SHARED),$(abspath $($(1)_SHARED))) \
+    HANDOFF_MODE=$$mode taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit $(abspath scripts/check_handoff_sdc.tcl) ) \
     >> $(HANDOFF_DIR)/$(1)/check_sdc.log.run 2>&1; status=$$?; rm -rf $$scratch; \
   if [ $$status -ne 0 ]; then echo "check_handoff_sdc: mode $$mode failed, see $(HANDOFF_DIR)/$(1)/check_sdc.log.run"; exit 1; fi; \
 done
@@ -270,43 +285,45 @@ endef
 define bad_views
 rm -rf $(HANDOFF_DIR)/bad/$(1)
 mkdir -p $(HANDOFF_DIR)/bad/$(1)
-cd $(HANDOFF_DIR)/bad/$(1) && ln -s $(filter-out %/dfb_ff_n40C_1v95.lib,$(wildcard $(abspath $(HANDOFF_DIR)/$(1))/dfb*)) .
-sed 's/dfb_ss_100C_1v60/dfb_ff_n40C_1v95/' $(HANDOFF_DIR)/$(1)/dfb_ss_100C_1v60.lib > $(HANDOFF_DIR)/bad/$(1)/dfb_ff_n40C_1v95.lib
+cd $(HANDOFF_DIR)/bad/$(1) && ln -s $(filter-out %/$($(1)_CELL)_ff_n40C_1v95.lib,$(wildcard $(abspath $(HANDOFF_DIR)/$(1))/$($(1)_CELL)*)) .
+sed 's/$($(1)_CELL)_ss_100C_1v60/$($(1)_CELL)_ff_n40C_1v95/' $(HANDOFF_DIR)/$(1)/$($(1)_CELL)_ss_100C_1v60.lib \
+  > $(HANDOFF_DIR)/bad/$(1)/$($(1)_CELL)_ff_n40C_1v95.lib
 if $(call view_check,$(HANDOFF_DIR)/bad/$(1),$(1)) > $(HANDOFF_DIR)/bad/$(1)/check_views.log 2>&1; then exit 1; fi
 grep '^FAIL: ' $(HANDOFF_DIR)/bad/$(1)/check_views.log
 grep -q '^FAIL: clock-to-output at ff_n40C_1v95' $(HANDOFF_DIR)/bad/$(1)/check_views.log
 endef
 
 # The mode SDCs are written in the open timer, which their read-back uses.
-TIMER_RUN = taskset -c $(CPUS) openroad -no_init -no_splash -threads 4 -exit
+TIMER_RUN = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # REVISION REFERENCE-FOLDER EXTRA-FILES
 define handoff_revision
 $(1)_OUT       := $(HANDOFF_DIR)/$(1)
+$(1)_NAME      := $(HANDOFF_DIR)/$(1)/$($(1)_CELL)
 $(1)_REFERENCE := $(2)
-$(1)_SPEF      := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/dfb_$$(corner).spef)
-$(1)_LIB       := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/dfb_$$(corner).lib)
+$(1)_SPEF      := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_NAME)_$$(corner).spef)
+$(1)_LIB       := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_NAME)_$$(corner).lib)
 $(1)_TIMING    := $$($(1)_LIB) $$($(1)_SPEF)
-$(1)_MODE_SDC  := $$(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/dfb_$$(mode).sdc)
-$(1)_VIEWS     := $$($(1)_OUT)/dfb.gds $$($(1)_OUT)/dfb.v $$($(1)_OUT)/dfb.odb $$($(1)_OUT)/dfb.def \
-                  $$($(1)_OUT)/dfb.lef $$($(1)_MODE_SDC) $$($(1)_TIMING)
-$(1)_SESSION   := VIEW_ODB=$$($(1)_LAYOUT).odb HANDOFF_DIR=$$($(1)_OUT)
-$(1)_COMPARE   := $(if $(2),$(2)/dfb.lef $(2)/dfb.def)
+$(1)_MODE_SDC  := $$(foreach mode,$(HANDOFF_MODES),$$($(1)_NAME)_$$(mode).sdc)
+$(1)_VIEWS     := $$($(1)_NAME).gds $$($(1)_NAME).v $$($(1)_NAME).odb $$($(1)_NAME).def \
+                  $$($(1)_NAME).lef $$($(1)_MODE_SDC) $$($(1)_TIMING)
+$(1)_SESSION   := DESIGN=$($(1)_CELL) VIEW_ODB=$$($(1)_LAYOUT).odb HANDOFF_DIR=$$($(1)_OUT)
+$(1)_COMPARE   := $(if $(2),$(2)/$($(1)_CELL).lef $(2)/$($(1)_CELL).def)
 $(1)_INPUTS    := $$(call hash,$$($(1)_LAYOUT).odb flow/config.tcl $(VIEW_SOURCE))
 
-$$($(1)_OUT)/dfb.gds: $$($(1)_GDS)
+$$($(1)_NAME).gds: $$($(1)_GDS)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_OUT)/dfb.v: $$($(1)_NETLIST)
+$$($(1)_NAME).v: $$($(1)_NETLIST)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_OUT)/dfb.odb: $$($(1)_LAYOUT).odb
+$$($(1)_NAME).odb: $$($(1)_LAYOUT).odb
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_OUT)/dfb.def: $$($(1)_LAYOUT).def
+$$($(1)_NAME).def: $$($(1)_LAYOUT).def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -314,21 +331,21 @@ $$($(1)_OUT)/dfb.def: $$($(1)_LAYOUT).def
 # It writes the SPEF, the target, and then the Liberty file. The rules
 # name their targets, since make remade pattern targets here in every
 # later make.
-$$($(1)_SPEF): $$($(1)_OUT)/dfb_%.spef: \
+$$($(1)_SPEF): $$($(1)_NAME)_%.spef: \
   $$($(1)_INPUTS) $$(call hash,flow/12_views.tcl constraints/views.sdc constraints/$$($(1)_SDC)func.sdc $(SDC_COMMON))
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) VIEW_DEF=$$($(1)_LAYOUT).def VIEW_CORNER=$$* \
 	  VIEW_SDC=constraints/$$($(1)_SDC)func.sdc $$(PNR_RUN) flow/12_views.tcl 2>&1 | tee $$($(1)_OUT)/views_$$*.log
 
-$$($(1)_LIB): $$($(1)_OUT)/dfb_%.lib: $$($(1)_OUT)/dfb_%.spef ;
+$$($(1)_LIB): $$($(1)_NAME)_%.lib: $$($(1)_NAME)_%.spef ;
 
-$$($(1)_OUT)/dfb.lef: $$($(1)_INPUTS) $$(call hash,flow/12_abstract.tcl)
+$$($(1)_NAME).lef: $$($(1)_INPUTS) $$(call hash,flow/12_abstract.tcl)
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) $$(PNR_RUN) flow/12_abstract.tcl 2>&1 | tee $$($(1)_OUT)/abstract.log
 
 # One session for each mode, on the slow corner's wires, in the open timer
 # that the read-back uses too.
-$$($(1)_MODE_SDC): $$($(1)_OUT)/dfb_%.sdc: $$($(1)_INPUTS) $$($(1)_OUT)/dfb_ss_100C_1v60.spef \
+$$($(1)_MODE_SDC): $$($(1)_NAME)_%.sdc: $$($(1)_INPUTS) $$($(1)_NAME)_ss_100C_1v60.spef \
   $$(call hash,flow/12_constraints.tcl constraints/$$($(1)_SDC)%.sdc $(SDC_COMMON))
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) VIEW_DEF=$$($(1)_LAYOUT).def HANDOFF_MODE=$$* \
@@ -341,6 +358,7 @@ $$($(1)_MODE_SDC): $$($(1)_OUT)/dfb_%.sdc: $$($(1)_INPUTS) $$($(1)_OUT)/dfb_ss_1
 
 # The log is kept under its run name when a check fails.
 $$($(1)_OUT)/check_views.log: $$($(1)_VIEWS) $$($(1)_COMPARE) scripts/check_views.tcl
+	@echo "check_views: level $(1), design $($(1)_CELL)"
 	set -o pipefail; $$(call view_check,$$($(1)_OUT),$(1)) 2>&1 | tee $$@.run
 	mv $$@.run $$@
 
@@ -421,6 +439,7 @@ GRADE_LIB          := $(foreach corner,$(VIEW_CORNERS),$(GRADE_OUT)/dfb_$(corner
 GRADE_MODE_SDC     := $(foreach mode,$(HANDOFF_MODES),$(GRADE_OUT)/dfb_$(mode).sdc)
 GRADE_VIEWS        := $(GRADE_LIB) $(GRADE_MODE_SDC)
 dfb-90_DESIGN      := signoff/dfb_90.design.json
+dfb-90_CELL        := dfb
 dfb-90_SHARED      := $(dfb_OUT)
 dfb-90_REFERENCE   :=
 dfb-90_SHARED_VIEWS := $(addprefix $(dfb_OUT)/,dfb.gds dfb.lef dfb.def dfb.odb dfb.v) $(dfb_SPEF)
@@ -431,7 +450,7 @@ dfb-90_SHARED_VIEWS := $(addprefix $(dfb_OUT)/,dfb.gds dfb.lef dfb.def dfb.odb d
 GRADE_WORK         := $(HANDOFF_DIR)/work/dfb-90
 GRADE_WORK_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(GRADE_WORK)/dfb_$(corner).spef)
 GRADE_WORK_LIB     := $(GRADE_WORK_SPEF:.spef=.lib)
-GRADE_SESSION      := VIEW_ODB=$(dfb_LAYOUT).odb HANDOFF_DIR=$(GRADE_WORK)
+GRADE_SESSION      := DESIGN=$(dfb-90_CELL) VIEW_ODB=$(dfb_LAYOUT).odb HANDOFF_DIR=$(GRADE_WORK)
 
 # One session for each corner, with the grade's mission constraints. The
 # SPEF that it extracts must equal the one that dfb hands off, because the
@@ -548,22 +567,40 @@ doc/layout.png: $(ECO_METAL_DIR)/dfb.png
 # Clock report
 # ============================================================================
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_OUT     := $(HANDOFF_DIR)/$(LEVEL)
+CLOCK_USED    := $($(LEVEL)_USED)
 
 # insertion delay, skew and worst clock-pin slew of both trees at each
-# corner, one session each, on the engineering revision's view parasitics
-clock-report: $(HANDOFF_DIR)/dfb/dfb.odb $(ECO_USED) $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_DIR)/dfb/dfb_$(corner).spef)
+# corner, one session each, on the level's hand-off database and view
+# parasitics, the spares of its metal-only change counted as registers
+clock-report: $(CLOCK_OUT)/$(DESIGN).odb $(CLOCK_USED) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(DESIGN)_$(corner).spef)
 	for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/dfb SPARES_USED=$(ECO_USED) \
+	  CLOCK_CORNER=$$corner HANDOFF_DIR=$(CLOCK_OUT) SPARES_USED=$(CLOCK_USED) \
 	    $(PNR_RUN) scripts/report_clocks.tcl || exit 1; \
 	done
 
-# The report must stop on a corner that has no parasitics, and on the base
+# The report must stop on a corner that has no parasitics, on a copy of
+# the level's layout with the clock pin of the free spare flop
+# spare_c00_dff_0 moved from its tie net onto the first register clock net
+# in the DEF, and, where the level has a metal-only change, on the base
 # layout with the change's list, whose used spare flop no tree reaches.
 clock-report-fails:
-	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(HANDOFF_DIR)/dfb $(PNR_RUN) scripts/report_clocks.tcl
-	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(HANDOFF_DIR)/dfb CLOCK_DEF=$(ECO_METAL_DIR)/base.def \
-	  SPARES_USED=$(ECO_USED) $(PNR_RUN) scripts/report_clocks.tcl > $(HANDOFF_DIR)/clocks_base_listed.log 2>&1
+	@echo "clock-report-fails: level $(LEVEL)"
+	@mkdir -p $(CLOCK_OUT)/bad
+	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(CLOCK_OUT) $(PNR_RUN) scripts/report_clocks.tcl
+	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } \
+	  nets && !moved && index($$0, "( spare_c00_dff_0 CLK )") { sub(/\( spare_c00_dff_0 CLK \) ?/, ""); moved = 1 } \
+	  nets && !joined && match($$0, /\( [^ ]+ CLK \)/) && substr($$0, RSTART + 2, 6) != "spare_" { \
+	    $$0 = substr($$0, 1, RSTART + RLENGTH - 1) " ( spare_c00_dff_0 CLK )" substr($$0, RSTART + RLENGTH); joined = 1 } \
+	  { print } END { if (!moved || !joined) exit 1 }' $($(LEVEL)_LAYOUT).def > $(CLOCK_OUT)/bad/spare_clock.def
+	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(CLOCK_OUT)/bad/spare_clock.def \
+	  SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl > $(CLOCK_OUT)/bad/spare_clock.log 2>&1
+	grep 'reaches free spare pin spare_c00_dff_0/CLK' $(CLOCK_OUT)/bad/spare_clock.log
+ifneq ($(CLOCK_USED),)
+	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(ECO_METAL_DIR)/base.def \
+	  SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl > $(HANDOFF_DIR)/clocks_base_listed.log 2>&1
 	grep 'no tree reaches spare_c.* of a used spare flop' $(HANDOFF_DIR)/clocks_base_listed.log
+endif
 
 .PHONY: clock-report clock-report-fails
 
@@ -571,10 +608,14 @@ clock-report-fails:
 # Port report
 # ============================================================================
 PORT_CORNERS    := ss_100C_1v60 ff_n40C_1v95
-PORT_LAYOUT     ?= $(DFB_LAYOUT).def
-PORT_PARASITICS ?= build/signoff/dfb/parasitics
+PORT_LAYOUT     ?= $($(LEVEL)_LAYOUT).def
+PORT_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
 PORT_SDC        ?= constraints/func.sdc
+ifeq ($(LEVEL),dfb)
 PORT_DIR        ?= build/ports
+else
+PORT_DIR        ?= build/ports/$(LEVEL)
+endif
 
 # The report runs on OpenROAD's timer, which sign-off uses, because the
 # router's own gave the output ports up to 0.37 ns less setup slack than
@@ -584,6 +625,7 @@ PORT_RUN        = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THR
 # slack, slew and register distance of every port group, one session per
 # corner: setup and slew are read at the slow corner, hold at the fast one
 port-report: $(PORT_LAYOUT)
+	@echo "port-report: level $(LEVEL), layout $(PORT_LAYOUT)"
 	@mkdir -p $(PORT_DIR)
 	for corner in $(PORT_CORNERS); do \
 	  PORT_CORNER=$$corner PORT_LAYOUT=$(PORT_LAYOUT) PORT_SPEF=$(PORT_PARASITICS)/$$corner.spef \
@@ -592,13 +634,21 @@ port-report: $(PORT_LAYOUT)
 	done
 
 # The report must stop on a corner that has a cell library but no
-# parasitics.
+# parasitics, and on a copy of the slow corner's parasitics without the net
+# of input port smp_i[0].
 port-report-fails:
+	@echo "port-report-fails: level $(LEVEL), layout $(PORT_LAYOUT)"
 	@mkdir -p $(PORT_DIR)
 	! PORT_CORNER=ff_100C_1v95 PORT_LAYOUT=$(PORT_LAYOUT) PORT_SPEF=$(PORT_PARASITICS)/ff_100C_1v95.spef \
 	  PORT_SDC=$(PORT_SDC) PORT_REPORT=$(PORT_DIR)/ports_ff_100C_1v95.rpt \
 	  $(PORT_RUN) scripts/report_ports.tcl > $(PORT_DIR)/no_parasitics.log 2>&1
 	grep 'report_ports: no parasitics for corner ff_100C_1v95' $(PORT_DIR)/no_parasitics.log
+	python3 scripts/bad_spef.py drop $(PORT_PARASITICS)/ss_100C_1v60.spef $(PORT_DIR)/no_smp_i0.spef --net 'smp_i[0]'
+	! PORT_CORNER=ss_100C_1v60 PORT_LAYOUT=$(PORT_LAYOUT) PORT_SPEF=$(PORT_DIR)/no_smp_i0.spef \
+	  PORT_SDC=$(PORT_SDC) PORT_REPORT=$(PORT_DIR)/ports_no_smp_i0.rpt \
+	  $(PORT_RUN) scripts/report_ports.tcl > $(PORT_DIR)/no_smp_i0.log 2>&1
+	grep 'report_ports: smp_i\[0\] has no parasitics' $(PORT_DIR)/no_smp_i0.log
+	rm -f $(PORT_DIR)/no_smp_i0.spef
 
 .PHONY: port-report port-report-fails
 
@@ -918,10 +968,13 @@ check-hold-share-fails: $(ECO_DIR)/flight.def
 SLEW_RC    := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 SLEW_MODES := func shift capture
 
-$(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef): $(SLEW_DIR)/dfb_%.spef: $(call hash,$(DFB_LAYOUT).def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
+# The level's layout: revision A1 for dfb, the final layout for dfb32
+SLEW_LAYOUT := $($(LEVEL)_LAYOUT)
+
+$(foreach rc,max nom min,$(SLEW_DIR)/$(LEVEL)_$(rc).spef): $(SLEW_DIR)/$(LEVEL)_%.spef: $(call hash,$(SLEW_LAYOUT).def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
 	@mkdir -p $(@D)
-	set -o pipefail; EXTRACT_DEF=$(DFB_LAYOUT).def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
-	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/dfb_$*.log 2>&1
+	set -o pipefail; EXTRACT_DEF=$(SLEW_LAYOUT).def EXTRACT_RC=$* EXTRACT_SPEF=$@ \
+	  taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(SLEW_DIR)/$(LEVEL)_$*.log 2>&1
 
 $(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).spef): $(SLEW_DIR)/dfb-flight_%.spef: $(call eco_hash,$(ECO_DIR)/flight.def flow/extract.tcl flow/config.tcl)
 	@mkdir -p $(@D)
@@ -931,7 +984,7 @@ $(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).spef): $(SLEW_DIR)/dfb-fli
 # LEVEL LAYOUT DEF MODE:SDC..: every corner and mode on the layout's wires,
 # each log kept. A miss in any of them, or a log without the largest
 # transition, fails the target.
-slew_check = failed=0; \
+slew_check = echo "check-sram-slew: level $(1), layout $(3)"; failed=0; \
   for pair in $(SLEW_RC); do corner=$${pair%:*}; rc=$${pair\#*:}; \
     for constraint in $(4); do mode=$${constraint%%:*}; sdc=$${constraint\#*:}; \
       log=$(SLEW_DIR)/$(1)_$${corner}_$$mode.log; \
@@ -943,8 +996,8 @@ slew_check = failed=0; \
   done; \
   test $$failed -eq 0
 
-check-sram-slew: $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef)
-	@$(call slew_check,dfb,dfb,$(DFB_LAYOUT).def,$(foreach mode,$(SLEW_MODES),$(mode):constraints/$(mode).sdc))
+check-sram-slew: $(foreach rc,max nom min,$(SLEW_DIR)/$(LEVEL)_$(rc).spef)
+	@$(call slew_check,$(LEVEL),$(LEVEL),$(SLEW_LAYOUT).def,$(foreach mode,$(SLEW_MODES),$(mode):constraints/$(mode).sdc))
 
 check-sram-slew-flight: $(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).spef)
 	@$(call slew_check,dfb-flight,dfb-flight,$(ECO_DIR)/flight.def,$(foreach mode,$(SLEW_MODES),$(mode):constraints/flight_$(mode).sdc))
@@ -953,7 +1006,21 @@ check-sram-slew-flight: $(foreach rc,max nom min,$(SLEW_DIR)/dfb-flight_$(rc).sp
 check-sram-slew-90: $(foreach rc,max nom min,$(SLEW_DIR)/dfb_$(rc).spef)
 	@$(call slew_check,dfb-90,dfb,$(DFB_LAYOUT).def,$(foreach mode,$(SLEW_MODES),$(mode):$(GRADE_SDC_$(mode))))
 
-.PHONY: check-sram-slew check-sram-slew-flight check-sram-slew-90
+# The check must fail on a copy of the level's slow wires in which the net
+# into u_hist0's csb1 carries a hundred times its capacitance.
+check-sram-slew-fails: $(SLEW_DIR)/$(LEVEL)_max.spef
+	@echo "check-sram-slew-fails: level $(LEVEL), layout $(SLEW_LAYOUT).def"
+	@mkdir -p $(SLEW_DIR)/bad
+	python3 scripts/bad_spef.py load $(SLEW_DIR)/$(LEVEL)_max.spef $(SLEW_DIR)/bad/$(LEVEL)_max.spef \
+	  --pin u_hist0.u_macro/csb1 --factor 100
+	! CHECK_DEF=$(SLEW_LAYOUT).def CHECK_SPEF=$(SLEW_DIR)/bad/$(LEVEL)_max.spef CHECK_SDC=constraints/func.sdc \
+	  CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit \
+	  scripts/check_sram_slew.tcl > $(SLEW_DIR)/bad/$(LEVEL)_loaded.log 2>&1
+	grep '^sram slew\|^FAIL' $(SLEW_DIR)/bad/$(LEVEL)_loaded.log
+	grep -q '^FAIL: .*u_hist0\.u_macro/csb1 [0-9.]* ns over 0.5 ns' $(SLEW_DIR)/bad/$(LEVEL)_loaded.log
+	rm -f $(SLEW_DIR)/bad/$(LEVEL)_max.spef
+
+.PHONY: check-sram-slew check-sram-slew-flight check-sram-slew-90 check-sram-slew-fails
 
 # ============================================================================
 # Rebuild of the base layout
@@ -1014,17 +1081,28 @@ base-fails:
 # ============================================================================
 # Spare cells
 # ============================================================================
-SPARE_DEF   ?= $(DFB_LAYOUT).def
-SPARE_GDS   ?= $(DFB_GDS)
+SPARE_DEF   ?= $($(LEVEL)_LAYOUT).def
+SPARE_GDS   ?= $($(LEVEL)_GDS)
 SPARE_LIMIT ?= 200
 SPARE_DIR   := build/spares
-SPARE_RUN    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT) --spares-used $(ECO_USED) \
+SPARE_USED  := $($(LEVEL)_USED)
+SPARE_OUT   := $(patsubst %/,%,$(dir $($(LEVEL)_SPARES)))
+
+# $(call spare_run,LIST): the report, with the used spares of LIST if one
+# is given
+spare_run    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT) $(if $(1),--spares-used $(1)) \
                  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                  $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
+SPARE_RUN    = $(call spare_run,$(ECO_USED))
 
-# inventory by kind and cluster, reach from the registers and area share,
-# of the engineering revision and of the flight revision
+# inventory by kind and cluster, reach from the registers and area share:
+# for dfb of the engineering and the flight revision, for dfb32 of its
+# final layout, which no change has used
+ifeq ($(LEVEL),dfb)
 spare-report: $(SPARE_DIR)/spares.rpt $(SPARE_DIR)/flight/spares.rpt
+else
+spare-report: $($(LEVEL)_SPARES)
+endif
 
 $(SPARE_DIR)/spares.rpt: $(DFB_LAYOUT).def $(ECO_USED) scripts/report_spares.py | $(VIEWS)
 	$(SPARE_RUN) --def $(DFB_LAYOUT).def --out $@
@@ -1032,31 +1110,49 @@ $(SPARE_DIR)/spares.rpt: $(DFB_LAYOUT).def $(ECO_USED) scripts/report_spares.py 
 $(SPARE_DIR)/flight/spares.rpt: $(ECO_DIR)/flight.def $(ECO_USED) scripts/report_spares.py | $(VIEWS)
 	$(SPARE_RUN) --def $(ECO_DIR)/flight.def --out $@
 
-# The report must fail on the layout with the output of one spare inverter
-# joined to its cluster's tie net.
+$(dfb32_SPARES): $(dfb32_LAYOUT).def scripts/report_spares.py | $(VIEWS)
+	@echo "spare-report: level dfb32, layout $(dfb32_LAYOUT).def"
+	$(call spare_run,$(dfb32_USED)) --def $(dfb32_LAYOUT).def --out $@
+
+# The report must fail on the level's layout with the output of one spare
+# inverter joined to its cluster's tie net, and with every spare inverter
+# moved onto the origin of the first row, which leaves registers beyond
+# the reach limit.
 spare-report-fails: $(SPARE_DEF) | $(VIEWS)
-	@mkdir -p $(SPARE_DIR)
-	sed 's/^\( *- spare_c00_lo_0 \)/\1( spare_c00_inv_0 Y ) /' $(SPARE_DEF) > $(SPARE_DIR)/output_joined.def
-	! $(SPARE_RUN) --def $(SPARE_DIR)/output_joined.def --out $(SPARE_DIR)/output_joined.rpt > $(SPARE_DIR)/output_joined.log
-	grep '^FAIL output spare_c00_inv_0/Y is connected to net spare_c00_lo_0$$' $(SPARE_DIR)/output_joined.log
+	@echo "spare-report-fails: level $(LEVEL), layout $(SPARE_DEF)"
+	@mkdir -p $(SPARE_OUT)
+	sed 's/^\( *- spare_c00_lo_0 \)/\1( spare_c00_inv_0 Y ) /' $(SPARE_DEF) > $(SPARE_OUT)/output_joined.def
+	! $(call spare_run,$(SPARE_USED)) --def $(SPARE_OUT)/output_joined.def --out $(SPARE_OUT)/output_joined.rpt \
+	  > $(SPARE_OUT)/output_joined.log
+	grep '^FAIL output spare_c00_inv_0/Y is connected to net spare_c00_lo_0$$' $(SPARE_OUT)/output_joined.log
+	origin=$$(awk '/^ROW /{ print $$4, $$5; exit }' $(SPARE_DEF)); test -n "$$origin" && \
+	  sed -E "/^ *- spare_c[0-9]+_inv_[0-9]+ /s/PLACED \( -?[0-9]+ -?[0-9]+ \)/PLACED ( $$origin )/" $(SPARE_DEF) \
+	  > $(SPARE_OUT)/inverters_moved.def
+	! $(call spare_run,$(SPARE_USED)) --def $(SPARE_OUT)/inverters_moved.def --out $(SPARE_OUT)/inverters_moved.rpt \
+	  > $(SPARE_OUT)/inverters_moved.log
+	grep '^FAIL [0-9]* registers lie more than $(SPARE_LIMIT) um from a spare inv,' $(SPARE_OUT)/inverters_moved.log
 
-# The report must fail where the list and the layout disagree: the base
-# layout with the change's list, and the changed layout with one spare
-# listed that the change leaves tied.
-spare-report-list-fails: $(SPARE_DEF) $(ECO_USED) | $(VIEWS)
-	@mkdir -p $(SPARE_DIR)
-	! $(SPARE_RUN) --def $(ECO_METAL_DIR)/base.def --out $(SPARE_DIR)/base_listed.rpt > $(SPARE_DIR)/base_listed.log
-	grep -q '^FAIL used spare .* is still tied, every input on a tie net$$' $(SPARE_DIR)/base_listed.log
-	(cat $(ECO_USED); echo 'spare_c00_inv_0  listed but left tied') > $(SPARE_DIR)/extra.used
-	! $(SPARE_RUN) --spares-used $(SPARE_DIR)/extra.used --def $(SPARE_DEF) --out $(SPARE_DIR)/extra.rpt > $(SPARE_DIR)/extra.log
-	grep '^FAIL used spare spare_c00_inv_0 is still tied, every input on a tie net$$' $(SPARE_DIR)/extra.log
+# The report must fail where the list and the layout disagree: for dfb the
+# base layout with the change's list, and for every level the layout with
+# one spare listed that it leaves tied.
+spare-report-list-fails: $(SPARE_DEF) $(SPARE_USED) | $(VIEWS)
+	@echo "spare-report-list-fails: level $(LEVEL), layout $(SPARE_DEF)"
+	@mkdir -p $(SPARE_OUT)
+ifneq ($(SPARE_USED),)
+	! $(call spare_run,$(SPARE_USED)) --def $(ECO_METAL_DIR)/base.def --out $(SPARE_OUT)/base_listed.rpt \
+	  > $(SPARE_OUT)/base_listed.log
+	grep -q '^FAIL used spare .* is still tied, every input on a tie net$$' $(SPARE_OUT)/base_listed.log
+endif
+	($(if $(SPARE_USED),cat $(SPARE_USED);) echo 'spare_c00_inv_0  listed but left tied') > $(SPARE_OUT)/extra.used
+	! $(call spare_run,$(SPARE_OUT)/extra.used) --def $(SPARE_DEF) --out $(SPARE_OUT)/extra.rpt > $(SPARE_OUT)/extra.log
+	grep '^FAIL used spare spare_c00_inv_0 is still tied, every input on a tie net$$' $(SPARE_OUT)/extra.log
 
-# layout picture with every spare and cluster marked
-spare-image: $(SPARE_DIR)/spares.png
+# layout picture of the level with every spare and cluster marked
+spare-image: $(SPARE_OUT)/spares.png
 
-$(SPARE_DIR)/spares.png: $(SPARE_DEF) $(SPARE_GDS) $(ECO_USED) scripts/spare_image.py
+$(SPARE_OUT)/spares.png: $(SPARE_DEF) $(SPARE_GDS) $(SPARE_USED) scripts/spare_image.py
 	@mkdir -p $(@D)
-	SPARES_USED=$(ECO_USED) taskset -c $(CPUS) klayout -zz -r scripts/spare_image.py -rd gds=$(SPARE_GDS) -rd source=$(SPARE_DEF) -rd out=$@
+	SPARES_USED=$(SPARE_USED) taskset -c $(CPUS) klayout -zz -r scripts/spare_image.py -rd gds=$(SPARE_GDS) -rd source=$(SPARE_DEF) -rd out=$@
 
 # picture for the integration notes, reduced
 doc/spares.png: $(SPARE_DIR)/spares.png
