@@ -213,8 +213,10 @@ Chain    ``scan_in``   ``scan_out``
 7        1060.99       1141.95
 =======  ============  =============
 
-In shift and capture modes both clocks come from the tester at 50 ns. ``scan_en`` reaches every scan flop and every clock gate's
-test enable, through its own buffer tree.
+In shift and capture modes both clocks come from the tester at 50 ns.
+``scan_en`` reaches every scan flop and every clock gate's test enable,
+through its own buffer tree.
+
 7 Levels
 ========
 
