@@ -1063,3 +1063,35 @@ mutants-saturated:
 	  --out $(MUTANTS_SATURATED_DIR)
 
 .PHONY: mutants-saturated
+
+# ============================================================================
+# Documents
+# ============================================================================
+DOCS_DIR ?= build/docs
+
+# every tracked document rendered, with its numbered sections in order
+check-docs:
+	python3 scripts/check_docs.py
+
+# The check must fail on a copy of the integration notes that runs the last
+# paragraph of section 6 onto the title of section 7, and on a copy with
+# sections 4 and 5 swapped.
+check-docs-fails:
+	@mkdir -p $(DOCS_DIR)
+	awk '{ if (NR > 1 && !(held == "" && $$0 == "7 Levels")) print held; held = $$0 } END { print held }' \
+	  doc/integration.rst > $(DOCS_DIR)/integration_joined.rst
+	! cmp -s doc/integration.rst $(DOCS_DIR)/integration_joined.rst
+	! python3 scripts/check_docs.py $(DOCS_DIR)/integration_joined.rst > $(DOCS_DIR)/integration_joined.log
+	grep "^FAIL $(DOCS_DIR)/integration_joined.rst:[0-9]*: section '8 Spare Cells' follows '6 Test'$$" \
+	  $(DOCS_DIR)/integration_joined.log
+	awk -v first='4 Clocks and Resets' -v second='5 Port Timing' -v after='6 Test' \
+	  '{ line[NR] = $$0 } $$0 == first { a = NR } $$0 == second { b = NR } $$0 == after { c = NR } \
+	   END { if (!(a && b && c)) exit 1; \
+	         for (i = 1; i < a; i++) print line[i]; for (i = b; i < c; i++) print line[i]; \
+	         for (i = a; i < b; i++) print line[i]; for (i = c; i <= NR; i++) print line[i] }' \
+	  doc/integration.rst > $(DOCS_DIR)/integration_swapped.rst
+	! python3 scripts/check_docs.py $(DOCS_DIR)/integration_swapped.rst > $(DOCS_DIR)/integration_swapped.log
+	grep "^FAIL $(DOCS_DIR)/integration_swapped.rst:[0-9]*: section '5 Port Timing' follows '3 Supply'$$" \
+	  $(DOCS_DIR)/integration_swapped.log
+
+.PHONY: check-docs check-docs-fails

@@ -39,6 +39,10 @@ mkdir -p build/signoff
 step model        python3 -m unittest discover -s model -p 'test_*.py'
 step vectors      python3 scripts/gen_cases.py --check
 
+# documents
+step docs         make check-docs
+step docs-bad     make check-docs-fails
+
 # function: testbench, coverage and mutants, and the 90 MHz grade's
 # testbench at its own clock
 step signoff-bench signoff_step signoff/dfb.toml build/signoff/ci --only lock,design,bench,coverage,mutants
