@@ -226,9 +226,9 @@ runs are recorded in ``runs/``.
      - minor
      - It is the size check's planned size, which the check allows to grow
        1.5 times, and it was set at twice the estimate because synthesis
-       settings alone move the count by half. It is a ceiling. The pending
-       row is removed and the README compares the synthesized count with the
-       estimate.
+       settings alone move the count by half. The check fails only above
+       111,000 synthesized cells. The pending row is removed and the README
+       compares the synthesized count with the estimate.
      - Run 009
    * - I5
      - The record check was not applicable in runs 005 and 006, because
