@@ -245,6 +245,106 @@ Constraints                         ``dfb_<mode>.sdc``  ``dfb_<mode>.sdc``  ``df
                                                         at 11.111 ns        flight figures
 ==================================  ==================  ==================  ==================
 
+Setup at ss is set by four paths, and the change of section 10 lies on
+three of them. The worst setup path of each level and mode at ss is given in
+the next table, from the sign-off reports of run 025, with the release 1.2
+figure of run 019. The change's share is the delay of its spare cells on
+the path, each counted with the wire into it, against the data path from
+the launching pin to the endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 27 18 12 24
+
+   * - Level
+     - Mode
+     - Start and end
+     - Group, required time
+     - Slack 1.2, 1.3 (ns)
+     - Change's cells, share
+   * - dfb
+     - func
+     - ``u_apb.req_addr[7]`` (apb_pclk) to ``u_regs.ack_rdata[5]``
+       (core_clk)
+     - path delay, ``set_max_delay`` 11.1 ns from apb_pclk to core_clk
+     - +3.526, +3.384
+     - ``spare_c06_nand2_1`` and ``spare_c15_mux2_0``, 2.531 of 7.431 ns
+       (34%)
+   * - dfb
+     - shift
+     - as func
+     - as func
+     - +4.233, +3.384
+     - as func
+   * - dfb
+     - capture
+     - as func
+     - as func
+     - +4.233, +3.384
+     - as func
+   * - dfb-90
+     - func
+     - ``u_acc.old_high_4[0]`` to ``spare_c06_dff_0`` (STATUS.saturated)
+     - core_clk, rising edge at 11.111 ns
+     - +2.080, +1.407
+     - ``spare_c07_aoi21_0``, ``nand2_2`` and ``buf_1``,
+       ``spare_c06_buf_0``, ``aoi21_0`` and ``inv_0``, 1.764 of 8.435 ns
+       (21%)
+   * - dfb-90
+     - shift
+     - as dfb
+     - as dfb
+     - +4.233, +3.384
+     - as dfb
+   * - dfb-90
+     - capture
+     - as dfb
+     - as dfb
+     - +4.233, +3.384
+     - as dfb
+   * - dfb-flight
+     - func
+     - ``u_sig1.u_macro`` (read port, falling edge) to
+       ``u_sig1.rd_rdata[1]``
+     - core_clk, rising edge at 13.333 ns
+     - +3.525, +3.526
+     - none, 0 of 2.042 ns
+   * - dfb-flight
+     - shift
+     - ``u_apb.req_addr[7]`` to ``u_regs.ack_rdata[5]``, through ``_00889_``
+     - as dfb
+     - +4.234, +3.773
+     - ``spare_c15_mux2_0``, 1.268 of 7.042 ns (18%)
+   * - dfb-flight
+     - capture
+     - as shift
+     - as dfb
+     - +4.234, +3.773
+     - as shift
+
+The 11.1 ns bound of the crossings between the two clocks
+(``constraints/dfb.sdc``) holds in every mode, so the APB read of STATUS
+bit 5 sets ``dfb`` in all three modes and ``dfb-90`` in shift and capture.
+It runs from the APB request register through the STATUS read select
+``_00822_``, which the change loads (nor2_1 ``_33979_``, 0.862 ns), and
+through the change's nand2 and mux2 (nets ``saturated_read_n`` and
+``saturated_read_term``) into ``ack_rdata[5]``. Behind it, the worst
+core_clk path of ``dfb`` in func mode is the half-cycle read of ``u_sig1``
+at +3.526 ns, and the next crossing path reads +4.227 ns, into
+``ack_rdata[3]``.
+
+In func mode of ``dfb-90`` the accumulator's sum limit ``_03617_``
+(``high_sum[15]``) reaches the new register through six spares (nets
+``saturated_accumulator_n`` to ``saturated_next``), with the 1.2 mm event
+wire between the two buf_8 on the path. The grade's next path, +2.008 ns
+from ``u_rd.difference_low[24]`` to ``u_rd.cel_data[25]``, also runs
+through a net that the change loads. It is the readout's clamp ``_01359_``
+(``word_clamp``), whose wire grew from 2.5 to 208.6 um and whose transition
+at ss rose from 0.149 to 0.706 ns in the stage's timing read. A path of the
+FFT rotations of stage 2 follows at +2.079 ns. The flight ECO resized
+``_33979_`` to a nor2_2, so the flight revision's crossing figure moves to
+the INTEGRATIONS term of ``ack_rdata[5]`` (``_00889_``) and the same mux2.
+
 The view check holds the die, the DEF pins and the LEF pin shapes of the
 flight revision equal to those of the engineering revision. The antenna
 figures of a few input pins differ, where the ECO resized the cell behind
