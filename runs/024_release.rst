@@ -118,10 +118,22 @@ Flight hold share                   0.639%              not run
 Clock-pin slew at tt                87.8 ps             87.8 ps
 ==================================  ==================  ==================
 
-Setup at ss falls by 0.142 ns in func mode, on the STATUS read select of
-``ack_rdata[5]`` that the change loads, and by 0.849 ns in shift and
-capture modes, whose worst path now runs into the new flop. The 90 MHz
-grade keeps +1.407 ns. Hold is unchanged at ff.
+Setup of ``dfb`` at ss reads +3.384 ns in all three modes, on one path
+under the 11.1 ns bound of the crossings between the two clocks, which
+every mode shares. It is the APB read of STATUS bit 5, from
+``u_apb.req_addr[7]`` through the STATUS read select ``_00822_``, which the
+change loads, and through the change's nand2 and mux2 into
+``u_regs.ack_rdata[5]``. The two spares take 2.531 ns of its 7.431 ns. The
+figure lies 0.142 ns under release 1.2's func figure and 0.849 ns under
+its shift and capture figure. In func mode the 90 MHz grade falls from
+its release 1.2 figure of +2.080 ns to +1.407 ns, on the accumulator's sum
+limit into the new register ``spare_c06_dff_0`` at 11.111 ns, where six
+spares take 1.764 ns of 8.435 ns. Hold is unchanged at ff.
+
+The paths were read from the sign-off reports of run 025
+(``build/signoff/<level>/timing/<mode>/ss_100C_1v60/setup.rpt``), whose A1
+layout and figures for ``dfb`` and ``dfb-90`` are those of this run. Run 026
+and the integration notes (section 7) give each level and mode.
 
 4 Not covered
 =============

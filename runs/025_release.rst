@@ -169,11 +169,30 @@ Flight hold share                   0.639%              0.637%
 Clock-pin slew at tt                87.8 ps             87.8 ps
 ==================================  ==================  ==================
 
-Setup at ss falls by 0.142 ns in func mode, on the STATUS read select of
-``ack_rdata[5]`` that the change loads, and by 0.849 ns in shift and
-capture modes, whose worst path now runs into the new flop. The flight
-revision keeps its func setup and its hold at ff, and its shift setup at
-ss falls by 0.461 ns through the same flop. The 90 MHz grade keeps +1.407 ns.
+Setup of ``dfb`` at ss reads +3.384 ns in all three modes, on one path
+under the 11.1 ns bound of the crossings between the two clocks, which
+every mode shares. It is the APB read of STATUS bit 5, from
+``u_apb.req_addr[7]`` through the STATUS read select ``_00822_``, which the
+change loads, and through the change's nand2 and mux2 into
+``u_regs.ack_rdata[5]``. The two spares take 2.531 ns of its 7.431 ns. The
+figure lies 0.142 ns under release 1.2's func figure of +3.526 ns, which
+the worst core_clk path of this run, the half-cycle read of ``u_sig1``,
+still gives, and 0.849 ns under release 1.2's shift and capture figure. The 90 MHz grade falls from +2.080 to +1.407 ns in func
+mode, on the accumulator's sum limit into the new register
+``spare_c06_dff_0`` at 11.111 ns, where six spares take 1.764 ns of
+8.435 ns. The flight revision keeps its func setup (+3.526 ns, the same
+SRAM read) and its hold at ff. Its shift and capture setup falls by
+0.461 ns to +3.773 ns on the same crossing bound, because the ECO resized
+``_33979_``, the driver of ``_00822_``, and left the INTEGRATIONS term
+``_00889_`` and the change's mux2 (1.268 of 7.042 ns) as the worst branch.
+
+The paths were read from this run's sign-off reports
+``build/signoff/<level>/timing/<mode>/ss_100C_1v60/setup.rpt`` of
+``dfb``, ``dfb-90`` and ``dfb-flight``, with the slacks of each level's
+``report.json``, the netlists ``build/eco_metal/dfb.v`` and
+``build/eco/flight.v`` for the nets, ``eco/metal/saturated.used`` and
+``build/eco_metal/changed_nets.txt``. Run 026 and the integration notes
+(section 7) give each level and mode.
 
 6 Not covered
 =============
