@@ -445,6 +445,58 @@ the run that closes it.
        ``make points-touched`` fails if one is not.
      - runs 022 and 023
 
+2.5 Release 1.3 Review
+----------------------
+
+The records and documents of release 1.3 (runs 023 to 025) were read
+again, and cases L1 to L3 are listed in the next table. Run 026 closes
+them without a change of layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``dfb`` reads +3.384 ns of setup at ss in func, shift and capture
+       alike, yet runs 024 and 025 put the func figure on a core_clk path
+       and the shift and capture figure on a path into the new flop.
+       ``dfb-90`` fell from +2.080 to +1.407 ns in func mode, and the
+       records named no path for it.
+     - minor
+     - The worst path of each level and mode was read from the sign-off
+       reports of run 025. The 11.1 ns crossing bound sets ``dfb`` in all
+       three modes, on the APB read of STATUS bit 5 into ``ack_rdata[5]``,
+       where the change's two spares take 2.531 of 7.431 ns. The
+       accumulator's sum limit into STATUS.saturated sets ``dfb-90`` at
+       11.111 ns, with six spares taking 1.764 of 8.435 ns. The
+       integration notes (section 7), runs 024 and 025 and the README give
+       the paths.
+     - run 026
+   * - L2
+     - Section 7 of the integration notes did not render, because the last
+       paragraph of section 6 ran onto its title line. No check rendered
+       the documents.
+     - minor
+     - The blank line is restored. ``make check-docs`` renders every
+       tracked document and fails on any warning or error and on numbered
+       sections out of order. It fails on two bad copies of the
+       integration notes (``make check-docs-fails``), and the test command
+       runs both.
+     - ``make check-docs``, ``make check-docs-fails``, run 026
+   * - L3
+     - The README called the planned 74,000 cells the size check's
+       ceiling, while the check allows 1.5 times the planned figure.
+     - minor
+     - The README and case I4 say that the check fails only above
+       111,000 synthesized cells, 1.5 times the plan. The synthesized
+       count is 36,805.
+     - sign-off ``size`` check, runs 025 and 026
+
 3 Notes
 =======
 
