@@ -36,8 +36,8 @@ number_pattern = re.compile(r"^(\d+(?:\.\d+)*) \S")
 message_pattern = re.compile(r"^(.*?):(\d+)?:? ?\((WARNING|ERROR|SEVERE)/\d\) (.*)$")
 
 
-# A number may follow its parent (2 after 1.3, 3 after 2), its elder
-# sibling (2.2 after 2.1) or the number it opens (2.1 after 2).
+# A number may open a subsection (2.1 after 2), follow its sibling
+# (2.2 after 2.1) or close subsections (3 after 2.1).
 def follows(previous, number):
     if previous is None:
         return number == [1]
