@@ -3,7 +3,9 @@
 // ============================================================================
 module dfb
   import dfb_pkg::*;
-(
+#(
+  parameter int N = 64
+) (
   // core clock and reset
   input  logic               core_clk,
   input  logic               core_rst_n,
@@ -41,6 +43,16 @@ module dfb
   input  logic [7:0]         scan_in,
   output logic [7:0]         scan_out
 );
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  localparam int LOG2N = $clog2(N);
+
+  // Only 32 and 64 channels fit the memories, the twiddle table and cel_bin.
+  if (N != 32 && N != 64) begin : g_channels
+    $error("dfb: N = %0d, must be 32 or 64", N);
+  end
 
   // ==========================================================================
   // Resets
@@ -336,7 +348,7 @@ module dfb
   // The west port registers take the fully synchronous reset, because
   // their pulse start and beam/orbit feed the TABLE write hold, and the
   // TABLE write side must not see a reset edge between clock edges.
-  dfb_in u_in (
+  dfb_in #(.N(N)) u_in (
     .clk        (core_clk),
     .rst_n      (srst_n),
     .smp_valid  (smp_valid),
@@ -366,7 +378,7 @@ module dfb
   logic               seq_coef_set;
   logic [TAGW-1:0]    seq_tag;
 
-  dfb_seq u_seq (
+  dfb_seq #(.N(N)) u_seq (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .in_valid       (in_valid),
@@ -428,7 +440,7 @@ module dfb
   assign lookup_addr = {in_beam, in_orbit};
 
   // polyphase filter
-  dfb_pfb u_pfb (
+  dfb_pfb #(.N(N)) u_pfb (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .srst_n         (srst_n),
@@ -489,7 +501,7 @@ module dfb
   // ==========================================================================
   // FFT
   // ==========================================================================
-  dfb_fft u_fft (
+  dfb_fft #(.N(N)) u_fft (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -535,7 +547,7 @@ module dfb
   logic [23:0] acc_touched;
   logic        acc_clamp;
 
-  dfb_acc u_acc (
+  dfb_acc #(.N(N)) u_acc (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .out_valid       (fft_valid),
@@ -587,7 +599,7 @@ module dfb
   );
 
   // readout
-  dfb_rd u_rd (
+  dfb_rd #(.N(N)) u_rd (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -644,7 +656,7 @@ module dfb
     .ack_rdata   (ack_rdata)
   );
 
-  dfb_regs u_regs (
+  dfb_regs #(.N(N)) u_regs (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .srst_n         (srst_n),

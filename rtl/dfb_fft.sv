@@ -3,7 +3,10 @@
 // ============================================================================
 module dfb_fft
   import dfb_pkg::*;
-(
+#(
+  parameter  int N     = 64,
+  localparam int LOG2N = $clog2(N)
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -139,7 +142,7 @@ module dfb_fft
   assign stage_im[0] = 18'(in_im);
 
   for (genvar s = 0; s < LOG2N; s++) begin : g_stage
-    dfb_fft_stage #(.STAGE(s)) u_stage (
+    dfb_fft_stage #(.N(N), .STAGE(s)) u_stage (
       .clk      (gclk),
       .position (position[s][LOG2N-1-s:0]),
       .in_re    (stage_re[s]),

@@ -1,10 +1,10 @@
 // ============================================================================
 // dfb_fft_stage.sv : radix-2 delay feedback FFT stage
 // ============================================================================
-module dfb_fft_stage
-  import dfb_pkg::*;
-#(
-  parameter int STAGE = 0
+module dfb_fft_stage #(
+  parameter  int N     = 64,
+  parameter  int STAGE = 0,
+  localparam int LOG2N = $clog2(N)
 ) (
   input  logic                     clk,
   input  logic [LOG2N-STAGE-1:0]   position,
@@ -88,7 +88,7 @@ module dfb_fft_stage
     assign index    = position[INDEX_WIDTH-1:0];
     assign exponent = (LOG2N-1)'(index) << STAGE;
 
-    dfb_fft_twiddle u_twiddle (
+    dfb_fft_twiddle #(.N(N)) u_twiddle (
       .exponent (exponent),
       .cosine   (table_cosine),
       .sine     (table_sine)

@@ -1,9 +1,9 @@
 // ============================================================================
 // dfb_in.sv : west sample port registers and gap counter
 // ============================================================================
-module dfb_in
-  import dfb_pkg::*;
-(
+module dfb_in #(
+  parameter int N = 64
+) (
   input  logic               clk,
   input  logic               rst_n,
 

@@ -3,7 +3,10 @@
 // ============================================================================
 module dfb_rd
   import dfb_pkg::*;
-(
+#(
+  parameter  int N     = 64,
+  localparam int LOG2N = $clog2(N)
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,

@@ -3,7 +3,9 @@
 // ============================================================================
 module dfb_regs
   import dfb_pkg::*;
-(
+#(
+  parameter int N = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        srst_n,
