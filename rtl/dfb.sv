@@ -47,7 +47,8 @@ module dfb
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int LOG2N = $clog2(N);
+  localparam int LOG2N      = $clog2(N);
+  localparam int BANK_WIDTH = LOG2N + 3;
 
   // Only 32 and 64 channels fit the memories, the twiddle table and cel_bin.
   if (N != 32 && N != 64) begin : g_channels
@@ -247,22 +248,22 @@ module dfb
   );
 
   // signal banks
-  logic        sig0_rw_en;
-  logic        sig0_rw_write;
-  logic [8:0]  sig0_rw_addr;
-  logic [31:0] sig0_rw_wdata;
-  logic [31:0] sig0_rw_rdata;
-  logic        sig0_rd_en;
-  logic [8:0]  sig0_rd_addr;
-  logic [31:0] sig0_rd_rdata;
-  logic        sig1_rw_en;
-  logic        sig1_rw_write;
-  logic [8:0]  sig1_rw_addr;
-  logic [31:0] sig1_rw_wdata;
-  logic [31:0] sig1_rw_rdata;
-  logic        sig1_rd_en;
-  logic [8:0]  sig1_rd_addr;
-  logic [31:0] sig1_rd_rdata;
+  logic                  sig0_rw_en;
+  logic                  sig0_rw_write;
+  logic [BANK_WIDTH-1:0] sig0_rw_addr;
+  logic [31:0]           sig0_rw_wdata;
+  logic [31:0]           sig0_rw_rdata;
+  logic                  sig0_rd_en;
+  logic [BANK_WIDTH-1:0] sig0_rd_addr;
+  logic [31:0]           sig0_rd_rdata;
+  logic                  sig1_rw_en;
+  logic                  sig1_rw_write;
+  logic [BANK_WIDTH-1:0] sig1_rw_addr;
+  logic [31:0]           sig1_rw_wdata;
+  logic [31:0]           sig1_rw_rdata;
+  logic                  sig1_rd_en;
+  logic [BANK_WIDTH-1:0] sig1_rd_addr;
+  logic [31:0]           sig1_rd_rdata;
 
   dfb_sram_512x32 u_sig0 (
     .clk      (core_clk),
@@ -289,22 +290,22 @@ module dfb
   );
 
   // noise banks
-  logic        noise0_rw_en;
-  logic        noise0_rw_write;
-  logic [8:0]  noise0_rw_addr;
-  logic [31:0] noise0_rw_wdata;
-  logic [31:0] noise0_rw_rdata;
-  logic        noise0_rd_en;
-  logic [8:0]  noise0_rd_addr;
-  logic [31:0] noise0_rd_rdata;
-  logic        noise1_rw_en;
-  logic        noise1_rw_write;
-  logic [8:0]  noise1_rw_addr;
-  logic [31:0] noise1_rw_wdata;
-  logic [31:0] noise1_rw_rdata;
-  logic        noise1_rd_en;
-  logic [8:0]  noise1_rd_addr;
-  logic [31:0] noise1_rd_rdata;
+  logic                  noise0_rw_en;
+  logic                  noise0_rw_write;
+  logic [BANK_WIDTH-1:0] noise0_rw_addr;
+  logic [31:0]           noise0_rw_wdata;
+  logic [31:0]           noise0_rw_rdata;
+  logic                  noise0_rd_en;
+  logic [BANK_WIDTH-1:0] noise0_rd_addr;
+  logic [31:0]           noise0_rd_rdata;
+  logic                  noise1_rw_en;
+  logic                  noise1_rw_write;
+  logic [BANK_WIDTH-1:0] noise1_rw_addr;
+  logic [31:0]           noise1_rw_wdata;
+  logic [31:0]           noise1_rw_rdata;
+  logic                  noise1_rd_en;
+  logic [BANK_WIDTH-1:0] noise1_rd_addr;
+  logic [31:0]           noise1_rd_rdata;
 
   dfb_sram_512x32 u_noise0 (
     .clk      (core_clk),
@@ -538,14 +539,14 @@ module dfb
   );
 
   // accumulator
-  logic        read_sig;
-  logic        read_noise;
-  logic        read_pair;
-  logic [8:0]  read_addr;
-  logic [30:0] acc_sum;
-  logic [1:0]  acc_pending;
-  logic [23:0] acc_touched;
-  logic        acc_clamp;
+  logic                  read_sig;
+  logic                  read_noise;
+  logic                  read_pair;
+  logic [BANK_WIDTH-1:0] read_addr;
+  logic [30:0]           acc_sum;
+  logic [1:0]            acc_pending;
+  logic [23:0]           acc_touched;
+  logic                  acc_clamp;
 
   dfb_acc #(.N(N)) u_acc (
     .clk             (core_clk),

@@ -4,71 +4,72 @@
 module dfb_acc
   import dfb_pkg::*;
 #(
-  parameter  int N     = 64,
-  localparam int LOG2N = $clog2(N)
+  parameter  int N          = 64,
+  localparam int LOG2N      = $clog2(N),
+  localparam int BANK_WIDTH = LOG2N + 3
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
 
   // spectrum from the FFT
-  input  logic              out_valid,
-  input  logic              out_first,
-  input  logic [LOG2N-1:0]  out_bin,
-  input  logic [2:0]        out_beam,
-  input  logic              out_rxonly,
-  input  logic              out_pair,
-  input  logic [30:0]       det_power,
-  input  logic              det_clamp,
+  input  logic                   out_valid,
+  input  logic                   out_first,
+  input  logic [LOG2N-1:0]       out_bin,
+  input  logic [2:0]             out_beam,
+  input  logic                   out_rxonly,
+  input  logic                   out_pair,
+  input  logic [30:0]            det_power,
+  input  logic                   det_clamp,
 
   // integration end
-  input  logic              seq_flag,
-  input  logic              seq_flag_pair,
+  input  logic                   seq_flag,
+  input  logic                   seq_flag_pair,
 
   // readout access
-  input  logic              read_sig,
-  input  logic              read_noise,
-  input  logic              read_pair,
-  input  logic [8:0]        read_addr,
-  output logic [30:0]       acc_sum,
-  output logic [1:0]        acc_pending,
-  output logic [23:0]       acc_touched,
-  output logic              acc_clamp,
+  input  logic                   read_sig,
+  input  logic                   read_noise,
+  input  logic                   read_pair,
+  input  logic [BANK_WIDTH-1:0]  read_addr,
+  output logic [30:0]            acc_sum,
+  output logic [1:0]             acc_pending,
+  output logic [23:0]            acc_touched,
+  output logic                   acc_clamp,
 
   // signal bank, pair 0
-  output logic              sig0_rw_en,
-  output logic              sig0_rw_write,
-  output logic [8:0]        sig0_rw_addr,
-  output logic [31:0]       sig0_rw_wdata,
-  output logic              sig0_rd_en,
-  output logic [8:0]        sig0_rd_addr,
-  input  logic [31:0]       sig0_rd_rdata,
+  output logic                   sig0_rw_en,
+  output logic                   sig0_rw_write,
+  output logic [BANK_WIDTH-1:0]  sig0_rw_addr,
+  output logic [31:0]            sig0_rw_wdata,
+  output logic                   sig0_rd_en,
+  output logic [BANK_WIDTH-1:0]  sig0_rd_addr,
+  input  logic [31:0]            sig0_rd_rdata,
 
   // signal bank, pair 1
-  output logic              sig1_rw_en,
-  output logic              sig1_rw_write,
-  output logic [8:0]        sig1_rw_addr,
-  output logic [31:0]       sig1_rw_wdata,
-  output logic              sig1_rd_en,
-  output logic [8:0]        sig1_rd_addr,
-  input  logic [31:0]       sig1_rd_rdata,
+  output logic                   sig1_rw_en,
+  output logic                   sig1_rw_write,
+  output logic [BANK_WIDTH-1:0]  sig1_rw_addr,
+  output logic [31:0]            sig1_rw_wdata,
+  output logic                   sig1_rd_en,
+  output logic [BANK_WIDTH-1:0]  sig1_rd_addr,
+  input  logic [31:0]            sig1_rd_rdata,
 
   // noise bank, pair 0
-  output logic              noise0_rw_en,
-  output logic              noise0_rw_write,
-  output logic [8:0]        noise0_rw_addr,
-  output logic [31:0]       noise0_rw_wdata,
-  output logic              noise0_rd_en,
-  output logic [8:0]        noise0_rd_addr,
-  input  logic [31:0]       noise0_rd_rdata,
+  output logic                   noise0_rw_en,
+  output logic                   noise0_rw_write,
+  output logic [BANK_WIDTH-1:0]  noise0_rw_addr,
+  output logic [31:0]            noise0_rw_wdata,
+  output logic                   noise0_rd_en,
+  output logic [BANK_WIDTH-1:0]  noise0_rd_addr,
+  input  logic [31:0]            noise0_rd_rdata,
 
   // noise bank, pair 1
-  output logic              noise1_rw_en,
-  output logic              noise1_rw_write,
-  output logic [8:0]        noise1_rw_addr,
-  output logic [31:0]       noise1_rw_wdata,
-  output logic              noise1_rd_en,
-  output logic [8:0]        noise1_rd_addr,
-  input  logic [31:0]       noise1_rd_rdata
+  output logic                   noise1_rw_en,
+  output logic                   noise1_rw_write,
+  output logic [BANK_WIDTH-1:0]  noise1_rw_addr,
+  output logic [31:0]            noise1_rw_wdata,
+  output logic                   noise1_rd_en,
+  output logic [BANK_WIDTH-1:0]  noise1_rd_addr,
+  input  logic [31:0]            noise1_rd_rdata
 );
 
   // ==========================================================================
@@ -104,8 +105,8 @@ module dfb_acc
   // Read stages
   // ==========================================================================
 
-  logic [8:0] bank_addr;
-  logic       spectrum_first;
+  logic [BANK_WIDTH-1:0] bank_addr;
+  logic                  spectrum_first;
 
   // Every bin of a spectrum follows the decision taken at its first bin.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,25 +117,25 @@ module dfb_acc
     end
   end
 
-  assign bank_addr = {out_beam, 6'(out_bin)};
+  assign bank_addr = {out_beam, out_bin};
 
-  logic       valid_1;
-  logic       noise_1;
-  logic       pair_1;
-  logic       first_1;
-  logic [8:0] addr_1;
+  logic                  valid_1;
+  logic                  noise_1;
+  logic                  pair_1;
+  logic                  first_1;
+  logic [BANK_WIDTH-1:0] addr_1;
 
-  logic       valid_2;
-  logic       noise_2;
-  logic       pair_2;
-  logic       first_2;
-  logic [8:0] addr_2;
+  logic                  valid_2;
+  logic                  noise_2;
+  logic                  pair_2;
+  logic                  first_2;
+  logic [BANK_WIDTH-1:0] addr_2;
 
-  logic       valid_3;
-  logic       noise_3;
-  logic       pair_3;
-  logic       first_3;
-  logic [8:0] addr_3;
+  logic                  valid_3;
+  logic                  noise_3;
+  logic                  pair_3;
+  logic                  first_3;
+  logic [BANK_WIDTH-1:0] addr_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,10 +170,10 @@ module dfb_acc
 
   // Port 1 of a bank serves the accumulator while its pair is active and the
   // readout once the pair is finished, so the two never meet on one bank.
-  logic [1:0][1:0] acc_read;
-  logic [1:0][1:0] readout_read;
-  logic [1:0][1:0] port_en;
-  logic [8:0]      port_addr [2][2];
+  logic [1:0][1:0]       acc_read;
+  logic [1:0][1:0]       readout_read;
+  logic [1:0][1:0]       port_en;
+  logic [BANK_WIDTH-1:0] port_addr [2][2];
 
   always_comb begin
     for (int kind = 0; kind < 2; kind++) begin
@@ -216,13 +217,13 @@ module dfb_acc
   logic [30:0] old_sum;
   logic [16:0] low_sum;
 
-  logic        valid_4;
-  logic        noise_4;
-  logic        pair_4;
-  logic [8:0]  addr_4;
-  logic [16:0] low_4;
-  logic [14:0] old_high_4;
-  logic [14:0] power_high_4;
+  logic                  valid_4;
+  logic                  noise_4;
+  logic                  pair_4;
+  logic [BANK_WIDTH-1:0] addr_4;
+  logic [16:0]           low_4;
+  logic [14:0]           old_high_4;
+  logic [14:0]           power_high_4;
 
   logic [15:0] high_sum;
 
@@ -264,8 +265,8 @@ module dfb_acc
   // Bank write ports
   // ==========================================================================
 
-  logic [1:0][1:0] write_en;
-  logic [8:0]      write_addr;
+  logic [1:0][1:0]       write_en;
+  logic [BANK_WIDTH-1:0] write_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,50 +4,51 @@
 module dfb_rd
   import dfb_pkg::*;
 #(
-  parameter  int N     = 64,
-  localparam int LOG2N = $clog2(N)
+  parameter  int N          = 64,
+  localparam int LOG2N      = $clog2(N),
+  localparam int BANK_WIDTH = LOG2N + 3
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // spectrum arrivals
-  input  logic              out_valid,
-  input  logic              out_first,
-  input  logic              out_last,
-  input  logic [LOG2N-1:0]  out_bin,
-  input  logic [2:0]        out_beam,
-  input  logic              out_rxonly,
+  input  logic                   out_valid,
+  input  logic                   out_first,
+  input  logic                   out_last,
+  input  logic [LOG2N-1:0]       out_bin,
+  input  logic [2:0]             out_beam,
+  input  logic                   out_rxonly,
 
   // sequencer
-  input  logic              seq_frame_done,
-  input  logic              seq_flag,
-  input  logic              seq_flag_pair,
-  input  logic [95:0]       noise_scale,
+  input  logic                   seq_frame_done,
+  input  logic                   seq_flag,
+  input  logic                   seq_flag_pair,
+  input  logic [95:0]            noise_scale,
 
   // accumulator
-  input  logic [30:0]       acc_sum,
-  input  logic [1:0]        acc_pending,
-  input  logic [23:0]       acc_touched,
-  output logic              read_sig,
-  output logic              read_noise,
-  output logic              read_pair,
-  output logic [8:0]        read_addr,
+  input  logic [30:0]            acc_sum,
+  input  logic [1:0]             acc_pending,
+  input  logic [23:0]            acc_touched,
+  output logic                   read_sig,
+  output logic                   read_noise,
+  output logic                   read_pair,
+  output logic [BANK_WIDTH-1:0]  read_addr,
 
   // bank read data
-  input  logic [31:0]       sig0_rd_rdata,
-  input  logic [31:0]       sig1_rd_rdata,
-  input  logic [31:0]       noise0_rd_rdata,
-  input  logic [31:0]       noise1_rd_rdata,
+  input  logic [31:0]            sig0_rd_rdata,
+  input  logic [31:0]            sig1_rd_rdata,
+  input  logic [31:0]            noise0_rd_rdata,
+  input  logic [31:0]            noise1_rd_rdata,
 
   // cells
-  output logic              cel_valid,
-  output logic [31:0]       cel_data,
-  output logic [2:0]        cel_beam,
-  output logic [5:0]        cel_bin,
-  output logic              rd_busy,
-  output logic              rd_done,
-  output logic              rd_clamp
+  output logic                   cel_valid,
+  output logic [31:0]            cel_data,
+  output logic [2:0]             cel_beam,
+  output logic [5:0]             cel_bin,
+  output logic                   rd_busy,
+  output logic                   rd_done,
+  output logic                   rd_clamp
 );
 
   // ==========================================================================
@@ -212,7 +213,7 @@ module dfb_rd
   assign read_sig   = request_read || (request_cut && cut_noise);
   assign read_noise = request_read || (request_cut && !cut_noise);
   assign read_pair  = finished_pair;
-  assign read_addr  = request_cut ? {cut_beam, 6'(cut_bin_2)} : {beam_count, 6'(channel)};
+  assign read_addr  = request_cut ? {cut_beam, cut_bin_2} : {beam_count, channel};
 
   // ==========================================================================
   // Word pipeline
