@@ -20,7 +20,6 @@
     "rtl/dfb_reset_sync.sv",
     "rtl/dfb_seq.sv",
     "rtl/dfb_sram_256x32.sv",
-    "rtl/dfb_sram_512x32.sv",
     "rtl/dfb_sync2.sv"
   ],
   "inc": [],

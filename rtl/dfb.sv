@@ -247,12 +247,18 @@ module dfb
     .rd_rdata (coef_rd_rdata)
   );
 
+  // Accumulator banks hold 8N words, in a 512-word part at N = 64 and a
+  // 256-word part at N = 32. Each bank is written out in a generate block
+  // named as its instance, macro and read capture included, because
+  // synthesis adds a block's name to every flattened name below it. At
+  // N = 64 the netlist then keeps the names of the released one, which
+  // equivalence and sign-off match register by register.
+
   // signal banks
   logic                  sig0_rw_en;
   logic                  sig0_rw_write;
   logic [BANK_WIDTH-1:0] sig0_rw_addr;
   logic [31:0]           sig0_rw_wdata;
-  logic [31:0]           sig0_rw_rdata;
   logic                  sig0_rd_en;
   logic [BANK_WIDTH-1:0] sig0_rd_addr;
   logic [31:0]           sig0_rd_rdata;
@@ -260,41 +266,111 @@ module dfb
   logic                  sig1_rw_write;
   logic [BANK_WIDTH-1:0] sig1_rw_addr;
   logic [31:0]           sig1_rw_wdata;
-  logic [31:0]           sig1_rw_rdata;
   logic                  sig1_rd_en;
   logic [BANK_WIDTH-1:0] sig1_rd_addr;
   logic [31:0]           sig1_rd_rdata;
 
-  dfb_sram_512x32 u_sig0 (
-    .clk      (core_clk),
-    .rw_en    (sig0_rw_en),
-    .rw_write (sig0_rw_write),
-    .rw_addr  (sig0_rw_addr),
-    .rw_wdata (sig0_rw_wdata),
-    .rw_rdata (sig0_rw_rdata),
-    .rd_en    (sig0_rd_en),
-    .rd_addr  (sig0_rd_addr),
-    .rd_rdata (sig0_rd_rdata)
-  );
+  if (N == 64) begin : u_sig0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
 
-  dfb_sram_512x32 u_sig1 (
-    .clk      (core_clk),
-    .rw_en    (sig1_rw_en),
-    .rw_write (sig1_rw_write),
-    .rw_addr  (sig1_rw_addr),
-    .rw_wdata (sig1_rw_wdata),
-    .rw_rdata (sig1_rw_rdata),
-    .rd_en    (sig1_rd_en),
-    .rd_addr  (sig1_rd_addr),
-    .rd_rdata (sig1_rd_rdata)
-  );
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig0_rw_en),
+      .web0   (~sig0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig0_rw_addr),
+      .din0   (sig0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig0_rd_en),
+      .addr1  (sig0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig0_rd_rdata = rd_rdata;
+  end else begin : u_sig0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig0_rw_en),
+      .web0   (~sig0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig0_rw_addr),
+      .din0   (sig0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig0_rd_en),
+      .addr1  (sig0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig0_rd_rdata = rd_rdata;
+  end
+
+  if (N == 64) begin : u_sig1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig1_rw_en),
+      .web0   (~sig1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig1_rw_addr),
+      .din0   (sig1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig1_rd_en),
+      .addr1  (sig1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig1_rd_rdata = rd_rdata;
+  end else begin : u_sig1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig1_rw_en),
+      .web0   (~sig1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig1_rw_addr),
+      .din0   (sig1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig1_rd_en),
+      .addr1  (sig1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig1_rd_rdata = rd_rdata;
+  end
 
   // noise banks
   logic                  noise0_rw_en;
   logic                  noise0_rw_write;
   logic [BANK_WIDTH-1:0] noise0_rw_addr;
   logic [31:0]           noise0_rw_wdata;
-  logic [31:0]           noise0_rw_rdata;
   logic                  noise0_rd_en;
   logic [BANK_WIDTH-1:0] noise0_rd_addr;
   logic [31:0]           noise0_rd_rdata;
@@ -302,34 +378,105 @@ module dfb
   logic                  noise1_rw_write;
   logic [BANK_WIDTH-1:0] noise1_rw_addr;
   logic [31:0]           noise1_rw_wdata;
-  logic [31:0]           noise1_rw_rdata;
   logic                  noise1_rd_en;
   logic [BANK_WIDTH-1:0] noise1_rd_addr;
   logic [31:0]           noise1_rd_rdata;
 
-  dfb_sram_512x32 u_noise0 (
-    .clk      (core_clk),
-    .rw_en    (noise0_rw_en),
-    .rw_write (noise0_rw_write),
-    .rw_addr  (noise0_rw_addr),
-    .rw_wdata (noise0_rw_wdata),
-    .rw_rdata (noise0_rw_rdata),
-    .rd_en    (noise0_rd_en),
-    .rd_addr  (noise0_rd_addr),
-    .rd_rdata (noise0_rd_rdata)
-  );
+  if (N == 64) begin : u_noise0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
 
-  dfb_sram_512x32 u_noise1 (
-    .clk      (core_clk),
-    .rw_en    (noise1_rw_en),
-    .rw_write (noise1_rw_write),
-    .rw_addr  (noise1_rw_addr),
-    .rw_wdata (noise1_rw_wdata),
-    .rw_rdata (noise1_rw_rdata),
-    .rd_en    (noise1_rd_en),
-    .rd_addr  (noise1_rd_addr),
-    .rd_rdata (noise1_rd_rdata)
-  );
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise0_rw_en),
+      .web0   (~noise0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise0_rw_addr),
+      .din0   (noise0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise0_rd_en),
+      .addr1  (noise0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise0_rd_rdata = rd_rdata;
+  end else begin : u_noise0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise0_rw_en),
+      .web0   (~noise0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise0_rw_addr),
+      .din0   (noise0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise0_rd_en),
+      .addr1  (noise0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise0_rd_rdata = rd_rdata;
+  end
+
+  if (N == 64) begin : u_noise1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise1_rw_en),
+      .web0   (~noise1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise1_rw_addr),
+      .din0   (noise1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise1_rd_en),
+      .addr1  (noise1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise1_rd_rdata = rd_rdata;
+  end else begin : u_noise1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise1_rw_en),
+      .web0   (~noise1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise1_rw_addr),
+      .din0   (noise1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise1_rd_en),
+      .addr1  (noise1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise1_rd_rdata = rd_rdata;
+  end
 
   // ==========================================================================
   // Front end
