@@ -3,7 +3,9 @@
 // ============================================================================
 module dfb
   import dfb_pkg::*;
-(
+#(
+  parameter int N = 64
+) (
   // core clock and reset
   input  logic               core_clk,
   input  logic               core_rst_n,
@@ -41,6 +43,17 @@ module dfb
   input  logic [7:0]         scan_in,
   output logic [7:0]         scan_out
 );
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  localparam int LOG2N      = $clog2(N);
+  localparam int BANK_WIDTH = LOG2N + 3;
+
+  // Only 32 and 64 channels fit the memories, the twiddle table and cel_bin.
+  if (N != 32 && N != 64) begin : g_channels
+    $error("dfb: N = %0d, must be 32 or 64", N);
+  end
 
   // ==========================================================================
   // Resets
@@ -234,89 +247,236 @@ module dfb
     .rd_rdata (coef_rd_rdata)
   );
 
+  // Accumulator banks hold 8N words, in a 512-word part at N = 64 and a
+  // 256-word part at N = 32. Each bank is written out in a generate block
+  // named as its instance, macro and read capture included, because
+  // synthesis adds a block's name to every flattened name below it. At
+  // N = 64 the netlist then keeps the names of the released one, which
+  // equivalence and sign-off match register by register.
+
   // signal banks
-  logic        sig0_rw_en;
-  logic        sig0_rw_write;
-  logic [8:0]  sig0_rw_addr;
-  logic [31:0] sig0_rw_wdata;
-  logic [31:0] sig0_rw_rdata;
-  logic        sig0_rd_en;
-  logic [8:0]  sig0_rd_addr;
-  logic [31:0] sig0_rd_rdata;
-  logic        sig1_rw_en;
-  logic        sig1_rw_write;
-  logic [8:0]  sig1_rw_addr;
-  logic [31:0] sig1_rw_wdata;
-  logic [31:0] sig1_rw_rdata;
-  logic        sig1_rd_en;
-  logic [8:0]  sig1_rd_addr;
-  logic [31:0] sig1_rd_rdata;
+  logic                  sig0_rw_en;
+  logic                  sig0_rw_write;
+  logic [BANK_WIDTH-1:0] sig0_rw_addr;
+  logic [31:0]           sig0_rw_wdata;
+  logic                  sig0_rd_en;
+  logic [BANK_WIDTH-1:0] sig0_rd_addr;
+  logic [31:0]           sig0_rd_rdata;
+  logic                  sig1_rw_en;
+  logic                  sig1_rw_write;
+  logic [BANK_WIDTH-1:0] sig1_rw_addr;
+  logic [31:0]           sig1_rw_wdata;
+  logic                  sig1_rd_en;
+  logic [BANK_WIDTH-1:0] sig1_rd_addr;
+  logic [31:0]           sig1_rd_rdata;
 
-  dfb_sram_512x32 u_sig0 (
-    .clk      (core_clk),
-    .rw_en    (sig0_rw_en),
-    .rw_write (sig0_rw_write),
-    .rw_addr  (sig0_rw_addr),
-    .rw_wdata (sig0_rw_wdata),
-    .rw_rdata (sig0_rw_rdata),
-    .rd_en    (sig0_rd_en),
-    .rd_addr  (sig0_rd_addr),
-    .rd_rdata (sig0_rd_rdata)
-  );
+  if (N == 64) begin : u_sig0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
 
-  dfb_sram_512x32 u_sig1 (
-    .clk      (core_clk),
-    .rw_en    (sig1_rw_en),
-    .rw_write (sig1_rw_write),
-    .rw_addr  (sig1_rw_addr),
-    .rw_wdata (sig1_rw_wdata),
-    .rw_rdata (sig1_rw_rdata),
-    .rd_en    (sig1_rd_en),
-    .rd_addr  (sig1_rd_addr),
-    .rd_rdata (sig1_rd_rdata)
-  );
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig0_rw_en),
+      .web0   (~sig0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig0_rw_addr),
+      .din0   (sig0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig0_rd_en),
+      .addr1  (sig0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig0_rd_rdata = rd_rdata;
+  end else begin : u_sig0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig0_rw_en),
+      .web0   (~sig0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig0_rw_addr),
+      .din0   (sig0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig0_rd_en),
+      .addr1  (sig0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig0_rd_rdata = rd_rdata;
+  end
+
+  if (N == 64) begin : u_sig1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig1_rw_en),
+      .web0   (~sig1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig1_rw_addr),
+      .din0   (sig1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig1_rd_en),
+      .addr1  (sig1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig1_rd_rdata = rd_rdata;
+  end else begin : u_sig1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~sig1_rw_en),
+      .web0   (~sig1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (sig1_rw_addr),
+      .din0   (sig1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~sig1_rd_en),
+      .addr1  (sig1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign sig1_rd_rdata = rd_rdata;
+  end
 
   // noise banks
-  logic        noise0_rw_en;
-  logic        noise0_rw_write;
-  logic [8:0]  noise0_rw_addr;
-  logic [31:0] noise0_rw_wdata;
-  logic [31:0] noise0_rw_rdata;
-  logic        noise0_rd_en;
-  logic [8:0]  noise0_rd_addr;
-  logic [31:0] noise0_rd_rdata;
-  logic        noise1_rw_en;
-  logic        noise1_rw_write;
-  logic [8:0]  noise1_rw_addr;
-  logic [31:0] noise1_rw_wdata;
-  logic [31:0] noise1_rw_rdata;
-  logic        noise1_rd_en;
-  logic [8:0]  noise1_rd_addr;
-  logic [31:0] noise1_rd_rdata;
+  logic                  noise0_rw_en;
+  logic                  noise0_rw_write;
+  logic [BANK_WIDTH-1:0] noise0_rw_addr;
+  logic [31:0]           noise0_rw_wdata;
+  logic                  noise0_rd_en;
+  logic [BANK_WIDTH-1:0] noise0_rd_addr;
+  logic [31:0]           noise0_rd_rdata;
+  logic                  noise1_rw_en;
+  logic                  noise1_rw_write;
+  logic [BANK_WIDTH-1:0] noise1_rw_addr;
+  logic [31:0]           noise1_rw_wdata;
+  logic                  noise1_rd_en;
+  logic [BANK_WIDTH-1:0] noise1_rd_addr;
+  logic [31:0]           noise1_rd_rdata;
 
-  dfb_sram_512x32 u_noise0 (
-    .clk      (core_clk),
-    .rw_en    (noise0_rw_en),
-    .rw_write (noise0_rw_write),
-    .rw_addr  (noise0_rw_addr),
-    .rw_wdata (noise0_rw_wdata),
-    .rw_rdata (noise0_rw_rdata),
-    .rd_en    (noise0_rd_en),
-    .rd_addr  (noise0_rd_addr),
-    .rd_rdata (noise0_rd_rdata)
-  );
+  if (N == 64) begin : u_noise0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
 
-  dfb_sram_512x32 u_noise1 (
-    .clk      (core_clk),
-    .rw_en    (noise1_rw_en),
-    .rw_write (noise1_rw_write),
-    .rw_addr  (noise1_rw_addr),
-    .rw_wdata (noise1_rw_wdata),
-    .rw_rdata (noise1_rw_rdata),
-    .rd_en    (noise1_rd_en),
-    .rd_addr  (noise1_rd_addr),
-    .rd_rdata (noise1_rd_rdata)
-  );
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise0_rw_en),
+      .web0   (~noise0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise0_rw_addr),
+      .din0   (noise0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise0_rd_en),
+      .addr1  (noise0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise0_rd_rdata = rd_rdata;
+  end else begin : u_noise0
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise0_rw_en),
+      .web0   (~noise0_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise0_rw_addr),
+      .din0   (noise0_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise0_rd_en),
+      .addr1  (noise0_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise0_rd_rdata = rd_rdata;
+  end
+
+  if (N == 64) begin : u_noise1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise1_rw_en),
+      .web0   (~noise1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise1_rw_addr),
+      .din0   (noise1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise1_rd_en),
+      .addr1  (noise1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise1_rd_rdata = rd_rdata;
+  end else begin : u_noise1
+    logic [31:0] macro_rd_dout;
+    logic [31:0] rd_rdata;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+      .clk0   (core_clk),
+      .csb0   (~noise1_rw_en),
+      .web0   (~noise1_rw_write),
+      .wmask0 (4'b1111),
+      .addr0  (noise1_rw_addr),
+      .din0   (noise1_rw_wdata),
+      .dout0  (),
+      .clk1   (core_clk),
+      .csb1   (~noise1_rd_en),
+      .addr1  (noise1_rd_addr),
+      .dout1  (macro_rd_dout)
+    );
+
+    always_ff @(posedge core_clk) begin
+      rd_rdata <= macro_rd_dout;
+    end
+
+    assign noise1_rd_rdata = rd_rdata;
+  end
 
   // ==========================================================================
   // Front end
@@ -336,7 +496,7 @@ module dfb
   // The west port registers take the fully synchronous reset, because
   // their pulse start and beam/orbit feed the TABLE write hold, and the
   // TABLE write side must not see a reset edge between clock edges.
-  dfb_in u_in (
+  dfb_in #(.N(N)) u_in (
     .clk        (core_clk),
     .rst_n      (srst_n),
     .smp_valid  (smp_valid),
@@ -366,7 +526,7 @@ module dfb
   logic               seq_coef_set;
   logic [TAGW-1:0]    seq_tag;
 
-  dfb_seq u_seq (
+  dfb_seq #(.N(N)) u_seq (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .in_valid       (in_valid),
@@ -428,7 +588,7 @@ module dfb
   assign lookup_addr = {in_beam, in_orbit};
 
   // polyphase filter
-  dfb_pfb u_pfb (
+  dfb_pfb #(.N(N)) u_pfb (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .srst_n         (srst_n),
@@ -489,7 +649,7 @@ module dfb
   // ==========================================================================
   // FFT
   // ==========================================================================
-  dfb_fft u_fft (
+  dfb_fft #(.N(N)) u_fft (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -526,16 +686,16 @@ module dfb
   );
 
   // accumulator
-  logic        read_sig;
-  logic        read_noise;
-  logic        read_pair;
-  logic [8:0]  read_addr;
-  logic [30:0] acc_sum;
-  logic [1:0]  acc_pending;
-  logic [23:0] acc_touched;
-  logic        acc_clamp;
+  logic                  read_sig;
+  logic                  read_noise;
+  logic                  read_pair;
+  logic [BANK_WIDTH-1:0] read_addr;
+  logic [30:0]           acc_sum;
+  logic [1:0]            acc_pending;
+  logic [23:0]           acc_touched;
+  logic                  acc_clamp;
 
-  dfb_acc u_acc (
+  dfb_acc #(.N(N)) u_acc (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .out_valid       (fft_valid),
@@ -587,7 +747,7 @@ module dfb
   );
 
   // readout
-  dfb_rd u_rd (
+  dfb_rd #(.N(N)) u_rd (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -644,7 +804,7 @@ module dfb
     .ack_rdata   (ack_rdata)
   );
 
-  dfb_regs u_regs (
+  dfb_regs #(.N(N)) u_regs (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .srst_n         (srst_n),
