@@ -1,0 +1,16 @@
+# ============================================================================
+# dfb32.tcl : level parameters of dfb32, N = 32
+# ============================================================================
+
+# outline
+# The core is sized from the synthesized netlist of the derivative's RTL
+# freeze for 46% utilization, counted as for dfb.
+set core_area       4800000
+
+# design names
+set instance_prefix "u_dfb."
+
+# clock tree sink clusters
+# Clusters span 160 um, so that a clock gate drives two leaves over about
+# 75 um instead of a deeper branch, which set the spread of dfb's tree.
+set clock_diameter  160
