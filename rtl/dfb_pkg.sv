@@ -1,11 +1,7 @@
 // ============================================================================
-// dfb_pkg.sv : DFB sizes and tag fields
+// dfb_pkg.sv : DFB spectrum tag fields and beam count
 // ============================================================================
 package dfb_pkg;
-
-  // channels, 32 or 64
-  localparam int N     = 64;
-  localparam int LOG2N = $clog2(N);
 
   // spectrum tag
   localparam int TAGW        = 9;
