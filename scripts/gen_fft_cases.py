@@ -6,7 +6,8 @@
 
 The reference model is the FFT's block computation: radix-2 decimation in
 frequency, floor halving per stage, 16-bit rounded twiddles and bit-reversed
-output. N is read from rtl/dfb_pkg.sv unless --points is given.
+output. N is the default of the parameter N of dfb in rtl/dfb.sv unless
+--points is given.
 
 Stimulus, one line per clock, 12 hex digits:
   [45] scan_en  [44] reset  [43] valid  [42] first  [41] frame_done  [40:32] tag
@@ -215,11 +216,11 @@ def build(points, seed, pulses):
 # ============================================================================
 # Files
 # ============================================================================
-def package_points(root):
-    text = (root / "rtl" / "dfb_pkg.sv").read_text()
-    found = re.search(r"localparam\s+int\s+N\s*=\s*(\d+)\s*;", text)
+def default_points(root):
+    text = (root / "rtl" / "dfb.sv").read_text()
+    found = re.search(r"parameter\s+int\s+N\s*=\s*(\d+)", text)
     if not found:
-        raise SystemExit("N not found in rtl/dfb_pkg.sv")
+        raise SystemExit("parameter N not found in rtl/dfb.sv")
     return int(found.group(1))
 
 
@@ -231,7 +232,7 @@ def main():
     parser.add_argument("--pulses", type=int, default=24)
     parser.add_argument("--output", type=pathlib.Path, default=root / "tests" / "cases")
     arguments = parser.parse_args()
-    points = arguments.points or package_points(root)
+    points = arguments.points or default_points(root)
     bits = points.bit_length() - 1
     stream = build(points, arguments.seed, arguments.pulses)
 

@@ -6,6 +6,10 @@
 module dfb_apb_tb;
   import dfb_pkg::*;
 
+  // channels of the units under test
+  localparam int N     = 64;
+  localparam int LOG2N = $clog2(N);
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -131,7 +135,7 @@ module dfb_apb_tb;
     .ack_rdata   (ack_rdata)
   );
 
-  dfb_regs u_regs (
+  dfb_regs #(.N(N)) u_regs (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .srst_n         (srst_n),

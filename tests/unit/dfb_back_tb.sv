@@ -6,6 +6,10 @@
 module dfb_back_tb;
   import dfb_pkg::*;
 
+  // channels of the units under test
+  localparam int N     = 64;
+  localparam int LOG2N = $clog2(N);
+
   // front-end timing, in clocks after the sample at the west pins
   parameter int FRAME_DONE_DELAY = 2;
   parameter int FLAG_DELAY       = 3;
@@ -77,7 +81,7 @@ module dfb_back_tb;
     .det_power (det_power)
   );
 
-  dfb_acc u_acc (
+  dfb_acc #(.N(N)) u_acc (
     .clk             (clk),
     .rst_n           (rst_n),
     .out_valid       (out_valid),
@@ -126,7 +130,7 @@ module dfb_back_tb;
     .noise1_rd_rdata (rd_rdata[3])
   );
 
-  dfb_rd u_rd (
+  dfb_rd #(.N(N)) u_rd (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),

@@ -6,6 +6,10 @@
 module dfb_fft_tb;
   import dfb_pkg::*;
 
+  // channels of the units under test
+  localparam int N     = 64;
+  localparam int LOG2N = $clog2(N);
+
   // first bin one register per stage after the last sample
   localparam int LATENCY       = LOG2N;
   localparam int LATENCY_LIMIT = 24;
@@ -30,7 +34,7 @@ module dfb_fft_tb;
   logic signed [17:0]     out_re;
   logic signed [17:0]     out_im;
 
-  dfb_fft dut (
+  dfb_fft #(.N(N)) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

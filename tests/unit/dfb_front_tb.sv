@@ -6,6 +6,10 @@
 module dfb_front_tb;
   import dfb_pkg::*;
 
+  // channels of the units under test
+  localparam int N     = 64;
+  localparam int LOG2N = $clog2(N);
+
   parameter int SEED       = 1;
   parameter int PULSES     = 150;
   parameter int RESETS     = 1;
@@ -123,7 +127,7 @@ module dfb_front_tb;
   logic signed [15:0] pfb_re;
   logic signed [15:0] pfb_im;
 
-  dfb_in u_in (
+  dfb_in #(.N(N)) u_in (
     .clk        (clk),
     .rst_n      (rst_n),
     .smp_valid  (smp_valid),
@@ -144,7 +148,7 @@ module dfb_front_tb;
     .in_intend  (in_intend)
   );
 
-  dfb_seq u_seq (
+  dfb_seq #(.N(N)) u_seq (
     .clk            (clk),
     .rst_n          (rst_n),
     .in_valid       (in_valid),
@@ -195,7 +199,7 @@ module dfb_front_tb;
     .mix_im         (mix_im)
   );
 
-  dfb_pfb u_pfb (
+  dfb_pfb #(.N(N)) u_pfb (
     .clk            (clk),
     .rst_n          (rst_n),
     .srst_n         (srst_n),
