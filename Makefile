@@ -253,6 +253,16 @@ slew_logs = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(S
 # waits for keep their own count.
 $(HANDOFF_DIR)/%: private THREADS := 4
 
+# The hand-off keeps its own content hashes, so that its views stay
+# current whichever LEVEL a later make is given, as the clock report of a
+# level is.
+handoff_hash = $(addprefix $(HANDOFF_DIR)/hash/,$(addsuffix .sha256,$(1)))
+
+$(HANDOFF_DIR)/hash/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 # core clock period of a design description
 core_period = $(shell python3 -c 'import json; print(next(clock["period_ns"] \
   for clock in json.load(open("$(1)"))["clocks"] if clock["port"] == "core_clk"))')
@@ -309,7 +319,7 @@ $(1)_VIEWS     := $$($(1)_NAME).gds $$($(1)_NAME).v $$($(1)_NAME).odb $$($(1)_NA
                   $$($(1)_NAME).lef $$($(1)_MODE_SDC) $$($(1)_TIMING)
 $(1)_SESSION   := DESIGN=$($(1)_CELL) VIEW_ODB=$$($(1)_LAYOUT).odb HANDOFF_DIR=$$($(1)_OUT)
 $(1)_COMPARE   := $(if $(2),$(2)/$($(1)_CELL).lef $(2)/$($(1)_CELL).def)
-$(1)_INPUTS    := $$(call hash,$$($(1)_LAYOUT).odb flow/config.tcl $(VIEW_SOURCE))
+$(1)_INPUTS    := $$(call handoff_hash,$$($(1)_LAYOUT).odb flow/config.tcl $(VIEW_SOURCE))
 
 $$($(1)_NAME).gds: $$($(1)_GDS)
 	@mkdir -p $$(@D)
@@ -332,21 +342,21 @@ $$($(1)_NAME).def: $$($(1)_LAYOUT).def
 # name their targets, since make remade pattern targets here in every
 # later make.
 $$($(1)_SPEF): $$($(1)_NAME)_%.spef: \
-  $$($(1)_INPUTS) $$(call hash,flow/12_views.tcl constraints/views.sdc constraints/$$($(1)_SDC)func.sdc $(SDC_COMMON))
+  $$($(1)_INPUTS) $$(call handoff_hash,flow/12_views.tcl constraints/views.sdc constraints/$$($(1)_SDC)func.sdc $(SDC_COMMON))
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) VIEW_DEF=$$($(1)_LAYOUT).def VIEW_CORNER=$$* \
 	  VIEW_SDC=constraints/$$($(1)_SDC)func.sdc $$(PNR_RUN) flow/12_views.tcl 2>&1 | tee $$($(1)_OUT)/views_$$*.log
 
 $$($(1)_LIB): $$($(1)_NAME)_%.lib: $$($(1)_NAME)_%.spef ;
 
-$$($(1)_NAME).lef: $$($(1)_INPUTS) $$(call hash,flow/12_abstract.tcl)
+$$($(1)_NAME).lef: $$($(1)_INPUTS) $$(call handoff_hash,flow/12_abstract.tcl)
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) $$(PNR_RUN) flow/12_abstract.tcl 2>&1 | tee $$($(1)_OUT)/abstract.log
 
 # One session for each mode, on the slow corner's wires, in the open timer
 # that the read-back uses too.
 $$($(1)_MODE_SDC): $$($(1)_NAME)_%.sdc: $$($(1)_INPUTS) $$($(1)_NAME)_ss_100C_1v60.spef \
-  $$(call hash,flow/12_constraints.tcl constraints/$$($(1)_SDC)%.sdc $(SDC_COMMON))
+  $$(call handoff_hash,flow/12_constraints.tcl constraints/$$($(1)_SDC)%.sdc $(SDC_COMMON))
 	@mkdir -p $$(@D)
 	set -o pipefail; $$($(1)_SESSION) VIEW_DEF=$$($(1)_LAYOUT).def HANDOFF_MODE=$$* \
 	  HANDOFF_MODE_SDC=constraints/$$($(1)_SDC)$$*.sdc $$(TIMER_RUN) flow/12_constraints.tcl 2>&1 | \
@@ -411,6 +421,9 @@ $(CHANGE_FILES) &: $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) flow/base.txt $(DFB_
 $(eval $(call handoff_revision,dfb,,$(CHANGE_FILES)))
 $(eval $(call handoff_revision,dfb-flight,$(HANDOFF_DIR)/dfb,$(FLIGHT_EXTRAS)))
 
+# dfb32 has an outline of its own, so no revision is its reference.
+$(eval $(call handoff_revision,dfb32,,))
+
 $(FLIGHT_OUT)/eco_flight.tcl: flow/eco_flight.tcl
 	@mkdir -p $(@D)
 	cp $< $@
@@ -456,7 +469,7 @@ GRADE_SESSION      := DESIGN=$(dfb-90_CELL) VIEW_ODB=$(dfb_LAYOUT).odb HANDOFF_D
 # SPEF that it extracts must equal the one that dfb hands off, because the
 # view is timed on it and the manifest names dfb's.
 $(GRADE_WORK_SPEF): $(GRADE_WORK)/dfb_%.spef: $(dfb_OUT)/dfb_%.spef \
-  $(dfb_INPUTS) $(call hash,flow/12_views.tcl constraints/views.sdc $(GRADE_SDC_func) constraints/dfb.sdc)
+  $(dfb_INPUTS) $(call handoff_hash,flow/12_views.tcl constraints/views.sdc $(GRADE_SDC_func) constraints/dfb.sdc)
 	@mkdir -p $(@D) $(GRADE_OUT)
 	set -o pipefail; $(GRADE_SESSION) VIEW_DEF=$(dfb_LAYOUT).def VIEW_CORNER=$* VIEW_SDC=$(GRADE_SDC_func) \
 	  $(PNR_RUN) flow/12_views.tcl 2>&1 | tee $(GRADE_OUT)/views_$*.log
@@ -469,7 +482,7 @@ $(GRADE_LIB): $(GRADE_OUT)/dfb_%.lib: $(GRADE_WORK)/dfb_%.lib
 
 # One session for each mode, on the slow corner's wires.
 $(GRADE_MODE_SDC): $(GRADE_OUT)/dfb_%.sdc: $(GRADE_WORK)/dfb_ss_100C_1v60.spef \
-  $(dfb_INPUTS) $(call hash,flow/12_constraints.tcl $(GRADE_SDC))
+  $(dfb_INPUTS) $(call handoff_hash,flow/12_constraints.tcl $(GRADE_SDC))
 	@mkdir -p $(@D)
 	set -o pipefail; $(GRADE_SESSION) VIEW_DEF=$(dfb_LAYOUT).def HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(GRADE_SDC_$*) \
 	  $(TIMER_RUN) flow/12_constraints.tcl 2>&1 | tee $(GRADE_OUT)/constraints_$*.log
@@ -587,18 +600,21 @@ clock-report: $(CLOCK_OUT)/$(DESIGN).odb $(CLOCK_USED) $(foreach corner,$(CLOCK_
 clock-report-fails:
 	@echo "clock-report-fails: level $(LEVEL)"
 	@mkdir -p $(CLOCK_OUT)/bad
-	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(CLOCK_OUT) $(PNR_RUN) scripts/report_clocks.tcl
+	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_REPORT=$(CLOCK_OUT)/bad/clocks_ss_000C_0v00.rpt \
+	  $(PNR_RUN) scripts/report_clocks.tcl
 	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } \
 	  nets && !moved && index($$0, "( spare_c00_dff_0 CLK )") { sub(/\( spare_c00_dff_0 CLK \) ?/, ""); moved = 1 } \
 	  nets && !joined && match($$0, /\( [^ ]+ CLK \)/) && substr($$0, RSTART + 2, 6) != "spare_" { \
 	    $$0 = substr($$0, 1, RSTART + RLENGTH - 1) " ( spare_c00_dff_0 CLK )" substr($$0, RSTART + RLENGTH); joined = 1 } \
 	  { print } END { if (!moved || !joined) exit 1 }' $($(LEVEL)_LAYOUT).def > $(CLOCK_OUT)/bad/spare_clock.def
 	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(CLOCK_OUT)/bad/spare_clock.def \
-	  SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl > $(CLOCK_OUT)/bad/spare_clock.log 2>&1
+	  CLOCK_REPORT=$(CLOCK_OUT)/bad/clocks_spare_clock.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
+	  > $(CLOCK_OUT)/bad/spare_clock.log 2>&1
 	grep 'reaches free spare pin spare_c00_dff_0/CLK' $(CLOCK_OUT)/bad/spare_clock.log
 ifneq ($(CLOCK_USED),)
 	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(ECO_METAL_DIR)/base.def \
-	  SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl > $(HANDOFF_DIR)/clocks_base_listed.log 2>&1
+	  CLOCK_REPORT=$(CLOCK_OUT)/bad/clocks_base_listed.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
+	  > $(HANDOFF_DIR)/clocks_base_listed.log 2>&1
 	grep 'no tree reaches spare_c.* of a used spare flop' $(HANDOFF_DIR)/clocks_base_listed.log
 endif
 
@@ -1090,7 +1106,7 @@ SPARE_OUT   := $(patsubst %/,%,$(dir $($(LEVEL)_SPARES)))
 
 # $(call spare_run,LIST): the report, with the used spares of LIST if one
 # is given
-spare_run    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT) $(if $(1),--spares-used $(1)) \
+spare_run    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT)$(if $(1), --spares-used $(1)) \
                  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                  $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
 SPARE_RUN    = $(call spare_run,$(ECO_USED))

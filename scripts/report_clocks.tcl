@@ -7,6 +7,7 @@ set flow_dir    $::env(FLOW_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner      $::env(CLOCK_CORNER)
 set report_file [file join $flow_dir clocks_$corner.rpt]
+if {[info exists ::env(CLOCK_REPORT)]} { set report_file $::env(CLOCK_REPORT) }
 
 set spef [file join $handoff_dir ${design}_$corner.spef]
 if {![file exists $spef]} {
@@ -87,7 +88,9 @@ read_spef $spef
 # Late arrivals of the rising edge at every register and SRAM clock pin.
 # Skew here is the spread of all of them, not only of pairs that share a
 # path, so it bounds what any path sees.
-set channel [open $report_file w]
+# The report is written under its run name and takes its own name only when
+# complete, so that a failed run never leaves a report behind.
+set channel [open $report_file.run w]
 puts $channel [format "%-10s %-9s %6s %9s %9s %9s %9s" clock sinks count min_ns mean_ns max_ns skew_ns]
 foreach clock {core_clk apb_pclk} {
   set flops  {}
@@ -236,6 +239,7 @@ foreach row $sink_rows {
   puts $channel $row
 }
 close $channel
+file rename -force $report_file.run $report_file
 
 set channel [open $report_file]
 puts "report_clocks: $design $corner"
