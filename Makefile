@@ -253,6 +253,10 @@ slew_logs = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(S
 # waits for keep their own count.
 $(HANDOFF_DIR)/%: private THREADS := 4
 
+# The open timer's sessions run on four threads too, or on THREADS where
+# the command line gives it.
+VIEW_THREADS = $(if $(filter command line,$(origin THREADS)),$(THREADS),4)
+
 # The hand-off keeps its own content hashes, so that its views stay
 # current whichever LEVEL a later make is given, as the clock report of a
 # level is.
@@ -271,7 +275,7 @@ core_period = $(shell python3 -c 'import json; print(next(clock["period_ns"] \
 # the layout of another names that folder in LEVEL_SHARED.
 view_check = DESIGN=$($(2)_CELL) HANDOFF_DIR=$(1) HANDOFF_SHARED=$($(2)_SHARED) HANDOFF_REFERENCE=$($(2)_REFERENCE) \
   HANDOFF_CORE_PERIOD=$(call core_period,$($(2)_DESIGN)) \
-  taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_views.tcl
+  taskset -c $(CPUS) openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/check_views.tcl
 
 # LEVEL: each mode's SDC is read back on the hand-off files alone, in a
 # session that starts in an empty folder outside the checkout. The log is
@@ -282,7 +286,8 @@ rm -f $(HANDOFF_DIR)/$(1)/check_sdc.log.run
 for mode in $(HANDOFF_MODES); do \
   scratch=$$(mktemp -d /tmp/dfb-sdc.XXXXXX) || exit 1; \
   ( cd $$scratch && DESIGN=$($(1)_CELL) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) HANDOFF_SHARED=$(if $($(1)_SHARED),$(abspath $($(1)_SHARED))) \
-    HANDOFF_MODE=$$mode taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit $(abspath scripts/check_handoff_sdc.tcl) ) \
+    HANDOFF_MODE=$$mode taskset -c $(CPUS) openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit \
+    $(abspath scripts/check_handoff_sdc.tcl) ) \
     >> $(HANDOFF_DIR)/$(1)/check_sdc.log.run 2>&1; status=$$?; rm -rf $$scratch; \
   if [ $$status -ne 0 ]; then echo "check_handoff_sdc: mode $$mode failed, see $(HANDOFF_DIR)/$(1)/check_sdc.log.run"; exit 1; fi; \
 done
@@ -304,7 +309,7 @@ grep -q '^FAIL: clock-to-output at ff_n40C_1v95' $(HANDOFF_DIR)/bad/$(1)/check_v
 endef
 
 # The mode SDCs are written in the open timer, which their read-back uses.
-TIMER_RUN = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
+TIMER_RUN = taskset -c $(CPUS) openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 
 # REVISION REFERENCE-FOLDER EXTRA-FILES
 define handoff_revision
