@@ -67,6 +67,17 @@ def fft_order(n):
     return [bit_reverse(j, bits) for j in range(n)]
 
 
+def bank_words(n):
+    """Words of one accumulator bank, addressed {beam[2:0], bin[LOG2N-1:0]}."""
+    return 8 * n
+
+
+def bank_address(beam, channel, n):
+    if not 0 <= beam < 8 or not 0 <= channel < n:
+        raise ValueError(f"beam {beam} channel {channel} out of range for N = {n}")
+    return beam << log2_exact(n) | channel
+
+
 # -----------------------------------------------------------------------------
 # NCO and mixer
 # -----------------------------------------------------------------------------
@@ -459,7 +470,7 @@ class DfbModel:
         self.trace = trace
 
         # accumulator state
-        self.banks = [[[bank_fill] * 512 for _ in range(2)] for _ in range(2)]
+        self.banks = [[[bank_fill] * bank_words(n) for _ in range(2)] for _ in range(2)]
         self.touched = [[[False] * BEAMS for _ in range(2)] for _ in range(2)]
         self.newest = [None, None]
         self.active_pair = 0
@@ -549,7 +560,7 @@ class DfbModel:
             first_touch = not self.touched[spectrum.pair][spectrum.rxonly][spectrum.beam]
             self.touched[spectrum.pair][spectrum.rxonly][spectrum.beam] = True
             for j, value in enumerate(spectrum.powers):
-                address = spectrum.beam << 6 | self.order[j]
+                address = bank_address(spectrum.beam, self.order[j], n)
                 if first_touch:
                     bank[address] = value
                     continue
@@ -640,7 +651,7 @@ class DfbModel:
     def bank_value(self, pair, kind, beam, channel):
         if not self.touched[pair][kind][beam]:
             return 0
-        return self.banks[pair][kind][beam << 6 | channel]
+        return self.banks[pair][kind][bank_address(beam, channel, self.n)]
 
     def run(self, samples, writes=()):
         """Run a west timeline and register writes; return a Result.

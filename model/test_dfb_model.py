@@ -669,6 +669,121 @@ class BlockTest(unittest.TestCase):
 
 
 # -----------------------------------------------------------------------------
+# Thirty-two channels
+# -----------------------------------------------------------------------------
+
+def direct_cells(n, cfg, samples):
+    """Cell word per (beam, channel) of one integration, from the unit functions."""
+    sums = {}
+    for group in dfb.split_pulses(samples):
+        kind = group[0].rxonly
+        beam = group[0].beam
+        for powers in direct_powers(n, cfg, group, cfg.ctrl):
+            for j, channel in enumerate(dfb.fft_order(n)):
+                key = (kind, beam, channel)
+                sums[key] = min(sums.get(key, 0) + powers[j], dfb.SUM_LIMIT)
+    return {(beam, channel): dfb.cell_word(sums.get((0, beam, channel), 0),
+                                           sums.get((1, beam, channel), 0), cfg.noise_scale[beam])
+            for beam in range(dfb.BEAMS) for channel in range(n)}
+
+
+class ThirtyTwoChannelTest(unittest.TestCase):
+
+    n = 32
+
+    def setUp(self):
+        self.rng = random.Random(32)
+
+    def test_bank_address(self):
+        for n in (32, 64):
+            addresses = [dfb.bank_address(beam, channel, n) for beam in range(8) for channel in range(n)]
+            self.assertEqual(sorted(addresses), list(range(dfb.bank_words(n))))
+        self.assertEqual(dfb.bank_words(32), 256)
+        self.assertEqual(dfb.bank_address(4, 3, 32), 131)
+        self.assertEqual(dfb.bank_address(4, 3, 64), 259)
+        with self.assertRaises(ValueError):
+            dfb.bank_address(0, 32, 32)
+
+        # a bin padded to six bits would put beams 4 and 5 on words 256 and up
+        low = {dfb.bank_address(beam, channel, 32) for beam in (0, 1) for channel in range(32)}
+        high = {dfb.bank_address(beam, channel, 32) for beam in (4, 5) for channel in range(32)}
+        self.assertTrue(all(address < 256 for address in low | high))
+        self.assertFalse(low & high)
+
+    def test_readout_size(self):
+        n = self.n
+        line = Timeline(n, self.rng)
+        for beam in range(dfb.BEAMS):
+            line.add(2, beam)
+        line.add(2, 3, rxonly=1, intend=True)
+        readout, = dfb.run(n, config(n), line.samples).readouts
+        self.assertEqual(len(readout.cells), 192)
+        self.assertTrue(all(cell.bin < 32 for cell in readout.cells))
+        self.assertEqual(readout.cells[1].bin, 16)
+
+    def test_beams_four_and_five_apart_from_zero_and_one(self):
+        n = self.n
+        cfg = config(n, ctrl=0x21, noise_scale=[0x0100, 0x0100, 0x0100, 0x0100, 0x0180, 0x00C0])
+        line = Timeline(n, self.rng)
+        line.add(4, 0, frequency=3.2 / n)
+        line.add(2, 0, rxonly=1)
+        line.add(3, 4, frequency=-7.6 / n)
+        line.add(2, 4, rxonly=1)
+        line.add(4, 5, frequency=11.1 / n)
+        line.add(3, 0, frequency=3.2 / n)
+        line.add(2, 5, rxonly=1, intend=True)
+        result = dfb.run(n, cfg, line.samples)
+        self.assertEqual(result.status, 0)
+        self.assertEqual(result.sensitive, [])
+        readout, = result.readouts
+        self.assertEqual(readout.cut_through_beam, 5)
+
+        expected = direct_cells(n, cfg, line.samples)
+        cells = {(cell.beam, cell.bin): cell.data for cell in readout.cells}
+        self.assertEqual(cells, expected)
+        for channel in range(n):
+            self.assertEqual(cells[(1, channel)], 0)
+            self.assertEqual(cells[(2, channel)], 0)
+        for low, high in ((0, 4), (1, 5)):
+            self.assertNotEqual([cells[(low, k)] for k in range(n)], [cells[(high, k)] for k in range(n)])
+
+        # beam 0 reads the same without the pulses of beams 4 and 5
+        beam_zero = [sample for sample in line.samples if sample.beam == 0]
+        beam_zero += pulse(line.cycle, [(0, 0)] * n, 3, rxonly=1, intend=True)
+        alone, = dfb.run(n, cfg, beam_zero).readouts
+        self.assertEqual([cell.data for cell in alone.cells if cell.beam == 0],
+                         [cell.data for cell in readout.cells if cell.beam == 0])
+
+    def test_coefficient_set_one_at_word_2n(self):
+        n = self.n
+        sets = [dfb.windowed_sinc(n, "hann", width=0.8), dfb.windowed_sinc(n),
+                dfb.windowed_sinc(n, "hann", width=1.6)]
+        coef = [word for prototype in sets for word in dfb.pack_prototype(prototype, n)]
+        coef += [0] * (dfb.COEF_WORDS - len(coef))
+
+        # set 1 fills APB 0x900 to 0x9FC, words 64 to 127
+        self.assertEqual((0x800 + 4 * 2 * n, 0x800 + 4 * (4 * n - 1)), (0x900, 0x9FC))
+        taps = dfb.coefficient_taps(coef, n, 1)
+        for k in range(4):
+            self.assertEqual(taps[k], [sets[1][(3 - k) * n + p] for p in range(n)])
+
+        line = Timeline(n, self.rng)
+        line.add(4, 2, orbit=5)
+        line.add(3, 2, orbit=5, rxonly=1, intend=True)
+        table = [0x0123456] * dfb.TABLE_WORDS
+
+        def cells(words, ctrl):
+            return dfb.run(n, Config(table=table, coef=words, ctrl=ctrl), line.samples).cells()
+
+        set_one = cells(coef, 0x23)
+        moved = dfb.pack_prototype(sets[1], n) + [0] * (dfb.COEF_WORDS - 2 * n)
+        self.assertEqual(set_one, cells(moved, 0x21))
+        beyond = dfb.pack_prototype(sets[2], n) + [0] * (dfb.COEF_WORDS - 2 * n)
+        self.assertNotEqual(set_one, cells(beyond, 0x21))
+        self.assertNotEqual(set_one, cells(coef, 0x21))
+
+
+# -----------------------------------------------------------------------------
 # STATUS.saturated
 # -----------------------------------------------------------------------------
 
