@@ -3,11 +3,45 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-module dfb_tb;
+module dfb_tb_bench #(
+  parameter int N
+) (
+  output logic               core_clk    = 0,
+  output logic               core_rst_n  = 1,
+  output logic               smp_valid   = 0,
+  output logic signed [11:0] smp_i       = 0,
+  output logic signed [11:0] smp_q       = 0,
+  output logic [2:0]         smp_beam    = 0,
+  output logic [4:0]         smp_orbit   = 0,
+  output logic               smp_rxonly  = 0,
+  output logic               smp_intend  = 0,
+  input  logic               cel_valid,
+  input  logic signed [31:0] cel_data,
+  input  logic [2:0]         cel_beam,
+  input  logic [5:0]         cel_bin,
+  output logic               apb_pclk    = 0,
+  output logic               apb_presetn = 1,
+  output logic               apb_psel    = 0,
+  output logic               apb_penable = 0,
+  output logic               apb_pwrite  = 0,
+  output logic [11:0]        apb_paddr   = 0,
+  output logic [31:0]        apb_pwdata  = 0,
+  input  logic [31:0]        apb_prdata,
+  input  logic               apb_pready,
+  input  logic               apb_pslverr,
+  output logic               scan_en     = 0,
+  output logic               test_mode   = 0,
+  output logic [7:0]         scan_in     = 0,
+  input  logic [7:0]         scan_out
+);
 
-  import dfb_pkg::N;
-  import dfb_pkg::LOG2N;
   import dfb_tb_model::*;
+
+  typedef dfb_tb_transform #(N)          transform;
+  typedef dfb_tb_transform #(N)::power_t power_t;
+  typedef dfb_tb_world #(N)              world_t;
+  typedef dfb_tb_candidate #(N)          candidate_t;
+  typedef dfb_tb_readout #(N)            readout_t;
 
   localparam int WORDS         = BEAMS * N;
   localparam int LATENCY_LIMIT = 96;
@@ -42,39 +76,6 @@ module dfb_tb;
   // frequency is 0
   localparam int CLAMP_TAP   = 24576;
   localparam int CLAMP_ORBIT = 7;
-
-  // ==========================================================================
-  // Ports
-  // ==========================================================================
-  logic               core_clk    = 0;
-  logic               core_rst_n  = 1;
-  logic               smp_valid   = 0;
-  logic signed [11:0] smp_i       = 0;
-  logic signed [11:0] smp_q       = 0;
-  logic [2:0]         smp_beam    = 0;
-  logic [4:0]         smp_orbit   = 0;
-  logic               smp_rxonly  = 0;
-  logic               smp_intend  = 0;
-  logic               cel_valid;
-  logic signed [31:0] cel_data;
-  logic [2:0]         cel_beam;
-  logic [5:0]         cel_bin;
-  logic               apb_pclk    = 0;
-  logic               apb_presetn = 1;
-  logic               apb_psel    = 0;
-  logic               apb_penable = 0;
-  logic               apb_pwrite  = 0;
-  logic [11:0]        apb_paddr   = 0;
-  logic [31:0]        apb_pwdata  = 0;
-  logic [31:0]        apb_prdata;
-  logic               apb_pready;
-  logic               apb_pslverr;
-  logic               scan_en     = 0;
-  logic               test_mode   = 0;
-  logic [7:0]         scan_in     = 0;
-  logic [7:0]         scan_out;
-
-  dfb dut (.*);
 
   // ==========================================================================
   // Run settings
@@ -140,9 +141,9 @@ module dfb_tb;
   // Model of the block
   // ==========================================================================
   int            core_cycle = 0;
-  dfb_tb_world   worlds [$];
+  world_t        worlds [$];
   int            next_world = 0;
-  dfb_tb_readout expected [$];
+  readout_t      expected [$];
 
   bit pulse_active        = 0;
   int pulse_start         = 0;
@@ -166,7 +167,7 @@ module dfb_tb;
 
   // monitor
   bit            collecting         = 0;
-  dfb_tb_readout current;
+  readout_t      current;
   int            words_seen         = 0;
   int            got_beam [$];
   int            got_bin  [$];
@@ -532,7 +533,7 @@ module dfb_tb;
     endtask
 
     static function void model_core_reset();
-      dfb_tb_world world = new;
+      world_t      world = new;
       log_entry_t  entry;
       if (collecting) begin
         check_readout(words_seen, 1);
@@ -598,7 +599,7 @@ module dfb_tb;
     static function void end_pulse(int honour);
       dfb_tb_config states [$];
       dfb_tb_config distinct [$];
-      dfb_tb_world  next [$];
+      world_t       next [$];
       int           frames    = pulse_i.size() / N;
       int           remainder = pulse_i.size() % N;
       bit           drop_gap  = pulse_gap < 2 * N;
@@ -627,12 +628,12 @@ module dfb_tb;
         bit     enable   = distinct[d].ctrl[0];
         bit     accepted = !drop_gap && !drop_beam && enable;
         if (accepted && frames > 0) begin
-          pulse_spectra(pulse_i, pulse_q, distinct[d].table_word[{pulse_beam[2:0], pulse_orbit[4:0]}],
-                        distinct[d].coef, distinct[d].ctrl[1], distinct[d].ctrl[7:4], spectra,
-                        detector_clamps);
+          transform::pulse_spectra(pulse_i, pulse_q, distinct[d].table_word[{pulse_beam[2:0], pulse_orbit[4:0]}],
+                                   distinct[d].coef, distinct[d].ctrl[1], distinct[d].ctrl[7:4], spectra,
+                                   detector_clamps);
         end
         foreach (worlds[w]) begin
-          dfb_tb_world world = worlds[w];
+          world_t world = worlds[w];
           if (distinct.size() > 1) begin
             world = worlds[w].copy(next_world);
             next_world++;
@@ -702,7 +703,7 @@ module dfb_tb;
       end
 
       begin
-        dfb_tb_readout readout = new;
+        readout_t readout = new;
         honoured_flags++;
         readout.flag_cycle = pulse_last;
         readout.legal = primary_accepted && remainder == 0 && honour - last_honour >= 8 * N;
@@ -712,8 +713,8 @@ module dfb_tb;
           readout.label = {readout.label, " not legal input"};
         end
         foreach (worlds[w]) begin
-          dfb_tb_candidate candidate = new;
-          dfb_tb_world     world     = worlds[w];
+          candidate_t candidate = new;
+          world_t     world     = worlds[w];
           candidate.world = world.lineage[$];
           for (int b = 0; b < BEAMS; b++) begin
             for (int k = 0; k < N; k++) begin
@@ -795,23 +796,23 @@ module dfb_tb;
     // ==========================================================================
     // Scoreboard of the east link
     // ==========================================================================
-    static function logic [31:0] expected_word(dfb_tb_candidate candidate, dfb_tb_config scales,
+    static function logic [31:0] expected_word(candidate_t candidate, dfb_tb_config scales,
                                                    bit cut, int index, output int beam, output int bin);
       int order [$];
       readout_order(cut, candidate.cut_beam, order);
       beam = order[index / N];
-      bin  = bit_reverse(index % N);
+      bin  = transform::bit_reverse(index % N);
       return cell_word(candidate.echo[beam][bin], candidate.noise[beam][bin], scales.scale[beam]);
     endfunction
 
-    static function logic [WORDS-1:0] clamp_mask(dfb_tb_candidate candidate, dfb_tb_config scales, bit cut,
+    static function logic [WORDS-1:0] clamp_mask(candidate_t candidate, dfb_tb_config scales, bit cut,
                                                  int count);
       logic [WORDS-1:0] mask = '0;
       int               order [$];
       readout_order(cut, candidate.cut_beam, order);
       for (int i = 0; i < count; i++) begin
         int beam = order[i / N];
-        int bin  = bit_reverse(i % N);
+        int bin  = transform::bit_reverse(i % N);
         mask[i] = cell_clamped(candidate.echo[beam][bin], candidate.noise[beam][bin], scales.scale[beam]);
       end
       return mask;
@@ -820,7 +821,7 @@ module dfb_tb;
     // Each clamped word seen at the east pins is a clamp in the readout
     // some cycles earlier. A word that only some matching histories clamp
     // may or may not have set the bit.
-    static function void note_cell_clamps(dfb_tb_world world, logic [WORDS-1:0] every, logic [WORDS-1:0] some,
+    static function void note_cell_clamps(world_t world, logic [WORDS-1:0] every, logic [WORDS-1:0] some,
                                           bit record);
       if (record) begin
         cell_clamps = 0;
@@ -840,7 +841,7 @@ module dfb_tb;
       end
     endfunction
 
-    static function bit candidate_fits(dfb_tb_candidate candidate, dfb_tb_config scales, bit cut, int count);
+    static function bit candidate_fits(candidate_t candidate, dfb_tb_config scales, bit cut, int count);
       for (int i = 0; i < count; i++) begin
         int          beam;
         int          bin;
@@ -865,7 +866,7 @@ module dfb_tb;
 
       config_at(current.flag_cycle + 1, first_word_cycle, scales);
       foreach (current.candidates[c]) begin
-        dfb_tb_candidate candidate = current.candidates[c];
+        candidate_t candidate = current.candidates[c];
         foreach (scales[s]) begin
           bit hit = 0;
           bit cut = 0;
@@ -887,7 +888,7 @@ module dfb_tb;
       end
 
       if (matched.size() == 0) begin
-        dfb_tb_candidate candidate = current.candidates[0];
+        candidate_t candidate = current.candidates[0];
         int shown = 0;
         fail($sformatf("readout %0d, %s: %0d words differ from the model (first word at cycle %0d)",
                        readouts_checked, current.label, count, first_word_cycle));
@@ -905,7 +906,7 @@ module dfb_tb;
       end
 
       if (!partial) begin
-        dfb_tb_world kept [$];
+        world_t kept [$];
         foreach (worlds[w]) begin
           bit               keep  = 0;
           logic [WORDS-1:0] every = '1;
@@ -1017,7 +1018,7 @@ module dfb_tb;
 
     // A readout that is running or due may clamp words at any time.
     static function bit readout_may_clamp();
-      dfb_tb_readout pending [$];
+      readout_t pending [$];
       if (collecting) begin
         pending.push_back(current);
       end
@@ -1045,7 +1046,7 @@ module dfb_tb;
 
     // STATUS of one history for a read taken between the core cycles issue
     // and done, with the bits that the model leaves open
-    static function logic [31:0] status_model(dfb_tb_world world, int issue, int done, output logic [31:0] open);
+    static function logic [31:0] status_model(world_t world, int issue, int done, output logic [31:0] open);
       bit value;
       bit known;
       world.saturated_read(issue, done, value, known);
@@ -1376,12 +1377,14 @@ module dfb_tb;
       check_status();
       clear_all_status();
 
-      // partial flagged pulses, around the boundary between the cut-through
-      // and the waiting readout of the budgets (37) and of the RTL (16)
+      // Partial flagged pulses, around the boundary between the cut-through
+      // and the waiting readout of the budgets (37) and of the RTL (16). A
+      // remainder is taken modulo N, so at N = 32 only the boundary of the
+      // RTL falls inside a frame.
       foreach (remainders[r]) begin
         send_pulse(10 * N, 0, 3, 0, 2 * N, 0);
         send_pulse(2 * N, 5, 11, 1, N, 0);
-        send_pulse(2 * N, 1 + r % 4, orbit_of(r), r == 2, 2 * N + remainders[r], 1);
+        send_pulse(2 * N, 1 + r % 4, orbit_of(r), r == 2, 2 * N + remainders[r] % N, 1);
       end
       drain();
       check_status();
@@ -1726,6 +1729,12 @@ module dfb_tb;
           apb_check_mirror(coef_address(3 * N + 9));
         end
       join
+
+      // At N = 32 the readout is over before the accesses end, so the busy
+      // bit is read during the readout of one more flagged pulse.
+      if (!collecting && expected.size() == 0) begin
+        send_pulse(3 * N, 2, 20, 0, N, 1);
+      end
       check_busy_during_readout();
       apb_write(NOISE_SCALE + 12'h4, 32'h0180);
       drain();
@@ -1821,7 +1830,7 @@ module dfb_tb;
       check_status();
       check_registers();
       apb_check_mirror(table_address(1, 3));
-      apb_check_mirror(coef_address(100));
+      apb_check_mirror(coef_address(100 % (2 * N)));
       clear_all_status();
       restore_settings();
 
@@ -2093,7 +2102,7 @@ module dfb_tb;
       restore_settings();
       send_pulse(3 * N, 5, 3, 0, 2 * N, 0);
       send_pulse(2 * N, 0, 11, 1, 2 * N, 1);
-      while (!(collecting && words_seen >= 200)) begin
+      while (!(collecting && words_seen >= WORDS / 2 + 8)) begin
         @(posedge core_clk);
       end
       #2.2;
@@ -2698,5 +2707,46 @@ module dfb_tb;
     endcase
     steps::finish_run(test_name == "workload");
   end
+
+endmodule
+
+// ============================================================================
+// Bench top of dfb, N = 64
+// ============================================================================
+module dfb_tb;
+
+  localparam int N = 64;
+
+  wire        core_clk;
+  wire        core_rst_n;
+  wire        smp_valid;
+  wire [11:0] smp_i;
+  wire [11:0] smp_q;
+  wire [2:0]  smp_beam;
+  wire [4:0]  smp_orbit;
+  wire        smp_rxonly;
+  wire        smp_intend;
+  wire        cel_valid;
+  wire [31:0] cel_data;
+  wire [2:0]  cel_beam;
+  wire [5:0]  cel_bin;
+  wire        apb_pclk;
+  wire        apb_presetn;
+  wire        apb_psel;
+  wire        apb_penable;
+  wire        apb_pwrite;
+  wire [11:0] apb_paddr;
+  wire [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire        apb_pready;
+  wire        apb_pslverr;
+  wire        scan_en;
+  wire        test_mode;
+  wire [7:0]  scan_in;
+  wire [7:0]  scan_out;
+
+  dfb dut (.*);
+
+  dfb_tb_bench #(.N(N)) bench (.*);
 
 endmodule

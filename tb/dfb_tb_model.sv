@@ -3,17 +3,12 @@
 // ============================================================================
 package dfb_tb_model;
 
-  import dfb_pkg::N;
-  import dfb_pkg::LOG2N;
-
   localparam int     BEAMS   = 6;
   localparam longint SUM_MAX = 64'h7FFF_FFFF;
 
   localparam int CLAMP_DETECTOR = 0;
   localparam int CLAMP_SUM      = 1;
   localparam int CLAMP_CELL     = 2;
-
-  typedef longint power_t [N];
 
   // A clamp and the core cycles within which the block can make it
   typedef struct {
@@ -29,47 +24,23 @@ package dfb_tb_model;
   } window_t;
 
   // ==========================================================================
-  // Tables
+  // Quarter-wave sine table
   // ==========================================================================
   function automatic int round_half_up(real value);
     return int'($floor(value + 0.5));
   endfunction
 
   int quarter_table [65];
-  int cos_table     [N];
-  int sin_table     [N];
-  bit tables_ready;
-
-  function automatic void build_tables();
-    real pi = 3.141592653589793;
-    for (int i = 0; i <= 64; i++) begin
-      quarter_table[i] = round_half_up(32767.0 * $sin(2.0 * pi * i / 256.0));
-    end
-    for (int e = 0; e < N; e++) begin
-      cos_table[e] = round_half_up(32767.0 * $cos(2.0 * pi * e / N));
-      sin_table[e] = round_half_up(32767.0 * $sin(2.0 * pi * e / N));
-    end
-    tables_ready = 1;
-  endfunction
+  bit quarter_ready;
 
   function automatic int quarter_sine(int index);
-    return quarter_table[index];
-  endfunction
-
-  function automatic int twiddle_cos(int exponent);
-    return cos_table[exponent];
-  endfunction
-
-  function automatic int twiddle_sin(int exponent);
-    return sin_table[exponent];
-  endfunction
-
-  function automatic int bit_reverse(int index);
-    int result = 0;
-    for (int b = 0; b < LOG2N; b++) begin
-      result = (result << 1) | ((index >> b) & 1);
+    if (!quarter_ready) begin
+      for (int i = 0; i <= 64; i++) begin
+        quarter_table[i] = round_half_up(32767.0 * $sin(2.0 * 3.141592653589793 * i / 256.0));
+      end
+      quarter_ready = 1;
     end
-    return result;
+    return quarter_table[index];
   endfunction
 
   // ==========================================================================
@@ -125,87 +96,127 @@ package dfb_tb_model;
   endfunction
 
   // ==========================================================================
-  // Pulse to detected spectra
+  // Arithmetic that depends on the channel count
   // ==========================================================================
-  // Every complete frame of the pulse gives one power spectrum, indexed by
-  // channel. The coefficient memory is the one in use for the whole pulse.
-  function automatic void pulse_spectra(input int sample_i[$], input int sample_q[$],
-                                        input logic [31:0] table_word, input logic [31:0] coef[256],
-                                        input int coef_set, input int det_shift,
-                                        ref power_t spectra[$], ref bit clamped[$]);
-    int     frames = sample_i.size() / N;
-    longint mixed_i [$];
-    longint mixed_q [$];
+  virtual class dfb_tb_transform #(int N);
 
-    if (!tables_ready) begin
-      build_tables();
-    end
-    spectra.delete();
-    clamped.delete();
-    for (int n = 0; n < frames * N; n++) begin
-      longint yi;
-      longint yq;
-      mix(sample_i[n], sample_q[n], n, table_word, yi, yq);
-      mixed_i.push_back(yi);
-      mixed_q.push_back(yq);
-    end
+    localparam int LOG2N = $clog2(N);
 
-    for (int f = 0; f < frames; f++) begin
-      longint re [N];
-      longint im [N];
-      power_t power;
-      bit     clip;
+    typedef longint power_t [N];
 
-      // polyphase filter
-      for (int p = 0; p < N; p++) begin
-        longint sum_i = 0;
-        longint sum_q = 0;
-        for (int k = 0; k <= 3 && k <= f; k++) begin
-          logic [31:0] word = coef[coef_set * 2 * N + (k >> 1) * N + p];
-          longint      tap  = half(word, k & 1);
-          sum_i += tap * mixed_i[(f - k) * N + p];
-          sum_q += tap * mixed_q[(f - k) * N + p];
-        end
-        re[p] = saturate((sum_i + 16384) >>> 15, -32768, 32767);
-        im[p] = saturate((sum_q + 16384) >>> 15, -32768, 32767);
+    static int cos_table [N];
+    static int sin_table [N];
+    static bit tables_ready;
+
+    static function void build_tables();
+      real pi = 3.141592653589793;
+      for (int e = 0; e < N; e++) begin
+        cos_table[e] = round_half_up(32767.0 * $cos(2.0 * pi * e / N));
+        sin_table[e] = round_half_up(32767.0 * $sin(2.0 * pi * e / N));
+      end
+      tables_ready = 1;
+    endfunction
+
+    static function int twiddle_cos(int exponent);
+      return cos_table[exponent];
+    endfunction
+
+    static function int twiddle_sin(int exponent);
+      return sin_table[exponent];
+    endfunction
+
+    static function int bit_reverse(int index);
+      int result = 0;
+      for (int b = 0; b < LOG2N; b++) begin
+        result = (result << 1) | ((index >> b) & 1);
+      end
+      return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Pulse to detected spectra
+    // ------------------------------------------------------------------------
+    // Every complete frame of the pulse gives one power spectrum, indexed by
+    // channel. The coefficient memory is the one in use for the whole pulse.
+    static function void pulse_spectra(input int sample_i[$], input int sample_q[$],
+                                       input logic [31:0] table_word, input logic [31:0] coef[256],
+                                       input int coef_set, input int det_shift,
+                                       ref power_t spectra[$], ref bit clamped[$]);
+      int     frames = sample_i.size() / N;
+      longint mixed_i [$];
+      longint mixed_q [$];
+
+      if (!tables_ready) begin
+        build_tables();
+      end
+      spectra.delete();
+      clamped.delete();
+      for (int n = 0; n < frames * N; n++) begin
+        longint yi;
+        longint yq;
+        mix(sample_i[n], sample_q[n], n, table_word, yi, yq);
+        mixed_i.push_back(yi);
+        mixed_q.push_back(yq);
       end
 
-      // FFT, decimation in frequency
-      for (int stage = 0; stage < LOG2N; stage++) begin
-        int span   = N >> stage;
-        int middle = span / 2;
-        for (int base = 0; base < N; base += span) begin
-          for (int n = 0; n < middle; n++) begin
-            longint top_re  = (re[base + n] + re[base + n + middle]) >>> 1;
-            longint top_im  = (im[base + n] + im[base + n + middle]) >>> 1;
-            longint diff_re = (re[base + n] - re[base + n + middle]) >>> 1;
-            longint diff_im = (im[base + n] - im[base + n + middle]) >>> 1;
-            re[base + n] = top_re;
-            im[base + n] = top_im;
-            if (n == 0) begin
-              re[base + n + middle] = diff_re;
-              im[base + n + middle] = diff_im;
-            end else begin
-              longint c = twiddle_cos(n << stage);
-              longint s = twiddle_sin(n << stage);
-              re[base + n + middle] = wrap((diff_re * c + diff_im * s + 16384) >>> 15, 18);
-              im[base + n + middle] = wrap((diff_im * c - diff_re * s + 16384) >>> 15, 18);
+      for (int f = 0; f < frames; f++) begin
+        longint re [N];
+        longint im [N];
+        power_t power;
+        bit     clip;
+
+        // polyphase filter
+        for (int p = 0; p < N; p++) begin
+          longint sum_i = 0;
+          longint sum_q = 0;
+          for (int k = 0; k <= 3 && k <= f; k++) begin
+            logic [31:0] word = coef[coef_set * 2 * N + (k >> 1) * N + p];
+            longint      tap  = half(word, k & 1);
+            sum_i += tap * mixed_i[(f - k) * N + p];
+            sum_q += tap * mixed_q[(f - k) * N + p];
+          end
+          re[p] = saturate((sum_i + 16384) >>> 15, -32768, 32767);
+          im[p] = saturate((sum_q + 16384) >>> 15, -32768, 32767);
+        end
+
+        // FFT, decimation in frequency
+        for (int stage = 0; stage < LOG2N; stage++) begin
+          int span   = N >> stage;
+          int middle = span / 2;
+          for (int base = 0; base < N; base += span) begin
+            for (int n = 0; n < middle; n++) begin
+              longint top_re  = (re[base + n] + re[base + n + middle]) >>> 1;
+              longint top_im  = (im[base + n] + im[base + n + middle]) >>> 1;
+              longint diff_re = (re[base + n] - re[base + n + middle]) >>> 1;
+              longint diff_im = (im[base + n] - im[base + n + middle]) >>> 1;
+              re[base + n] = top_re;
+              im[base + n] = top_im;
+              if (n == 0) begin
+                re[base + n + middle] = diff_re;
+                im[base + n + middle] = diff_im;
+              end else begin
+                longint c = twiddle_cos(n << stage);
+                longint s = twiddle_sin(n << stage);
+                re[base + n + middle] = wrap((diff_re * c + diff_im * s + 16384) >>> 15, 18);
+                im[base + n + middle] = wrap((diff_im * c - diff_re * s + 16384) >>> 15, 18);
+              end
             end
           end
         end
-      end
 
-      // detector
-      clip = 0;
-      for (int j = 0; j < N; j++) begin
-        longint square = (re[j] * re[j] + im[j] * im[j]) >> det_shift;
-        power[bit_reverse(j)] = square > SUM_MAX ? SUM_MAX : square;
-        clip |= square > SUM_MAX;
+        // detector
+        clip = 0;
+        for (int j = 0; j < N; j++) begin
+          longint square = (re[j] * re[j] + im[j] * im[j]) >> det_shift;
+          power[bit_reverse(j)] = square > SUM_MAX ? SUM_MAX : square;
+          clip |= square > SUM_MAX;
+        end
+        spectra.push_back(power);
+        clamped.push_back(clip);
       end
-      spectra.push_back(power);
-      clamped.push_back(clip);
-    end
-  endfunction
+    endfunction
+
+  endclass
 
   // ==========================================================================
   // Readout word
@@ -226,7 +237,7 @@ package dfb_tb_model;
   // A world is one consistent history of the block. The testbench keeps
   // more than one only while a register write may or may not have reached a
   // pulse, and drops those that the next readout contradicts.
-  class dfb_tb_world;
+  class dfb_tb_world #(int N);
     longint sum     [2][2][8][N];
     bit     touched [2][2][8];
     bit     pair;
@@ -255,13 +266,13 @@ package dfb_tb_model;
       end
     endfunction
 
-    function dfb_tb_world copy(int identity);
-      dfb_tb_world twin = new this;
+    function dfb_tb_world #(N) copy(int identity);
+      dfb_tb_world #(N) twin = new this;
       twin.lineage.push_back(identity);
       return twin;
     endfunction
 
-    function bit accumulate(int kind, int beam, power_t power);
+    function bit accumulate(int kind, int beam, dfb_tb_transform #(N)::power_t power);
       bit clip = 0;
       for (int k = 0; k < N; k++) begin
         if (!touched[pair][kind][beam]) begin
@@ -353,7 +364,7 @@ package dfb_tb_model;
   // ==========================================================================
   // One candidate per world alive at the flag. Beam order is cut-through
   // (the newest spectrum's beam first) or ascending, as the flag allows.
-  class dfb_tb_candidate;
+  class dfb_tb_candidate #(int N);
     int     world;
     longint echo  [BEAMS][N];
     longint noise [BEAMS][N];
@@ -368,11 +379,11 @@ package dfb_tb_model;
     endfunction
   endclass
 
-  class dfb_tb_readout;
-    int              flag_cycle;
-    bit              legal;
-    string           label;
-    dfb_tb_candidate candidates [$];
+  class dfb_tb_readout #(int N);
+    int                    flag_cycle;
+    bit                    legal;
+    string                 label;
+    dfb_tb_candidate #(N)  candidates [$];
   endclass
 
   // ==========================================================================
