@@ -40,9 +40,12 @@ whatever that offset is. Every cell word must then match cells.hex in
 order, with nothing else on the east link. No decision in these cases sits
 near a timing boundary of the model (dfb_model.Timing), so any RTL within
 the specified latencies produces exactly this list. The cycles to run cover
-the 96-cycle bound after the last flag plus the readout. The n64_errors case
-breaks the input rules on purpose (short gap, beams 6 and 7, a partial
-flagged pulse and two flags closer than 8N).
+the 96-cycle bound after the last flag plus the readout. The errors cases
+break the input rules on purpose (short gap, beams 6 and 7, a partial
+flagged pulse and two flags closer than 8N). At N = 32 the beams case keeps
+beams 4 and 5 apart from beams 0 and 1 in a 256-word bank, and the set 1 case
+reads COEF words 64 to 127 (APB 0x900 to 0x9FC) while words 128 to 191 hold
+another filter.
 
 Run without arguments to write the files, or with --check to compare them
 with the files in place (exit status 1 on any difference).
@@ -169,13 +172,17 @@ def error_case(n, seed):
                         noise_scale=[0x0100, 0x0100, 0x0100, 0x0180, 0x0100, 0x0100])
     line = Timeline(n, seed)
 
-    # saturation of beam 1 channel 7, partial flagged pulse
-    line.pulse(1, 16, orbit=4, scatterers=1, amplitude=1900.0, noise=20.0, channels=[7])
+    # Saturation of beam 1 channel 7, partial flagged pulse. At N = 32 the bin
+    # takes 40 frames to reach the clamp.
+    line.pulse(1, 16 if n == 64 else 40, orbit=4, scatterers=1, amplitude=1900.0, noise=20.0,
+               channels=[7])
     line.pulse(0, 4, orbit=11)
     line.pulse(0, 4, orbit=11, rxonly=1, gap=n)
     line.pulse(2, 3, orbit=5)
     line.pulse(6, 2, orbit=5)
-    line.pulse(4, 3, orbit=21, extra=n - 4, intend=True)
+    # At N = 64 the remainder leaves a sure waiting readout. No remainder does
+    # that at N = 32, where 7 gives a sure cut-through instead.
+    line.pulse(4, 3, orbit=21, extra=n - 4 if n == 64 else 7, intend=True)
 
     # flag on a dropped beam 7 pulse
     line.pulse(3, 4, orbit=0)
@@ -188,10 +195,52 @@ def error_case(n, seed):
     return config, line.samples
 
 
+def beams_case(n, seed):
+    """Beams 0, 4 and 5 alone, in one integration of each pair."""
+    config = dfb.Config(table=tracking_table(), coef=coefficient_memory(n), ctrl=0x21,
+                        noise_scale=[0x0100, 0x0100, 0x0100, 0x0100, 0x0180, 0x00C0])
+    line = Timeline(n, seed)
+
+    # beam 0 is written first, so a bank that folds beam 4 onto beam 0 loses it
+    line.pulse(0, 4, orbit=6)
+    line.pulse(0, 3, orbit=6, rxonly=1)
+    line.pulse(4, 4, orbit=14)
+    line.pulse(4, 3, orbit=14, rxonly=1)
+    line.pulse(5, 5, orbit=22)
+    line.pulse(5, 3, orbit=22, rxonly=1)
+    line.pulse(0, 4, orbit=6)
+    line.pulse(4, 4, orbit=14, intend=True)
+
+    # other pair, beams in the opposite order
+    for beam in (5, 4, 0):
+        line.pulse(beam, 4, orbit=(9 * beam + 2) % 32)
+        line.pulse(beam, 3, orbit=(9 * beam + 2) % 32, rxonly=1)
+    line.pulse(0, 4, orbit=2, intend=True)
+    return config, line.samples
+
+
+def set_one_case(n, seed):
+    """Coefficient set 1 in use, with a third filter in the words after it."""
+    coef = coefficient_memory(n)
+    coef[4 * n:6 * n] = dfb.pack_prototype(dfb.windowed_sinc(n, "hann", width=1.6), n)
+    config = dfb.Config(table=tracking_table(), coef=coef, ctrl=0x23,
+                        noise_scale=[0x0100, 0x0140, 0x0100, 0x00C0, 0x0100, 0x0100])
+    line = Timeline(n, seed)
+    for integration in range(2):
+        for beam in range(6):
+            line.pulse(beam, 4, orbit=(5 * beam + 11 * integration) % 32)
+            line.pulse(beam, 3, orbit=(5 * beam + 11 * integration) % 32, rxonly=1)
+        line.pulse(2 + integration, 4, orbit=19, intend=True)
+    return config, line.samples
+
+
 CASES = {
     "n64_basic": (64, basic_case, 101),
     "n64_errors": (64, error_case, 202),
     "n32_basic": (32, basic_case, 303),
+    "n32_errors": (32, error_case, 404),
+    "n32_beams": (32, beams_case, 505),
+    "n32_set1": (32, set_one_case, 606),
 }
 
 

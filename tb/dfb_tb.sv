@@ -1320,7 +1320,7 @@ module dfb_tb_bench #(
     endtask
 
     static task test_cases();
-      string names [$] = '{"n64_basic", "n64_errors", "n32_basic"};
+      string names [$] = '{"n64_basic", "n64_errors", "n32_basic", "n32_errors", "n32_beams", "n32_set1"};
       int    ran = 0;
       start_block();
       foreach (names[c]) begin
