@@ -2453,6 +2453,17 @@ module dfb_tb_bench #(
       drain();
       expect_clamps("readout without a clamped word", 0, 0, 0);
       check_saturated(0, "readout without a clamped word");
+
+      // A noise sum held at 2^31 - 1 and a scale of 0x8001 put the scaled
+      // term just above 2^38, so the word clamps only if bit 38 of the term
+      // reaches the subtraction. Without it the word would read -8,388,479.
+      apb_write(NOISE_SCALE + 12'(5 << 2), 32'h8001);
+      mark_clamps();
+      send_pulse(10 * N, 5, CLAMP_ORBIT, 1, 3 * N, 1, LEVEL);
+      drain();
+      expect_clamps("noise sum at its limit", 0, 1, 1);
+      check_saturated(1, "noise sum at its limit");
+      apb_write(STATUS, STATUS_SATURATED);
       check_counters();
     endtask
   endclass
