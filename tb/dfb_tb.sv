@@ -1497,6 +1497,21 @@ module dfb_tb_bench #(
         send_pulse(2 * N, 5, 3, 0, N, 1);
       end
       drain();
+
+      // Table entry written in each cycle around the lookup. The sweep above
+      // steps by two cycles, which at N = 32 never puts a write in the cycle
+      // that looks up its entry.
+      for (int k = 0; k < 8; k++) begin
+        int          beam  = k % BEAMS;
+        int          orbit = orbit_of(k + 1);
+        logic [31:0] word  = table_entry(beam, orbit) ^ (32'h0010_0000 * (k + 1));
+        fork
+          send_pulse(10 * N, beam, orbit, 0, N, 1);
+          write_at_start(-10 + k, table_address(beam, orbit), word);
+        join
+        apb_check_mirror(table_address(beam, orbit));
+      end
+      drain();
       check_counters();
     endtask
 
