@@ -4,8 +4,10 @@
 
 # outline
 # The core is sized from the synthesized netlist of the derivative's RTL
-# freeze for 46% utilization, counted as for dfb.
-set core_area       4800000
+# freeze for 46% utilization, counted as for dfb: 346,036 um2 of cells
+# with their scan twins and 8% growth, 1,716,413 um2 of macros and the
+# taps.
+set core_area       4648500
 
 # design names
 set instance_prefix "u_dfb."
