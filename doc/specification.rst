@@ -38,7 +38,9 @@ The channel count N is the main sizing parameter. It is planned at 64, and
 every figure in this document is given for N = 64 unless N = 32 is named. The
 first synthesis decides between 32 and 64, whichever comes nearer the
 estimate of 37,000 cells, and its run record in ``runs/`` states the cell
-counts. N is set in ``rtl/dfb_pkg.sv`` only, and PARAMS reads it back.
+counts. N is a parameter of the module ``dfb`` (64 by default) that it
+passes to every unit, and PARAMS reads it back. The derivative ``dfb32`` of
+section 17 sets it to 32.
 
 The block is implemented flat, as one level named ``dfb``, in sky130 with the
 sky130_fd_sc_hd cells and nine sky130 SRAM macros. About 37,000 cells and nine
@@ -458,8 +460,8 @@ it comes with an accumulator clamp unless that sum is exactly 0.
 5.5 Accumulator
 ---------------
 
-Each bank is addressed by {beam[2:0], bin[5:0]}, where bin is the channel k.
-With N = 32, bin[5] is 0. Pair 0 is ``u_sig0`` with ``u_noise0`` and pair 1 is
+Each bank is addressed by {beam[2:0], bin[LOG2N - 1:0]}, where bin is the
+channel k, so the address has 9 bits at N = 64 and 8 bits at N = 32. Pair 0 is ``u_sig0`` with ``u_noise0`` and pair 1 is
 ``u_sig1`` with ``u_noise1``. An echo spectrum goes to the signal bank and a
 receive-only spectrum to the noise bank of the pair in its tag. The new word
 is P on the first spectrum of that beam in that bank in the integration, and
@@ -1353,3 +1355,187 @@ model's self-tests run every recipe.
 A STATUS write of 0x20 after the readout clears the bit, and a write of 0 or
 of bits 0 to 4 alone leaves it set. Recipe R in the integration after a
 cleared recipe A sets the bit again.
+
+17 Derivative dfb32
+===================
+
+17.1 Configuration
+------------------
+
+``dfb32`` is a second block from the same RTL at N = 32, the lower end of
+the accepted channel count. Its top module and GDS top cell are ``dfb32``,
+so it can stand in one library beside ``dfb``. The top instantiates ``dfb``
+with N = 32 as ``u_dfb``, so every instance and register name of section 4
+carries the prefix ``u_dfb.`` in its netlist. Its ports, clocks, resets,
+modes, port budgets, corners, margins and pin sides are those of ``dfb``,
+and every rule of sections 2 to 13 holds with N = 32. ``cel_bin[5]`` is
+always low and PARAMS reads 32. No flight revision and no 90 MHz grade of
+the derivative are planned, so the engineering figures of section 13 apply:
+hold uncertainty 40 ps, 1.5 ns maximum transition, 0.5 ns at every SRAM
+input and 3% static drop at 5 mW per SRAM.
+
+17.2 Memories
+-------------
+
+All nine macros of the derivative are 256x32 parts under the instance names
+of section 8.1. Their use at N = 32 is given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Instance
+     - Macro
+     - Words in use at N = 32
+   * - ``u_table``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 0 to 255, one per {beam, orbit}, as for N = 64
+   * - ``u_hist0..2``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 0 to 127, four pages of 32
+   * - ``u_coef``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - set 0 at 0 to 63, set 1 at 64 to 127
+   * - ``u_sig0``, ``u_sig1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 0 to 191, address {beam[2:0], bin[4:0]}
+   * - ``u_noise0``, ``u_noise1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 0 to 191, address {beam[2:0], bin[4:0]}
+
+The accumulator banks are addressed by {beam[2:0], bin[LOG2N - 1:0]},
+3 + LOG2N bits, which is 9 bits at N = 64 and 8 bits at N = 32. A bin
+padded to 6 bits would put beams 4 and 5 on words 256 and up, which a
+256-word part reads as beams 0 and 1. The bank part is chosen by N. Each
+bank, its macro and its read capture register are written out in a generate
+block named as the instance, because the synthesized names of a wrapper
+inside a generate block would gain a level, and revision A1 of ``dfb`` is
+matched register by register against the RTL.
+
+Coefficient set s takes words s x 2N to s x 2N + 2N - 1, so set 1 of the
+derivative is at APB 0x900 to 0x9FC. A COEF access at 0xA00 to 0xBFC reaches
+words that the filter never reads at N = 32.
+
+17.3 Figures
+------------
+
+The derivative's throughput and latency follow from sections 7 and 8 with
+N = 32, as the next table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - N = 32
+     - Bound
+   * - Spectrum interval
+     - 32 clocks
+     - one per N clocks
+   * - Flag spacing
+     - 256 clocks
+     - 8N
+   * - Readout of one integration
+     - 192 words
+     - 6N
+   * - Flag to first cell word, budget (section 7.2)
+     - 49 clocks
+     - 96 clocks
+   * - Flag to first cell word, RTL worst case (N + 16)
+     - 48 clocks
+     - 96 clocks
+   * - Readout busy, worst case (49 + 6N - 1)
+     - 240 clocks
+     - 256 clocks
+
+17.4 Outline
+------------
+
+The outline was fixed from the first synthesis of the derivative's RTL
+(31,267 cells, run 027) at 46% utilization, counted as for ``dfb`` (cells,
+taps and macros over the core area), and a west-to-east length of 1.6 times
+the height. The areas are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 28 20
+
+   * - Content
+     - Arithmetic
+     - Area
+   * - Nine 256x32 macros, 479.78 x 397.5 um each
+     - 9 x 0.190713 mm2
+     - 1.716 mm2
+   * - Standard cells, flops counted as their scan twins
+     - synthesized, 31,267 cells
+     - 0.346 mm2
+   * - Growth for clock tree and repair
+     - 8% of the cells
+     - 0.028 mm2
+   * - Tap cells
+     - 1.64% of the rows outside the macros
+     - 0.049 mm2
+
+With taps taking 0.46 / 28 = 1.64% of every row, the core is
+(0.374 + 1.716 x (1 - 0.0164)) / (0.46 - 0.0164) = 4.6485 mm2. At an aspect of
+1.6 with the margins of section 11.1, the core is 2,721.36 x 1,708.16 um
+(628 rows) in a die of 2,767.87 x 1,729.92 um, 4.788 mm2. The locked goal
+bars a die above 5.05 mm2, the outline that the contents of ``dfb`` would
+give with these macros, and the floorplan check holds the utilization to
+46% within two points.
+
+17.5 Macro Rows
+---------------
+
+The rows follow section 11.2. Five filter macros in one row would need
+5 x 479.78 + 6 x 60 = 2,759 um, more than the 2,721 um core, so each row
+holds two filter macros and two accumulator banks and the table is stacked
+outboard of the north-west filter macro. A row with its channels is
+4 x 479.78 + 5 x 60 = 2,219 um, which leaves 2,721 - 4 x 479.78 - 2 x 60 =
+682 um for the middle channel. The vertical stack of the placed design
+(run 027) is given in the next table. Macro edges are snapped to the grid of
+section 11.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - West column
+     - Accumulator part
+   * - North edge channel
+     - 62.24 um
+     - 62.24 um
+   * - ``u_table`` and channel below it
+     - 397.5 + 64.8 um
+     -
+   * - North row macro
+     - 397.5 um
+     - 397.5 um
+   * - Spine
+     - 327.0 um
+     - 789.3 um
+   * - South row macro
+     - 397.5 um
+     - 397.5 um
+   * - South edge channel
+     - 61.62 um
+     - 61.62 um
+
+The west column keeps 327 um of spine beside the table's stack, against
+510 um in ``dfb``. It holds the sample input registers in their 40 um strip
+along the west edge and the first stages of the mixer, while the filter's
+multipliers sit east of the column in the 789 um between the rows. The rows
+of the west column outside the macros are 247,403 um2, and the placed design
+puts 38,010 um2 of cells there, 15.4% (``dfb``: 12.5%), so the column holds
+its logic without moving the table or growing the outline.
+
+17.6 Clock Tree, Scan and Spares
+--------------------------------
+
+The core clock tree's sink clusters span 160 um instead of the 80 um of
+``dfb``, so that a register-bank clock gate drives two leaves over about
+75 um instead of a deeper branch (integration notes, section 4). The eight
+scan chains follow section 10, with chains 0 to 6 at 826 or 827 flops and
+chain 7 at 86 APB flops. The spare cells follow section 11.5 at the
+derivative's flop count: 564 spares in 33 clusters.
