@@ -495,8 +495,9 @@ clean-handoff:
 # change on it and its mask comparison, then the whole sign-off of A1 and
 # the project's own checks on its netlist and layout, the 90 MHz grade on
 # the same layout, then the flight revision by ECO on A1, its sign-off and
-# its checks. The hand-off of every level comes last, because it takes its
-# results from their sign-off runs.
+# its checks, then the derivative dfb32 from its RTL to GDS, its sign-off
+# and its checks. The hand-off of every level comes last, because it takes
+# its results from their sign-off runs.
 #
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs.
 SIGNOFF_FLAGS ?=
@@ -527,6 +528,11 @@ signoff: $(DFB_GDS) $(DFB_LAYOUT).def $(DFB_LAYOUT).odb $(DFB_NETLIST) $(SYNTH_D
 	$(MAKE) check-sram-slew-flight
 	$(MAKE) port-report PORT_DIR=build/ports/dfb-flight PORT_LAYOUT=$(ECO_DIR)/flight.def \
 	  PORT_PARASITICS=build/signoff/dfb-flight/parasitics PORT_SDC=constraints/flight_func.sdc
+	$(MAKE) LEVEL=dfb32 gds image
+	signoff run signoff/dfb32.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb32
+	$(MAKE) LEVEL=dfb32 check-floorplan
+	$(MAKE) LEVEL=dfb32 equiv
+	$(MAKE) LEVEL=dfb32 equiv EQUIV_NETLIST=build/dfb32/flow/final.v
 	$(MAKE) handoff
 
 # The routed database of A1, which the flight ECO and the hand-off read

@@ -67,6 +67,15 @@ step eco-check-bad make eco-metal-check-fails
 step eco-masks    make eco-metal-masks
 step eco-equiv    make equiv EQUIV_NETLIST=build/eco_metal/dfb.v
 
+# derivative dfb32: its bench with coverage and mutants, its flow through
+# placement with equivalence, early sign-off and the floorplan check
+step bench32      signoff_step signoff/dfb32.toml build/signoff/ci-32 --only lock,design,bench,coverage,mutants
+step place32      make place LEVEL=dfb32
+step equiv32      make equiv LEVEL=dfb32
+step early32      signoff_step signoff/dfb32.toml build/signoff/ci-32-early --early build/dfb32/flow/7_detail.def
+step floorplan32  make check-floorplan LEVEL=dfb32
+step floorplan32-bad make check-floorplan-fails LEVEL=dfb32
+
 echo
 if [ -n "$failures" ]; then
   echo "failed:$failures"
