@@ -672,7 +672,8 @@ The worst honoured flag of the RTL therefore takes 80 clocks, 16 clocks
 within the bound. A random run meets the same case at a remainder of 17, a
 145-sample pulse that follows an idle readout, in 79 clocks
 (``+test=random +seed=3``). For N = 32 the RTL's worst case is N + 16 = 48
-clocks by the same arithmetic, which has not been simulated.
+clocks by the same arithmetic, and the derivative's ``+test=flags`` run
+gives exactly 48.
 
 7.3 Flag Spacing
 ----------------
