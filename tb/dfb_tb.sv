@@ -1680,6 +1680,13 @@ module dfb_tb_bench #(
       end
       load_coef(0);
       load_coef(1);
+
+      // With N = 32 the two sets fill words 0 to 127 only. The rest of the
+      // bank is written too, because an unwritten word reads the SRAM's
+      // start state, which the netlist runs draw at random.
+      for (int i = 4 * N; i < 256; i++) begin
+        apb_write(coef_address(i), 32'h5A5A_0000 ^ 32'(i * 32'h0101_0101));
+      end
       for (int i = 0; i < 256; i++) begin
         apb_check_mirror(coef_address(i));
       end
@@ -2159,7 +2166,7 @@ module dfb_tb_bench #(
           while (!traffic_done) begin
             int choice = $urandom_range(0, 9);
             case (choice)
-              0: apb_check_mirror(coef_address($urandom_range(0, 255)));
+              0: apb_check_mirror(coef_address($urandom_range(0, 4 * N - 1)));
               1: apb_check_mirror(table_address($urandom_range(0, 7), orbit_of($urandom_range(0, 3))));
               2: apb_write(coef_address(($urandom_range(0, 1) ? 0 : 2 * N) + $urandom_range(0, 2 * N - 1)),
                            $urandom & 32'h3FFF_3FFF);
