@@ -51,3 +51,20 @@ dfb-flight,setup_slack_ns,3.5307
 dfb-flight,synth_cells,36805
 dfb-flight,timed_endpoints,47398
 dfb-flight,wire_length_um,2.04376e+06
+dfb32,bench_channels,32
+dfb32,bench_intend_latency_clocks,29
+dfb32,bench_spectrum_clocks,32
+dfb32,cell_area_um2,398883
+dfb32,clocks_per_spectrum_channel,1
+dfb32,core_area_um2,4.64852e+06
+dfb32,die_area_um2,4.78819e+06
+dfb32,excepted_endpoints,2610
+dfb32,exceptions,9
+dfb32,hold_slack_ns,0.130079
+dfb32,max_delays_ns,11.1
+dfb32,period_ns,13.333
+dfb32,power_mw,102.573
+dfb32,setup_slack_ns,3.04256
+dfb32,synth_cells,31258
+dfb32,timed_endpoints,37725
+dfb32,wire_length_um,1.7372e+06
