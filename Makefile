@@ -593,6 +593,7 @@ doc/layout.png: $(ECO_METAL_DIR)/dfb.png
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_OUT     := $(HANDOFF_DIR)/$(LEVEL)
 CLOCK_USED    := $($(LEVEL)_USED)
+CLOCK_BAD     := $(FLOW_DIR)/clocks_bad
 
 # insertion delay, skew and worst clock-pin slew of both trees at each
 # corner, one session each, on the level's hand-off database and view
@@ -610,21 +611,21 @@ clock-report: $(CLOCK_OUT)/$(DESIGN).odb $(CLOCK_USED) $(foreach corner,$(CLOCK_
 # layout with the change's list, whose used spare flop no tree reaches.
 clock-report-fails:
 	@echo "clock-report-fails: level $(LEVEL)"
-	@mkdir -p $(CLOCK_OUT)/bad
-	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_REPORT=$(CLOCK_OUT)/bad/clocks_ss_000C_0v00.rpt \
+	@mkdir -p $(CLOCK_BAD)
+	! CLOCK_CORNER=ss_000C_0v00 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_REPORT=$(CLOCK_BAD)/clocks_ss_000C_0v00.rpt \
 	  $(PNR_RUN) scripts/report_clocks.tcl
 	awk '/^NETS /{ nets = 1 } /^END NETS/{ nets = 0 } \
 	  nets && !moved && index($$0, "( spare_c00_dff_0 CLK )") { sub(/\( spare_c00_dff_0 CLK \) ?/, ""); moved = 1 } \
 	  nets && !joined && match($$0, /\( [^ ]+ CLK \)/) && substr($$0, RSTART + 2, 6) != "spare_" { \
 	    $$0 = substr($$0, 1, RSTART + RLENGTH - 1) " ( spare_c00_dff_0 CLK )" substr($$0, RSTART + RLENGTH); joined = 1 } \
-	  { print } END { if (!moved || !joined) exit 1 }' $($(LEVEL)_LAYOUT).def > $(CLOCK_OUT)/bad/spare_clock.def
-	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(CLOCK_OUT)/bad/spare_clock.def \
-	  CLOCK_REPORT=$(CLOCK_OUT)/bad/clocks_spare_clock.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
-	  > $(CLOCK_OUT)/bad/spare_clock.log 2>&1
-	grep 'reaches free spare pin spare_c00_dff_0/CLK' $(CLOCK_OUT)/bad/spare_clock.log
+	  { print } END { if (!moved || !joined) exit 1 }' $($(LEVEL)_LAYOUT).def > $(CLOCK_BAD)/spare_clock.def
+	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(CLOCK_BAD)/spare_clock.def \
+	  CLOCK_REPORT=$(CLOCK_BAD)/clocks_spare_clock.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
+	  > $(CLOCK_BAD)/spare_clock.log 2>&1
+	grep 'reaches free spare pin spare_c00_dff_0/CLK' $(CLOCK_BAD)/spare_clock.log
 ifneq ($(CLOCK_USED),)
 	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(ECO_METAL_DIR)/base.def \
-	  CLOCK_REPORT=$(CLOCK_OUT)/bad/clocks_base_listed.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
+	  CLOCK_REPORT=$(CLOCK_BAD)/clocks_base_listed.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
 	  > $(HANDOFF_DIR)/clocks_base_listed.log 2>&1
 	grep 'no tree reaches spare_c.* of a used spare flop' $(HANDOFF_DIR)/clocks_base_listed.log
 endif
