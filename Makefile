@@ -570,6 +570,12 @@ signoff: $(DFB_GDS) $(DFB_LAYOUT).def $(DFB_LAYOUT).odb $(DFB_NETLIST) $(SYNTH_D
 	$(MAKE) LEVEL=dfb32 check-floorplan
 	$(MAKE) LEVEL=dfb32 equiv
 	$(MAKE) LEVEL=dfb32 equiv EQUIV_NETLIST=build/dfb32/flow/final.v
+	$(MAKE) LEVEL=dfb32 scan-sim SCAN_NETLIST=build/dfb32/flow/final.v
+	$(MAKE) LEVEL=dfb32 xcheck XSIM_NETLIST=build/dfb32/flow/final.v
+	$(MAKE) LEVEL=dfb32 spare-report spare-image
+	$(MAKE) LEVEL=dfb32 clock-report
+	$(MAKE) LEVEL=dfb32 port-report
+	$(MAKE) LEVEL=dfb32 check-sram-slew
 	$(MAKE) handoff
 
 # The routed database of A1, which the flight ECO and the hand-off read
