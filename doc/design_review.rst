@@ -497,6 +497,71 @@ them without a change of layout.
        count is 36,805.
      - sign-off ``size`` check, runs 025 and 026
 
+2.6 Derivative dfb32 Review
+---------------------------
+
+The plan of the derivative ``dfb32`` (specification, section 17) and its
+limits were reviewed before its RTL was changed, with the requirements, the
+rest of the plan and the released specification. The cases are listed in
+the next table, with the fix now in the plan and the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The banks were addressed by {beam, bin padded to 6 bits}, so at
+       N = 32 beam 4 bin 3 is address 259, which a 256-word part reads as
+       word 3 of beam 0. An integration with echo on beam 0 and then
+       beam 4 overwrites beam 0's sums.
+     - serious
+     - The banks are addressed by {beam[2:0], bin[LOG2N - 1:0]}, unchanged
+       at N = 64, and the bank part is chosen by N.
+     - testbench vectors ``n32_beams`` (beams 0, 4 and 5 in each pair, every
+       cell checked against the model), model self-tests, run 027
+   * - M2
+     - N was a package constant that every unit and the testbench read, so
+       a ``dfb32`` that wraps ``dfb`` would elaborate at N = 64.
+     - serious
+     - ``dfb`` takes N as a parameter (default 64) and passes it to every
+       unit, ``dfb32`` sets 32, and the package holds no N. At N = 64 the
+       netlist is the same byte for byte and keeps its register names.
+     - ``make equiv`` on A1's netlist EQUIVALENT, PARAMS read as 32 by the
+       derivative's testbench, run 027
+   * - M3
+     - Five filter macros with their channels need 2,759 um, more than the
+       derivative's core of about 2,740 um.
+     - serious
+     - Two filter and two accumulator macros in each row, the table
+       outboard of the north-west filter macro. The stack leaves 327 um
+       of spine in the west column, where cells fill 15.4% of the rows.
+     - ``make check-floorplan LEVEL=dfb32`` (channel widths, west column),
+       in CI, run 027
+   * - M4
+     - The locked ``cells`` of the derivative was described as the size
+       check's ceiling, while the check allows 1.5 times the planned
+       figure. The README made the same error for ``dfb``.
+     - minor
+     - 62,000 is the planned figure, twice the estimate, as 74,000 is for
+       ``dfb``. The README states the check as it is.
+     - sign-off ``size`` check, runs 026 and 027
+   * - M5
+     - The plan put coefficient set 1 at words 128 to 191, while the
+       specification places set s at words s x 2N onward (64 to 127 at
+       N = 32), so a driver written from the plan loads words that the
+       filter never reads.
+     - minor
+     - The plan follows the specification, with set 1 at APB 0x900 to
+       0x9FC at N = 32 (specification, section 17.2).
+     - testbench vectors ``n32_set1`` (CTRL.coef_set = 1, another filter in
+       the words after the set), model self-tests, run 027
+
 3 Notes
 =======
 
