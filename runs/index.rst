@@ -53,8 +53,7 @@ tree and the equivalence points without a sign-off run. Runs 023 to 025
 give revision A1, the base with the metal-only change, whose layout has no
 global route of its own. Run 026 reads the reports of run 025 again,
 corrects documents and adds their rendering check. Run 027 is the
-derivative ``dfb32``, whose figures are its own level's, with cell area by
-sign-off's count (taps included). Cell area is the standard-cell area in
+derivative ``dfb32``, whose figures are its own level's. Cell area is the standard-cell area in
 um2, without macros. Run 002
 counts taps and runs 001, 004, 005 and 007 to 010 do not. Runs 009 and
 010 give the engineering revision, and their flight figures are in their
