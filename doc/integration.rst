@@ -17,7 +17,9 @@ east edge, and APB, clocks, resets and scan are on the north edge. The
 engineering revision is A1, which is the base layout A0 of release 1.2 with
 STATUS.saturated added in metal only (section 10). Layout A1 serves two
 speed grades, 75 MHz (``dfb``) and 90 MHz (``dfb-90``), and the flight
-revision (``dfb-flight``) is an ECO of it at 75 MHz.
+revision (``dfb-flight``) is an ECO of it at 75 MHz. The derivative
+``dfb32``, the same RTL at 32 channels with a layout of its own, is
+described in section 11.
 
 The block holds filler cells but no metal fill, and its metal density was
 not checked. The kit's density rules apply to windows of the finished die,
@@ -27,8 +29,9 @@ so the chip's fill step must cover the block's area too.
 =======
 
 ``make handoff`` writes one folder for each level, ``build/handoff/dfb/``
-for the engineering revision, ``build/handoff/dfb-90/`` for the 90 MHz grade
-and ``build/handoff/dfb-flight/`` for the flight revision. The folders of
+for the engineering revision, ``build/handoff/dfb-90/`` for the 90 MHz grade,
+``build/handoff/dfb-flight/`` for the flight revision and
+``build/handoff/dfb32/`` for the derivative. The folders of
 ``dfb`` and ``dfb-flight`` hold the files listed below under the same names.
 Each timing view is written in a session that has only its own corner's
 libraries loaded, from the level's mission constraints without driving
@@ -558,3 +561,45 @@ Output slew at ss                  94.3 ps         106.4 ps
 Late arrival at ss                 4.713 ns        4.726 ns
 Late arrival at ff                 1.739 ns        1.744 ns
 =================================  ==============  ==============
+
+11 Derivative dfb32
+===================
+
+``dfb32`` is a second hard macro from the same RTL at N = 32 (specification,
+section 17). It measures 2,767.87 um by 1,729.92 um and carries nine
+256x32 SRAM macros. Its pins have the names, sides, layers and budgets of
+``dfb``, its supply is on met5 as in ``dfb``, and its GDS top cell is
+``dfb32``, so both blocks can stand in one library. ``make handoff`` writes
+its views to ``build/handoff/dfb32/`` under the names of section 2 with
+``dfb32`` in place of ``dfb``. The level has no metal-only change, no spare
+in use and no flight revision. Where the derivative differs at its pins
+and registers is listed in the next table.
+
+==============================  ==========================  ==========================
+Item                            ``dfb``                     ``dfb32``
+==============================  ==========================  ==========================
+PARAMS                          64                          32
+Spectrum interval               64 clocks                   32 clocks
+Readout of one integration      384 words                   192 words
+``cel_bin``                     0 to 63                     0 to 31, bit 5 low
+Flag spacing                    512 clocks                  256 clocks
+Coefficient set 1 (APB)         0xA00 to 0xBFC              0x900 to 0x9FC
+Front-end gap between pulses    128 clocks                  64 clocks
+Netlist names                   ``u_regs.*`` and so on      ``u_dfb.u_regs.*``
+==============================  ==========================  ==========================
+
+The core clock tree of ``dfb32`` clusters its sinks over 160 um, where
+``dfb`` uses 80 um (section 4). Its insertion and spread at each corner are
+given in the next table (``make clock-report LEVEL=dfb32``, run 027).
+
+============  ==================  ==================  ==================
+Corner        Mean arrival        Spread              Clock-pin slew
+============  ==================  ==================  ==================
+ss_100C_1v60  4.166 ns            0.340 ns            145.6 ps
+tt_025C_1v80  2.319 ns            0.205 ns            88.4 ps
+ff_n40C_1v95  1.549 ns            0.143 ns            64.8 ps
+============  ==================  ==================  ==================
+
+The spread at ss is 0.340 ns against 0.47 ns in ``dfb``. The port budgets
+count from the mean arrival, as in section 5. The eight chains are 826 or
+827 flops on chains 0 to 6 and 86 APB flops on chain 7.
