@@ -727,3 +727,48 @@ After a dropped or partial flagged pulse the readout waits until the
 accumulator holds no spectrum of the finished pair, or cuts through the last
 complete spectrum still in flight, and the 96-clock bound holds in both cases.
 An APB error leaves no trace in STATUS.
+
+10 Derivative dfb32
+===================
+
+The block ``dfb32`` has the ports, address map, registers, transfers,
+resets and ordering rules of this document with N = 32. Where it differs
+from ``dfb`` is listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``dfb``
+     - ``dfb32``
+   * - PARAMS [7:0]
+     - 0x40
+     - 0x20
+   * - ``cel_bin``
+     - 0 to 63
+     - 0 to 31, bit 5 always low
+   * - Words of one readout
+     - 384
+     - 192
+   * - Idle cycles between pulses, at least
+     - 128
+     - 64
+   * - Pulse length
+     - a multiple of 64 samples
+     - a multiple of 32 samples
+   * - Flag spacing, at least
+     - 512 clocks
+     - 256 clocks
+   * - COEF set 0
+     - 0x800 to 0x9FC
+     - 0x800 to 0x8FC
+   * - COEF set 1
+     - 0xA00 to 0xBFC
+     - 0x900 to 0x9FC
+   * - COEF words not read by the filter
+     - none
+     - 128 to 255 (0xA00 to 0xBFC), stored and read back
+
+The cell order within a beam is bitrev(j) on 5 bits (0, 16, 8, 24 and so
+on). The TABLE and every register field are the same as in ``dfb``.
