@@ -591,6 +591,10 @@ $(ECO_METAL_DIR)/dfb.png: $(DFB_LAYOUT).def scripts/layout_image.tcl | $(VIEWS)
 doc/layout.png: $(ECO_METAL_DIR)/dfb.png
 	convert $< -resize 640x -colors 64 $@
 
+# picture of the derivative for its run record and integration notes
+doc/dfb32_layout.png: build/dfb32/flow/dfb32.png
+	convert $< -resize 640x -colors 64 $@
+
 .PHONY: signoff
 
 # ============================================================================
