@@ -572,8 +572,17 @@ section 17). It measures 2,767.87 um by 1,729.92 um and carries nine
 ``dfb32``, so both blocks can stand in one library. ``make handoff`` writes
 its views to ``build/handoff/dfb32/`` under the names of section 2 with
 ``dfb32`` in place of ``dfb``. The level has no metal-only change, no spare
-in use and no flight revision. Where the derivative differs at its pins
-and registers is listed in the next table.
+in use and no flight revision. Its routed layout is shown below without
+the supply grid (``make doc/dfb32_layout.png``, run 027). The table is
+stacked on the north-west filter macro, the spine runs between the two
+rows, and the samples enter at the middle of the west edge.
+
+.. image:: dfb32_layout.png
+   :width: 640
+   :alt: routed layout of dfb32
+
+Where the derivative differs at its pins and registers is listed in the
+next table.
 
 ==============================  ==========================  ==========================
 Item                            ``dfb``                     ``dfb32``
