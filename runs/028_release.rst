@@ -16,8 +16,8 @@ fresh clone at commit 9fc3c8b, with ``CPUS=0-7`` and 8 threads. It rebuilds
 A0 with ``make base``, applies ``eco/metal/saturated.tcl``, signs off the
 three released levels with their own checks, redoes the flight ECO, builds
 ``dfb32`` from its RTL to GDS, signs it off with its own checks, and writes
-the four hand-off folders. The commits after 9fc3c8b change documents and
-run records only.
+the four hand-off folders. The commits after 9fc3c8b change documents, run
+records and the Makefile rule of the derivative's picture.
 
 2 Result
 ========
@@ -60,8 +60,8 @@ manifest::
   handoff_manifest: build/handoff/dfb32/MANIFEST.txt, 25 files, SIGNOFF PASS for dfb32, commit 9fc3c8b28dd8 (clean)
   handoff_manifest: build/handoff/dfb-90/MANIFEST.txt, 16 files and 8 shared, SIGNOFF PASS for dfb-90, commit 9fc3c8b28dd8 (clean)
 
-The whole run took 3 h 50 min, of which ``dfb32`` took about 1 h from its
-synthesis to its own checks. ``doc/layout.png``, ``doc/spares.png`` and
+The whole run took 3 h 50 min, of which ``dfb32`` took about 45 minutes
+from its synthesis to its own checks. ``doc/layout.png``, ``doc/spares.png`` and
 ``doc/dfb32_layout.png`` stand unchanged, since the layouts are the same
 files.
 
