@@ -149,6 +149,9 @@ def judge(name, mutant, args, design, period):
         if not passed:
             failed.append(plusargs)
             detail = detail or first_fail
+
+    # The compiled bench takes about 180 MB a mutant, so only its logs are kept.
+    shutil.rmtree(folder / "obj")
     return {"name": name, "state": "failed" if failed else "passed", "runs": failed, "detail": detail,
             "seconds": time.time() - started}
 
