@@ -12,14 +12,15 @@ failures=""
 step() {
   local name="$1"
   shift
+  local started=$SECONDS
   echo "=== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "=== $name: pass"
+    echo "=== $name: pass ($((SECONDS - started)) s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "=== $name: FAIL"
+    echo "=== $name: FAIL ($((SECONDS - started)) s)"
   fi
 }
 
@@ -80,5 +81,5 @@ echo
 if [ -n "$failures" ]; then
   echo "failed:$failures"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
