@@ -83,7 +83,16 @@ FORCE:
 # ============================================================================
 views: $(VIEWS)
 
-$(VIEW_DIR)/views.stamp: $(call hash,$(VIEW_SOURCE))
+# Every level shares the views, so their script's hash is kept beside them
+# and not in a level's hash folder, or each level would write them again.
+VIEW_HASH      := $(VIEW_DIR)/make_views.tcl.sha256
+
+$(VIEW_HASH): $(VIEW_SOURCE) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(VIEW_DIR)/views.stamp: $(VIEW_HASH)
 	tclsh scripts/make_views.tcl $(VIEW_DIR)
 	touch $@
 
