@@ -5,22 +5,23 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+LANE_DIR=build/ci
+mkdir -p build/signoff "$LANE_DIR"
 
+# ============================================================================
+# Steps
+# ============================================================================
 step() {
   local name="$1"
   shift
   local started=$SECONDS
   echo "=== $name: $*"
   if "$@"; then
-    passed=$((passed + 1))
     echo "=== $name: pass ($((SECONDS - started)) s)"
+    echo "pass $name" >> "$RESULTS"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
     echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    echo "FAIL $name" >> "$RESULTS"
   fi
 }
 
@@ -29,57 +30,114 @@ signoff_step() {
   local config="$1"
   local out="$2"
   shift 2
-  signoff run "$config" "$@" --out "$out" | tee "$out.log"
+  taskset -c "$CPUS" signoff run "$config" "$@" -j "$LANE_CORES" --out "$out" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$out.log"
 }
 
-mkdir -p build/signoff
+# ============================================================================
+# Lanes
+# ============================================================================
 
-# reference model
-step model        python3 -m unittest discover -s model -p 'test_*.py'
-step vectors      python3 scripts/gen_cases.py --check
+# reference model, documents, and the testbenches with coverage and
+# mutants, the 90 MHz grade's at its own clock
+lane_function() {
+  step model        python3 -m unittest discover -s model -p 'test_*.py'
+  step vectors      python3 scripts/gen_cases.py --check
+  step docs         make check-docs
+  step docs-bad     make check-docs-fails
+  step signoff-bench signoff_step signoff/dfb.toml build/signoff/ci --only lock,design,bench,coverage,mutants
+  step grade-bench   signoff_step signoff/dfb_90.toml build/signoff/ci-90 --only lock,design,bench
+  step mutants-sat   make mutants-saturated
+  step bench32       signoff_step signoff/dfb32.toml build/signoff/ci-32 --only lock,design,bench,coverage,mutants
+}
 
-# documents
-step docs         make check-docs
-step docs-bad     make check-docs-fails
-
-# function: testbench, coverage and mutants, and the 90 MHz grade's
-# testbench at its own clock
-step signoff-bench signoff_step signoff/dfb.toml build/signoff/ci --only lock,design,bench,coverage,mutants
-step grade-bench   signoff_step signoff/dfb_90.toml build/signoff/ci-90 --only lock,design,bench
-step mutants-sat   make mutants-saturated
-
-# layout through placement, with the flow's own checks
-step place        make place
-step equiv        make equiv
-step early        signoff_step signoff/dfb.toml build/signoff/ci-early --early build/flow/7_detail.def
-step grade-early  signoff_step signoff/dfb_90.toml build/signoff/ci-90-early --early build/flow/7_detail.def
-step floorplan    make check-floorplan
-step floorplan-bad make check-floorplan-fails
-step flow-bad     make check-flow-fails
+# dfb and then dfb32 through placement, with equivalence, early sign-off
+# and the flow's own checks
+lane_layout() {
+  step place        make place
+  step equiv        make equiv
+  step early        signoff_step signoff/dfb.toml build/signoff/ci-early --early build/flow/7_detail.def
+  step grade-early  signoff_step signoff/dfb_90.toml build/signoff/ci-90-early --early build/flow/7_detail.def
+  step floorplan    make check-floorplan
+  step floorplan-bad make check-floorplan-fails
+  step flow-bad     make check-flow-fails
+  step place32      make place LEVEL=dfb32
+  step equiv32      make equiv LEVEL=dfb32
+  step early32      signoff_step signoff/dfb32.toml build/signoff/ci-32-early --early build/dfb32/flow/7_detail.def
+  step floorplan32  make check-floorplan LEVEL=dfb32
+  step floorplan32-bad make check-floorplan-fails LEVEL=dfb32
+}
 
 # revision A1: the base rebuilt from its commit, the metal-only change on
-# it, its masks against the base and its netlist against the RTL
-step base         make base
-step eco-metal    make eco-metal
-step eco-check    make eco-metal-check
-step eco-check-bad make eco-metal-check-fails
-step eco-masks    make eco-metal-masks
-step eco-equiv    make equiv EQUIV_NETLIST=build/eco_metal/dfb.v
+# it, its masks against the base and its netlist against the RTL, proved
+# in a folder of its own beside the placed netlist's proof
+lane_a1() {
+  step base         make base
+  step eco-metal    make eco-metal
+  step eco-check    make eco-metal-check
+  step eco-check-bad make eco-metal-check-fails
+  step eco-masks    make eco-metal-masks
+  step eco-equiv    make equiv EQUIV_NETLIST=build/eco_metal/dfb.v EQUIV_DIR=build/eco_metal/eqcheck
+}
 
-# derivative dfb32: its bench with coverage and mutants, its flow through
-# placement with equivalence, early sign-off and the floorplan check
-step bench32      signoff_step signoff/dfb32.toml build/signoff/ci-32 --only lock,design,bench,coverage,mutants
-step place32      make place LEVEL=dfb32
-step equiv32      make equiv LEVEL=dfb32
-step early32      signoff_step signoff/dfb32.toml build/signoff/ci-32-early --early build/dfb32/flow/7_detail.def
-step floorplan32  make check-floorplan LEVEL=dfb32
-step floorplan32-bad make check-floorplan-fails LEVEL=dfb32
+# $1 lane, $2 cores it is pinned to, $3 their count
+run_lane() {
+  (
+    export RESULTS="$LANE_DIR/$1.results"
+    export CPUS="$2" EQUIV_CPUS="$2" SIM_CPUS="$2" LANE_CORES="$3"
+    : > "$RESULTS"
+    "lane_$1"
+  ) > "$LANE_DIR/$1.log" 2>&1
+}
+
+# ============================================================================
+# Run
+# ============================================================================
+
+# The shared SRAM views are written once, before the lanes read them.
+make views > "$LANE_DIR/views.log" 2>&1 || { cat "$LANE_DIR/views.log"; echo "views: FAIL"; exit 1; }
+
+# With 15 cores or more the three lanes run side by side, each on its own
+# cores. The flow keeps its fixed thread count, so its results do not
+# depend on the lanes.
+lanes="function layout a1"
+if [ "$(nproc)" -ge 15 ]; then
+  echo "lanes side by side: function on 11-14, layout on 6-10, a1 on 0-5"
+  run_lane function 11-14 4 &
+  run_lane layout 6-10 5 &
+  run_lane a1 0-5 6 &
+  wait
+else
+  cores="0-$(($(nproc) - 1))"
+  echo "lanes one after another on $cores"
+  for lane in $lanes; do
+    run_lane "$lane" "$cores" "$(nproc)"
+  done
+fi
+
+# ============================================================================
+# Verdict
+# ============================================================================
+for lane in $lanes; do
+  echo
+  echo "##### lane $lane"
+  cat "$LANE_DIR/$lane.log"
+done
+
+passed=$(cat "$LANE_DIR"/{function,layout,a1}.results | grep -c '^pass ')
+failed=$(cat "$LANE_DIR"/{function,layout,a1}.results | grep -c '^FAIL ')
+failures=$(cat "$LANE_DIR"/{function,layout,a1}.results | awk '$1 == "FAIL" { printf " %s", $2 }')
 
 echo
 if [ -n "$failures" ]; then
   echo "failed:$failures"
 fi
 echo "$passed passed, $failed failed in $SECONDS s"
+# A lane that stopped early leaves steps without a verdict.
+expected=$(declare -f lane_function lane_layout lane_a1 | grep -c '^ *step ')
+if [ "$((passed + failed))" -ne "$expected" ]; then
+  echo "FAIL $((passed + failed)) verdicts for $expected steps"
+  exit 1
+fi
 [ "$failed" -eq 0 ]
