@@ -48,7 +48,6 @@ lane_function() {
   step docs-bad     make check-docs-fails
   step signoff-bench signoff_step signoff/dfb.toml build/signoff/ci --only lock,design,bench,coverage,mutants
   step grade-bench   signoff_step signoff/dfb_90.toml build/signoff/ci-90 --only lock,design,bench
-  step mutants-sat   make mutants-saturated
   step bench32       signoff_step signoff/dfb32.toml build/signoff/ci-32 --only lock,design,bench,coverage,mutants
 }
 
@@ -71,7 +70,8 @@ lane_layout() {
 
 # revision A1: the base rebuilt from its commit, the metal-only change on
 # it, its masks against the base and its netlist against the RTL, proved
-# in a folder of its own beside the placed netlist's proof
+# in a folder of its own beside the placed netlist's proof, then the
+# mutants of STATUS.saturated, which the change added
 lane_a1() {
   step base         make base
   step eco-metal    make eco-metal
@@ -79,6 +79,7 @@ lane_a1() {
   step eco-check-bad make eco-metal-check-fails
   step eco-masks    make eco-metal-masks
   step eco-equiv    make equiv EQUIV_NETLIST=build/eco_metal/dfb.v EQUIV_DIR=build/eco_metal/eqcheck
+  step mutants-sat  make mutants-saturated
 }
 
 # $1 lane, $2 cores it is pinned to, $3 their count
