@@ -42,6 +42,7 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 026    026_review_findings.rst           documents   -            -           -           -          -      -
 027    027_derivative_dfb32.rst          sign-off    +3.043 ns    0           +0.130 ns   13 tracks  0      398,883
 028    028_release.rst                   release     +3.384 ns    0           +0.132 ns   -          0      486,373
+029    029_release_repeat.rst            release     +3.384 ns    0           +0.132 ns   -          0      486,373
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 From run 011 on, setup is that of the 90 MHz grade at 11.111 ns. Run 012
@@ -55,7 +56,9 @@ give revision A1, the base with the metal-only change, whose layout has no
 global route of its own. Run 026 reads the reports of run 025 again,
 corrects documents and adds their rendering check. Run 027 is the
 derivative ``dfb32``, whose figures are its own level's, and run 028 the
-release 1.4 build, whose row gives ``dfb`` (``dfb32`` as in run 027). Cell area is the standard-cell area in
+release 1.4 build, whose row gives ``dfb`` (``dfb32`` as in run 027), and
+run 029 repeats it at the final commit of release 1.4 with the same
+files. Cell area is the standard-cell area in
 um2, without macros. Run 002
 counts taps and runs 001, 004, 005 and 007 to 010 do not. Runs 009 and
 010 give the engineering revision, and their flight figures are in their
