@@ -239,8 +239,9 @@ transfer completes at the first edge in the access phase that samples
 Every register and memory is in the core domain, and the slave reaches it by
 a request and acknowledge handshake.
 
-1. At the setup phase the slave raises ``req`` and holds ``req_addr``,
-   ``req_write`` and ``req_wdata`` stable.
+1. At the setup phase the slave raises ``req``. At the same edge it loads
+   ``req_addr``, ``req_write`` and ``req_wdata``, and it holds them until it
+   raises the next request.
 2. The core sees ``req`` through a two-flop synchronizer, performs the access,
    loads ``ack_rdata`` for a read and raises ``ack``.
 3. The slave sees ``ack`` through a two-flop synchronizer, then raises
@@ -250,7 +251,8 @@ a request and acknowledge handshake.
    request while its synchronized ``ack`` is high.
 
 The core holds ``ack_rdata`` from ``ack`` until ``req`` falls, so a later SRAM
-read cannot replace the read data.
+read cannot replace the read data. ``ack_rdata`` is not reset, so a core
+reset does not replace it either.
 
 4.3 Wait States
 ---------------
@@ -577,6 +579,9 @@ are given in the next table.
    * - ``apb_presetn`` rises
      - The slave leaves reset at the second ``apb_pclk`` edge. A transfer
        that starts earlier is held with ``apb_pready`` low and then served.
+       The slave's view of the core reset samples ``core_rst_n`` from the
+       first edge, so at the third edge it reads the core as in reset if
+       ``core_rst_n`` was low at the first.
 
 7.2 Resets against Transfers
 ----------------------------
@@ -609,12 +614,15 @@ value, never a mix.
        was
    * - Core alone
      - ``ack`` seen by the slave before the reset
-     - completes with OKAY. If ``ack`` and the reset reach the slave in the
+     - completes with OKAY, and a read returns the word that the core read.
+       If ``ack`` and the reset reach the slave in the
        same cycle, the transfer completes with ``apb_pslverr`` high.
    * - APB alone
      - any
      - the transfer is abandoned without a response. The core, its
-       registers and any pulse or readout are untouched. A held TABLE or COEF
+       registers and any pulse or readout are untouched. A request that the
+       core acts on after the reset is performed with its own fields, and a
+       transfer set up during the reset is served once after it. A held TABLE or COEF
        access that the core has not issued when it sees ``req`` fall is
        cancelled, and one already issued completes entirely.
    * - Both

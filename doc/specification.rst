@@ -136,16 +136,25 @@ A core reset alone stops the data path and the readout. ``cel_valid`` goes low
 at once, samples are ignored, and the sequencer returns to idle with signal
 and noise pair 0 active and every first-touch flag clear. A readout cut by
 the reset is not resumed. The APB slave sees the core reset through its own
-two-flop synchronizer, with both edges synchronized. While the reset reads as
+two-flop synchronizer, with both edges synchronized. That synchronizer is
+cleared to "core in reset" by the ``apb_presetn`` port itself, so it samples
+``core_rst_n`` while the slave leaves its own reset. After both resets the
+slave therefore never raises a request into a core released too late to see
+the request low. While the reset reads as
 asserted there, every transfer to a core address completes in its first
 access cycle with ``apb_pslverr`` high, and a transfer that is waiting for the
 core ends the same way and lowers its request. After its own reset the core
 ignores the request until it has seen it low once, so no transfer is
-performed twice. ``doc/interface.rst`` gives the outcome for a transfer in
+performed twice. The read-data register ``ack_rdata`` is not reset, so a
+read that the slave completes with OKAY across a core reset returns the word
+that the core read. ``doc/interface.rst`` gives the outcome for a transfer in
 each phase.
 
 An APB reset alone clears the APB slave and lowers the request. The core, its
-registers and any pulse or readout in flight are untouched. If the core is
+registers and any pulse or readout in flight are untouched. The slave loads
+the request fields only at the edge that raises the request, so a request
+that the core still acts on after the reset keeps its own address and data,
+and a transfer set up during the reset is served once after it. If the core is
 still waiting to perform a held TABLE or COEF access when it sees the request
 fall, it cancels the access. An access that the core has already issued
 completes entirely. A write aborted by either reset therefore takes effect
@@ -256,10 +265,11 @@ takes ``scan_en`` on its test enable, so all clocks run during shift.
 APB registers live in the core domain and follow the request and acknowledge
 handshake of the reference document "Synchronous Sequential Machines",
 sections "Asynchronous Inputs" and "Asynchronous Communication
-(Handshaking)". ``dfb_apb`` raises ``req`` with ``req_addr``, ``req_write``
-and ``req_wdata`` held stable. ``dfb_regs`` sees ``req`` through a two-flop
+(Handshaking)". ``dfb_apb`` loads ``req_addr``, ``req_write`` and
+``req_wdata`` at the edge that raises ``req`` and holds them until the next
+request. ``dfb_regs`` sees ``req`` through a two-flop
 synchronizer, performs the access, loads its read-data register
-(``ack_rdata``) and raises ``ack``. ``dfb_apb`` sees ``ack`` through its own
+(``ack_rdata``, not reset) and raises ``ack``. ``dfb_apb`` sees ``ack`` through its own
 synchronizer, completes the transfer and lowers ``req``, and ``dfb_regs``
 lowers ``ack`` once it sees ``req`` low. The slave raises no new request
 while its synchronized ``ack`` is high. The held buses are only sampled while
@@ -1190,7 +1200,10 @@ with or before the level that qualifies them, and that level takes at least
 one full period of the receiving clock through its synchronizer, so a bus
 that meets 11.1 ns is stable when it is sampled. The reset ports keep the same
 bound and no hold check, because they are asserted asynchronously and
-released through the synchronizer of each domain.
+released through the synchronizer of each domain. The one exception is the
+slave's synchronizer of the core reset, which ``apb_presetn`` clears
+directly. Its release only lets that synchronizer sample ``core_rst_n``,
+whose level it synchronizes like any other.
 
 13.6 Hold Margin
 ----------------

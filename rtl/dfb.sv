@@ -787,6 +787,7 @@ module dfb
   dfb_apb u_apb (
     .clk         (apb_pclk),
     .rst_n       (apb_rst_n),
+    .port_rst_n  (apb_presetn),
     .core_rst_n  (core_rst_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),

@@ -4,6 +4,7 @@
 module dfb_apb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        core_rst_n,
 
   // APB
@@ -34,8 +35,10 @@ module dfb_apb (
 
   state_t state;
 
+  logic core_running;
   logic core_in_reset;
   logic ack_seen;
+  logic raise;
   logic setup;
   logic late_access;
   logic start;
@@ -48,15 +51,18 @@ module dfb_apb (
   // ==========================================================================
 
   // core reset state
-  // The reset level is synchronized inverted, so an APB reset leaves the
-  // core counted as running. A transfer that starts while the core is in
-  // fact held in reset is refused two cycles later, when the level arrives.
+  // The synchronizer is cleared to "core in reset" by the APB reset port
+  // itself, not by the synchronized reset, so it samples core_rst_n during
+  // the two edges in which the slave leaves reset. The slave then never
+  // raises req into a core that was released too late to see req low.
   dfb_sync2 u_core_reset (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (~core_rst_n),
-    .q     (core_in_reset)
+    .rst_n (port_rst_n),
+    .d     (core_rst_n),
+    .q     (core_running)
   );
+
+  assign core_in_reset = ~core_running;
 
   // acknowledge
   dfb_sync2 u_ack (
@@ -99,6 +105,11 @@ module dfb_apb (
   // ==========================================================================
   // Transfer state machine
   // ==========================================================================
+
+  // edge that raises req
+  // core_in_reset is high throughout the slave's own reset, so no edge of
+  // that reset raises req or loads the request fields.
+  assign raise = ~core_in_reset & ~ack_seen & ((state == IDLE && start && address_ok) || state == HOLD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,8 +174,11 @@ module dfb_apb (
   end
 
   // request fields
+  // The fields load only on the edge that raises req and then hold until
+  // the next request, so a core that is still acting on a request cut by
+  // an APB reset reads the fields of that request.
   always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
+    if (raise) begin
       req_addr  <= apb_paddr;
       req_write <= apb_pwrite;
       req_wdata <= apb_pwdata;

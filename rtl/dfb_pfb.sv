@@ -209,8 +209,10 @@ module dfb_pfb
   // once per request.
   //
   // These flops and the filter's own select copy are reset by srst_n only,
-  // and no flop with an asynchronous reset feeds them, so an asynchronous
-  // core reset never cuts a write short at the macro pins.
+  // so an asynchronous core reset never cuts a write short at the macro
+  // pins. The select follows valid[READ_STAGE-1], which that reset clears
+  // at once, so a pending COEF access can still be issued at an edge
+  // before srst_n falls.
 
   assign filter_read  = filter_select;
   assign access_issue = coef_req & ~access_served & ~filter_read;

@@ -151,7 +151,6 @@ module dfb_regs
     if (!srst_n) begin
       handshake <= WAIT_LOW;
       ack       <= 1'b0;
-      ack_rdata <= '0;
     end else begin
       case (handshake)
         WAIT_LOW: begin
@@ -164,9 +163,6 @@ module dfb_regs
           if (register_access) begin
             handshake <= ACKED;
             ack       <= 1'b1;
-            if (!req_write) begin
-              ack_rdata <= register_rdata;
-            end
           end else if (memory_start) begin
             handshake <= ACCESS;
           end
@@ -178,9 +174,6 @@ module dfb_regs
           end else if (memory_done) begin
             handshake <= ACKED;
             ack       <= 1'b1;
-            if (!req_write) begin
-              ack_rdata <= memory_rdata;
-            end
           end
         end
 
@@ -191,6 +184,18 @@ module dfb_regs
           end
         end
       endcase
+    end
+  end
+
+  // read data
+  // The word is not reset. The slave can see an ack raised just before a
+  // core reset and take the word after the reset has cleared ack, so the
+  // word must stay until the next read replaces it.
+  always_ff @(posedge clk) begin
+    if (register_access && !req_write) begin
+      ack_rdata <= register_rdata;
+    end else if (handshake == ACCESS && req_seen && memory_done && !req_write) begin
+      ack_rdata <= memory_rdata;
     end
   end
 
