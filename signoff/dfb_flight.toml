@@ -2,7 +2,7 @@
 # dfb_flight.toml : sign-off configuration of the flight revision
 # ============================================================================
 
-include = "signoff/dfb.limits.toml"
+include = "signoff/dfb_flight.limits.toml"
 name    = "dfb-flight"
 design  = "design.json"
 
