@@ -29,20 +29,11 @@ export FLOW_DIR  := $(LEVEL_DIR)/flow
 export VIEW_DIR  := build/flow/views
 export ECO_DIR   := build/eco
 
-# Levels dfb and dfb-90 sign off revision A1: the base layout A0 of
-# flow/base.txt, rebuilt by make base, with the metal-only change of
-# eco/metal applied by make eco-metal.
-export ECO_METAL_DIR := build/eco_metal
-BASE_DIR       := build/base
-BASE_FLOW      := $(BASE_DIR)/build/flow
-DFB_LAYOUT     := $(ECO_METAL_DIR)/dfb
-DFB_NETLIST    := $(ECO_METAL_DIR)/dfb.v
-DFB_GDS        := $(ECO_METAL_DIR)/dfb.gds
-
-# the change, and the spare cells that it connects, one a line with its use
-ECO_CHANGE     ?= eco/metal/saturated.tcl
-ECO_USED        = $(basename $(ECO_CHANGE)).used
-ECO_TOUCHED     = $(basename $(ECO_CHANGE)).touched
+# Levels dfb and dfb-90 sign off revision B0, the final layout of the
+# flow, and the flight revision is an ECO on it.
+DFB_LAYOUT     := build/flow/11_finish
+DFB_NETLIST    := build/flow/final.v
+DFB_GDS        := build/flow/dfb.gds
 
 LOG_DIR        := $(FLOW_DIR)/logs
 HASH_DIR       := $(FLOW_DIR)/hash
@@ -176,18 +167,6 @@ check-floorplan-fails: $(FLOW_DIR)/7_detail.odb
 	sed '/u_coef\.u_macro sky130_sram/s/ N ;$$/ W ;/' $(FLOW_DIR)/7_detail.def > $(FLOW_DIR)/turned_sram.def
 	! CHECK_DEF=$(FLOW_DIR)/turned_sram.def openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
-# Revision A1's layout, whose listed spares are design cells, since the
-# metal-only change has connected them.
-check-floorplan-dfb: $(DFB_LAYOUT).def $(ECO_USED)
-	CHECK_DEF=$(DFB_LAYOUT).def SPARES_USED=$(ECO_USED) openroad -no_init -no_splash -threads 4 -exit \
-	  scripts/check_floorplan.tcl
-
-# The check must fail on the base layout with the change's list.
-check-floorplan-dfb-fails: $(ECO_METAL_DIR)/base.def $(ECO_USED)
-	! CHECK_DEF=$(ECO_METAL_DIR)/base.def SPARES_USED=$(ECO_USED) openroad -no_init -no_splash -threads 4 -exit \
-	  scripts/check_floorplan.tcl > $(ECO_METAL_DIR)/floorplan_base_listed.log
-	grep '^FAIL used spare flop .* is on no chain' $(ECO_METAL_DIR)/floorplan_base_listed.log
-
 # constraints and taps on the placed design
 signoff-early: $(FLOW_DIR)/7_detail.odb
 	signoff run signoff/dfb.toml --early $(FLOW_DIR)/7_detail.def
@@ -197,7 +176,7 @@ clean-flow:
 	  $(HASH_DIR) $(LOG_DIR)
 
 .PHONY: views synth floorplan place cts groute route finish gds image check-floorplan check-floorplan-fails \
-  check-floorplan-dfb check-floorplan-dfb-fails signoff-early clean-flow FORCE
+  signoff-early clean-flow FORCE
 
 # The flow's own checks must stop on a bad constraint, a missing clock and
 # a cell cut off its supply.
@@ -222,7 +201,7 @@ dfb_GDS             := $(DFB_GDS)
 dfb_DESIGN          := design.json
 dfb_SDC             :=
 dfb_CELL            := dfb
-dfb_USED            := $(ECO_USED)
+dfb_USED            :=
 dfb_SPARES          := build/spares/spares.rpt
 dfb-flight_LAYOUT   := $(ECO_DIR)/flight
 dfb-flight_NETLIST  := $(ECO_DIR)/flight.v
@@ -230,7 +209,7 @@ dfb-flight_GDS      := $(ECO_DIR)/flight.gds
 dfb-flight_DESIGN   := design.json
 dfb-flight_SDC      := flight_
 dfb-flight_CELL     := dfb
-dfb-flight_USED     := $(ECO_USED)
+dfb-flight_USED     :=
 dfb-flight_SPARES   := build/spares/flight/spares.rpt
 dfb32_LAYOUT        := build/dfb32/flow/11_finish
 dfb32_NETLIST       := build/dfb32/flow/final.v
@@ -413,26 +392,7 @@ SDC_COMMON := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 FLIGHT_OUT    := $(HANDOFF_DIR)/dfb-flight
 FLIGHT_EXTRAS := $(FLIGHT_OUT)/eco_flight.tcl $(addprefix $(FLIGHT_OUT)/,$(EQUIV_RESULTS))
 
-# The engineering revision's folder also holds the metal-only change that
-# makes A1 from the base A0: the change file with its lists of used spares
-# and touched registers, the record of the base, the masks and the wire
-# that changed, and the stage's log with its timing read.
-CHANGE_OUT     := $(HANDOFF_DIR)/dfb/change
-CHANGE_FILES   := $(addprefix $(CHANGE_OUT)/,$(notdir $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED)) \
-                    base.txt masks.log wire_change.rpt eco_metal.log eco_metal_timing_func.log \
-                    eco_metal_timing_shift.log)
-
-$(CHANGE_FILES) &: $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) flow/base.txt $(DFB_LAYOUT).def scripts/wire_change.py
-	@mkdir -p $(CHANGE_OUT)
-	$(MAKE) eco-metal-masks
-	cp $(ECO_CHANGE) $(ECO_USED) $(ECO_TOUCHED) $(CHANGE_OUT)/
-	cp flow/base.txt $(CHANGE_OUT)/base.txt
-	cp $(ECO_METAL_DIR)/logs/masks.log $(ECO_METAL_DIR)/logs/eco_metal.log $(CHANGE_OUT)/
-	cp $(ECO_METAL_DIR)/logs/eco_metal_timing_func.log $(ECO_METAL_DIR)/logs/eco_metal_timing_shift.log $(CHANGE_OUT)/
-	python3 scripts/wire_change.py --base $(ECO_METAL_DIR)/base.def --changed $(DFB_LAYOUT).def \
-	  > $(CHANGE_OUT)/wire_change.rpt
-
-$(eval $(call handoff_revision,dfb,,$(CHANGE_FILES)))
+$(eval $(call handoff_revision,dfb,,))
 $(eval $(call handoff_revision,dfb-flight,$(HANDOFF_DIR)/dfb,$(FLIGHT_EXTRAS)))
 
 # dfb32 has an outline of its own, so no revision is its reference.
@@ -537,32 +497,26 @@ clean-handoff:
 # Sign-off
 # ============================================================================
 
-# Revision A1 first: the base rebuilt from its commit, the metal-only
-# change on it and its mask comparison, then the whole sign-off of A1 and
-# the project's own checks on its netlist and layout, the 90 MHz grade on
-# the same layout, then the flight revision by ECO on A1, its sign-off and
-# its checks, then the derivative dfb32 from its RTL to GDS, its sign-off
-# and its checks. The hand-off of every level comes last, because it takes
-# its results from their sign-off runs.
+# Revision B0 first: its whole sign-off and the project's own checks on
+# its netlist and layout, the 90 MHz grade on the same layout, then the
+# flight revision by ECO on B0, its sign-off and its checks, then the
+# derivative dfb32 from its RTL to GDS, its sign-off and its checks. The
+# hand-off of every level comes last, because it takes its results from
+# their sign-off runs.
 #
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs.
 SIGNOFF_FLAGS ?=
 
-signoff: $(DFB_GDS) $(DFB_LAYOUT).def $(DFB_LAYOUT).odb $(DFB_NETLIST) $(SYNTH_DIR)/dfb.v
-	$(MAKE) eco-metal eco-metal-masks
+signoff: $(DFB_GDS) $(DFB_LAYOUT).def $(DFB_LAYOUT).odb $(DFB_NETLIST) $(SYNTH_DIR)/dfb.v build/flow/dfb.png
 	signoff run signoff/dfb.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb
-	$(MAKE) check-floorplan-dfb
+	$(MAKE) check-floorplan
 	$(MAKE) $(SPARE_DIR)/spares.rpt spare-image
 	$(MAKE) equiv EQUIV_NETLIST=$(DFB_NETLIST)
-	$(MAKE) points-touched
-	$(MAKE) scan-sim SCAN_NETLIST=$(DFB_NETLIST) SCAN_SPARES_USED=$(ECO_USED) LOG_DIR=$(BASE_FLOW)/logs
+	$(MAKE) scan-sim SCAN_NETLIST=$(DFB_NETLIST)
 	$(MAKE) xcheck XSIM_NETLIST=$(DFB_NETLIST)
 	$(MAKE) clock-report
 	$(MAKE) port-report PORT_DIR=build/ports/dfb
 	$(MAKE) check-sram-slew
-	$(MAKE) clock-leaf-base
-	$(MAKE) clock-leaf
-	$(MAKE) clock-leaf REGISTER='u_regs.status_sticky[4]'
 	signoff run signoff/dfb_90.toml $(SIGNOFF_FLAGS) --out build/signoff/dfb-90
 	$(MAKE) check-sram-slew-90
 	$(MAKE) port-report PORT_DIR=build/ports/dfb-90 PORT_PARASITICS=build/signoff/dfb-90/parasitics \
@@ -587,17 +541,8 @@ signoff: $(DFB_GDS) $(DFB_LAYOUT).def $(DFB_LAYOUT).odb $(DFB_NETLIST) $(SYNTH_D
 	$(MAKE) LEVEL=dfb32 check-sram-slew
 	$(MAKE) handoff
 
-# The routed database of A1, which the flight ECO and the hand-off read
-$(DFB_LAYOUT).odb: $(DFB_LAYOUT).def flow/eco_metal_db.tcl $(ECO_USED) | $(VIEWS)
-	set -o pipefail; ECO_METAL_DEF=$(DFB_LAYOUT).def ECO_METAL_ODB=$@ SPARES_USED=$(ECO_USED) \
-	  $(PNR_RUN) flow/eco_metal_db.tcl 2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal_db.log
-
-# README picture, reduced from the picture of revision A1
-$(ECO_METAL_DIR)/dfb.png: $(DFB_LAYOUT).def scripts/layout_image.tcl | $(VIEWS)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(DFB_LAYOUT).def IMAGE_FILE=$@ \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/layout_image.tcl
-
-doc/layout.png: $(ECO_METAL_DIR)/dfb.png
+# README picture, reduced from the layout picture of revision B0
+doc/layout.png: build/flow/dfb.png
 	convert $< -resize 640x -colors 64 $@
 
 # picture of the derivative for its run record and integration notes
@@ -626,8 +571,7 @@ clock-report: $(CLOCK_OUT)/$(DESIGN).odb $(CLOCK_USED) $(foreach corner,$(CLOCK_
 # The report must stop on a corner that has no parasitics, on a copy of
 # the level's layout with the clock pin of the free spare flop
 # spare_c00_dff_0 moved from its tie net onto the first register clock net
-# in the DEF, and, where the level has a metal-only change, on the base
-# layout with the change's list, whose used spare flop no tree reaches.
+# in the DEF.
 clock-report-fails:
 	@echo "clock-report-fails: level $(LEVEL)"
 	@mkdir -p $(CLOCK_BAD)
@@ -642,12 +586,6 @@ clock-report-fails:
 	  CLOCK_REPORT=$(CLOCK_BAD)/clocks_spare_clock.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
 	  > $(CLOCK_BAD)/spare_clock.log 2>&1
 	grep 'reaches free spare pin spare_c00_dff_0/CLK' $(CLOCK_BAD)/spare_clock.log
-ifneq ($(CLOCK_USED),)
-	! CLOCK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(CLOCK_OUT) CLOCK_DEF=$(ECO_METAL_DIR)/base.def \
-	  CLOCK_REPORT=$(CLOCK_BAD)/clocks_base_listed.rpt SPARES_USED=$(CLOCK_USED) $(PNR_RUN) scripts/report_clocks.tcl \
-	  > $(HANDOFF_DIR)/clocks_base_listed.log 2>&1
-	grep 'no tree reaches spare_c.* of a used spare flop' $(HANDOFF_DIR)/clocks_base_listed.log
-endif
 
 .PHONY: clock-report clock-report-fails
 
@@ -712,8 +650,8 @@ $(ECO_DIR)/hash/%.sha256: % FORCE
 	@sha256sum $< > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# The ECO starts from the signed-off database of revision A1 as it stands
-# and never remakes it, so make eco-metal comes first. Its content is
+# The ECO starts from the signed-off database of revision B0 as it stands
+# and never remakes it, so make finish comes first. Its content is
 # hashed here without a prerequisite on the stages that make it.
 ECO_BASE_HASH  := $(ECO_DIR)/hash/base.sha256
 
@@ -762,247 +700,21 @@ clean-eco:
 .PHONY: eco clean-eco
 
 # ============================================================================
-# Metal-only ECO on the spare cells
-# ============================================================================
-# ECO_METAL_DIR and ECO_CHANGE are set with the revisions at the top.
-ECO_METAL_OUT       := $(ECO_METAL_DIR)/dfb.def $(ECO_METAL_DIR)/dfb.v $(ECO_METAL_DIR)/dfb.gds \
-                       $(ECO_METAL_DIR)/changed_nets.txt
-ECO_METAL_MODES     := func shift
-ECO_METAL_TIMING    := $(foreach mode,$(ECO_METAL_MODES),$(ECO_METAL_DIR)/logs/eco_metal_timing_$(mode).log)
-
-# A metal fix changes wires and vias from mcon to met3 only. The spare
-# cells' inputs are li1 pins, so they are reached through new mcon cuts,
-# while li1 itself must stay as drawn.
-ECO_METAL_LAYERS    := mcon met1 via met2 via2 met3
-
-eco_metal_hash = $(addprefix $(ECO_METAL_DIR)/hash/,$(addsuffix .sha256,$(1)))
-
-$(ECO_METAL_DIR)/hash/%.sha256: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-# The base is A0 as make base rebuilds it, DEF and GDS, hashed here with
-# the views. It is rebuilt only when missing.
-ECO_METAL_BASE_HASH := $(ECO_METAL_DIR)/hash/base.sha256
-
-$(ECO_METAL_BASE_HASH): $(BASE_FLOW)/11_finish.def $(BASE_FLOW)/dfb.gds FORCE | $(VIEWS)
-	@mkdir -p $(@D)
-	@sha256sum $(BASE_FLOW)/11_finish.def $(BASE_FLOW)/dfb.gds $(VIEWS) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-# The name of the change is kept, so that another change given on the
-# command line remakes the outputs even when its file is older.
-$(ECO_METAL_DIR)/change.name: FORCE
-	@mkdir -p $(@D)
-	@echo $(ECO_CHANGE) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-eco-metal: $(ECO_METAL_OUT) $(ECO_METAL_DIR)/base.def $(ECO_METAL_TIMING) $(DFB_LAYOUT).odb
-
-# The base DEF is kept beside the ECO as the start of its frozen check.
-$(ECO_METAL_DIR)/base.def: $(ECO_METAL_BASE_HASH)
-	cp $(BASE_FLOW)/11_finish.def $@
-
-$(ECO_METAL_DIR)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_METAL_OUT) &: $(ECO_METAL_DIR)/base.def $(ECO_METAL_DIR)/change.name $(ECO_METAL_DIR)/sky130hd.lyt \
-  $(call eco_metal_hash,$(ECO_CHANGE) flow/eco_metal.tcl flow/eco_metal_lib.tcl flow/config.tcl \
-    scripts/def_to_gds.py) | $(VIEWS)
-	@mkdir -p $(ECO_METAL_DIR)/logs
-	set -o pipefail; ECO_BASE_DEF=$(ECO_METAL_DIR)/base.def ECO_CHANGE=$(ECO_CHANGE) THREADS=$(THREADS) \
-	  $(PNR_RUN) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal.log
-
-# Wires of the base and of the change, max RC for the slow corner and min
-# RC for the fast one, extracted as sign-off extracts them.
-$(ECO_METAL_DIR)/%_max.spef $(ECO_METAL_DIR)/%_min.spef &: $(ECO_METAL_DIR)/%.def \
-  $(call eco_metal_hash,flow/extract.tcl flow/config.tcl)
-	@mkdir -p $(ECO_METAL_DIR)/logs
-	set -o pipefail; for rc in max min; do \
-	  EXTRACT_DEF=$< EXTRACT_RC=$$rc EXTRACT_SPEF=$(ECO_METAL_DIR)/$*_$$rc.spef \
-	    taskset -c $(CPUS) openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl \
-	    > $(ECO_METAL_DIR)/logs/extract_$*_$$rc.log 2>&1 || exit 1; \
-	done
-
-# Setup at ss and hold at ff through every changed net, base then change,
-# one mode a log.
-$(ECO_METAL_DIR)/logs/eco_metal_timing_%.log: $(ECO_METAL_OUT) constraints/%.sdc \
-  $(foreach layout,base dfb,$(foreach rc,max min,$(ECO_METAL_DIR)/$(layout)_$(rc).spef)) \
-  $(call eco_metal_hash,flow/eco_metal_timing.tcl)
-	set -o pipefail; for layout in base dfb; do \
-	  ECO_TIMING_LAYOUT=$$layout ECO_TIMING_SDC=constraints/$*.sdc THREADS=$(THREADS) \
-	    $(PNR_RUN) flow/eco_metal_timing.tcl || exit 1; \
-	done 2>&1 | tee $@.new
-	grep -q '^eco_metal: worst setup' $@.new
-	mv -f $@.new $@
-
-# CHANGE: the stage run on a bad change in its own folder, log kept
-eco_metal_bad = ! ECO_METAL_DIR=$(ECO_METAL_DIR)/bad ECO_BASE_DEF=$(ECO_METAL_DIR)/base.def \
-  ECO_CHANGE=tests/cases/$(1).tcl THREADS=$(THREADS) $(PNR_RUN) flow/eco_metal.tcl \
-  > $(ECO_METAL_DIR)/bad/$(1).log 2>&1
-
-# The stage must stop on a change that moves a cell (the rehearsal with its
-# spare one site to the east), on one that drops the wire of a held net
-# (the rehearsal without the wire of net432), on one whose pruning reaches
-# met4 (a sink of net1570 moved to a spare), on a new undriven net of
-# 1.1 mm between two spare gates, which the router would cure with a
-# diode, and on forty new nets out of one spare cluster, which the router
-# cannot finish without shorts.
-eco-metal-fails: $(ECO_METAL_DIR)/base.def
-	@mkdir -p $(ECO_METAL_DIR)/bad
-	$(call eco_metal_bad,eco_metal_moved_spare)
-	grep 'eco_metal: change' $(ECO_METAL_DIR)/bad/eco_metal_moved_spare.log
-	grep -q 'eco_metal: change: 1 of cells differ from the base' $(ECO_METAL_DIR)/bad/eco_metal_moved_spare.log
-	$(call eco_metal_bad,eco_metal_lost_wire)
-	grep 'eco_metal: routing' $(ECO_METAL_DIR)/bad/eco_metal_lost_wire.log
-	grep -q 'eco_metal: routing: 1 of shapes differ from the base, such as net432' \
-	  $(ECO_METAL_DIR)/bad/eco_metal_lost_wire.log
-	$(call eco_metal_bad,eco_metal_upper_prune)
-	grep 'pruning removes' $(ECO_METAL_DIR)/bad/eco_metal_upper_prune.log
-	grep -q 'eco_metal: changed net net1570: pruning removes 6 base shapes above met3' \
-	  $(ECO_METAL_DIR)/bad/eco_metal_upper_prune.log
-	$(call eco_metal_bad,eco_metal_antenna)
-	grep 'antenna violations' $(ECO_METAL_DIR)/bad/eco_metal_antenna.log
-	grep -q 'eco_metal: routing: 1 antenna violations, cured by diodes .* on eco_floating' \
-	  $(ECO_METAL_DIR)/bad/eco_metal_antenna.log
-	$(call eco_metal_bad,eco_metal_crowded)
-	grep 'routing violations\|routing leaves' $(ECO_METAL_DIR)/bad/eco_metal_crowded.log
-	grep -q 'eco_metal: routing leaves [1-9][0-9]* violations' $(ECO_METAL_DIR)/bad/eco_metal_crowded.log
-
-# The stage's checks of a patched layout, run alone on the change's DEF.
-# The target names no prerequisite, so that it never remakes the layout.
-eco_metal_check = ECO_CHECK_BASE=$(ECO_METAL_DIR)/base.def ECO_CHECK_DEF=$(1) ECO_CHECK_CHANGED=$(2) \
-  THREADS=$(THREADS) $(PNR_RUN) flow/eco_metal_check.tcl
-
-eco-metal-check:
-	@mkdir -p $(ECO_METAL_DIR)/logs
-	set -o pipefail; $(call eco_metal_check,$(ECO_METAL_DIR)/dfb.def,$(ECO_METAL_DIR)/changed_nets.txt) \
-	  2>&1 | tee $(ECO_METAL_DIR)/logs/eco_metal_check.log
-	grep -q 'eco_metal: patched DEF: [0-9]* changed nets pass' $(ECO_METAL_DIR)/logs/eco_metal_check.log
-
-# The same checks must stop on copies of the change's DEF with a net in two
-# parts, with a new wire on another net's met2, and with the base's antenna
-# diodes taken off their nets. The ordering of new wiring statements must
-# stop on a segment that reaches no kept wire.
-eco_metal_bad_def = python3 scripts/eco_metal_bad_def.py --case $(1) --def $(ECO_METAL_DIR)/dfb.def \
-  --base $(ECO_METAL_DIR)/base.def --changed $(ECO_METAL_DIR)/changed_nets.txt \
-  --out $(ECO_METAL_DIR)/bad/check_$(1).def --out-changed $(ECO_METAL_DIR)/bad/check_$(1).txt
-
-eco-metal-check-fails:
-	@mkdir -p $(ECO_METAL_DIR)/bad
-	$(call eco_metal_bad_def,apart)
-	! $(call eco_metal_check,$(ECO_METAL_DIR)/bad/check_apart.def,$(ECO_METAL_DIR)/bad/check_apart.txt) \
-	  > $(ECO_METAL_DIR)/bad/check_apart.log 2>&1
-	grep 'falls into' $(ECO_METAL_DIR)/bad/check_apart.log
-	grep -q 'eco_metal: patched DEF: net saturated_detector falls into 2 parts' $(ECO_METAL_DIR)/bad/check_apart.log
-	$(call eco_metal_bad_def,contact)
-	! $(call eco_metal_check,$(ECO_METAL_DIR)/bad/check_contact.def,$(ECO_METAL_DIR)/bad/check_contact.txt) \
-	  > $(ECO_METAL_DIR)/bad/check_contact.log 2>&1
-	grep 'touch another net' $(ECO_METAL_DIR)/bad/check_contact.log
-	grep -q 'eco_metal: patched DEF: [0-9]* new wires touch another net, such as .*_00822_ _00001_' \
-	  $(ECO_METAL_DIR)/bad/check_contact.log
-	$(call eco_metal_bad_def,antenna)
-	! $(call eco_metal_check,$(ECO_METAL_DIR)/bad/check_antenna.def,$(ECO_METAL_DIR)/bad/check_antenna.txt) \
-	  > $(ECO_METAL_DIR)/bad/check_antenna.log 2>&1
-	grep 'antenna violations' $(ECO_METAL_DIR)/bad/check_antenna.log
-	grep -q 'eco_metal: [1-9][0-9]* antenna violations on the patched layout' $(ECO_METAL_DIR)/bad/check_antenna.log
-	! $(PNR_RUN) tests/cases/eco_metal_order.tcl > $(ECO_METAL_DIR)/bad/order.log 2>&1
-	grep 'eco_metal: order\|do not reach' $(ECO_METAL_DIR)/bad/order.log
-	grep -q 'eco_metal: 1 new wiring statements do not reach the kept wire, such as met2 ( 900000 900000 )' \
-	  $(ECO_METAL_DIR)/bad/order.log
-
-# base GDS against the ECO's, layer by layer
-eco-metal-masks: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
-	@mkdir -p $(ECO_METAL_DIR)/logs
-	set -o pipefail; klayout -zz -r scripts/compare_masks.py -rd base=$(BASE_FLOW)/dfb.gds \
-	  -rd eco=$(ECO_METAL_DIR)/dfb.gds -rd allowed="$(ECO_METAL_LAYERS)" 2>&1 | tee $(ECO_METAL_DIR)/logs/masks.log
-
-# The comparison must fail on a copy of the ECO's GDS with one met4 shape
-# added at the middle of the die.
-eco-metal-masks-fails: $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_BASE_HASH)
-	@mkdir -p $(ECO_METAL_DIR)/bad
-	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  top = layout.top_cell(); center = top.bbox().center(); \
-	  top.shapes(layout.layer(71, 20)).insert(db.Box(center.x, center.y, center.x + 10000, center.y + 300)); \
-	  layout.write(sys.argv[2])' $(ECO_METAL_DIR)/dfb.gds $(ECO_METAL_DIR)/bad/met4_added.gds
-	! klayout -zz -r scripts/compare_masks.py -rd base=$(BASE_FLOW)/dfb.gds \
-	  -rd eco=$(ECO_METAL_DIR)/bad/met4_added.gds -rd allowed="$(ECO_METAL_LAYERS)" \
-	  > $(ECO_METAL_DIR)/bad/masks.log 2>&1
-	grep 'NOT ALLOWED\|compare_masks: layers' $(ECO_METAL_DIR)/bad/masks.log
-	grep -q 'layers outside the allowed list changed: .*met4' $(ECO_METAL_DIR)/bad/masks.log
-
-clean-eco-metal:
-	rm -rf $(ECO_METAL_DIR)
-
-.PHONY: eco-metal eco-metal-fails eco-metal-check eco-metal-check-fails eco-metal-masks \
-  eco-metal-masks-fails clean-eco-metal
-
-# ============================================================================
-# Proof and clock of the change
-# ============================================================================
-ECO_REGISTER ?= spare_c06_dff_0
-POINTS       ?= build/signoff/dfb/rtl/points.txt
-
-# Every register and output that the change touches must be proved by the
-# sign-off rtl check, none left to its random cycles.
-points-touched: $(ECO_TOUCHED)
-	python3 scripts/points_touched.py --points $(POINTS) --names $(ECO_TOUCHED) \
-	  --registers $(SYNTH_DIR)/registers.txt --netlist $(DFB_NETLIST)
-
-# The script must fail on a list that holds a register left to random cycles.
-points-touched-fails:
-	! python3 scripts/points_touched.py --points $(POINTS) --names tests/cases/points_touched_bad.txt \
-	  --registers $(SYNTH_DIR)/registers.txt --netlist $(DFB_NETLIST) > build/signoff/points_touched_bad.log
-	grep '^FAIL 1 of 9 listed names are not proved' build/signoff/points_touched_bad.log
-
-# REGISTER's clock arrival and its leaf buffer's load at ss and ff, on the
-# layout and the wires given. The targets name no file as a prerequisite,
-# so that they never remake a layout.
-LEAF_DEF     ?= $(DFB_LAYOUT).def
-LEAF_SPEF_SS ?= $(SLEW_DIR)/dfb_max.spef
-LEAF_SPEF_FF ?= $(SLEW_DIR)/dfb_min.spef
-REGISTER     ?= $(ECO_REGISTER)
-
-clock-leaf:
-	LEAF_CORNER=ss_100C_1v60 LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$(LEAF_SPEF_SS) LEAF_REGISTER='$(REGISTER)' \
-	  $(TIMER_RUN) scripts/clock_leaf.tcl
-	LEAF_CORNER=ff_n40C_1v95 LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$(LEAF_SPEF_FF) LEAF_REGISTER='$(REGISTER)' \
-	  $(TIMER_RUN) scripts/clock_leaf.tcl
-
-# the same leaf in the base, read at a register that it already clocked
-clock-leaf-base:
-	$(MAKE) --no-print-directory clock-leaf LEAF_DEF=$(BASE_FLOW)/11_finish.def \
-	  LEAF_SPEF_SS=$(BASE_FLOW)/11_finish_slow.spef LEAF_SPEF_FF=$(BASE_FLOW)/11_finish_fast.spef \
-	  REGISTER='u_regs.status_sticky[4]'
-
-# The script must stop on a register that the layout does not hold.
-clock-leaf-fails:
-	! LEAF_CORNER=ss_100C_1v60 LEAF_DEF=$(LEAF_DEF) LEAF_SPEF=$(LEAF_SPEF_SS) LEAF_REGISTER='u_regs.status_sticky[9]' \
-	  $(TIMER_RUN) scripts/clock_leaf.tcl
-
-.PHONY: points-touched points-touched-fails clock-leaf clock-leaf-base clock-leaf-fails
-
-# ============================================================================
 # Hold buffer share
 # ============================================================================
-HOLD_SHARE_RUN = python3 scripts/check_hold_share.py --synth $(SYNTH_DIR)/dfb.v --spares-used $(ECO_USED) \
+HOLD_SHARE_RUN = python3 scripts/check_hold_share.py --synth $(SYNTH_DIR)/dfb.v \
                    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                    $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
 
 # hold buffers of both revisions against their cell area
-check-hold-share: $(ECO_DIR)/flight.def $(ECO_USED)
+check-hold-share: $(ECO_DIR)/flight.def
 	$(HOLD_SHARE_RUN) --def $(DFB_LAYOUT).def
 	$(HOLD_SHARE_RUN) --def $(ECO_DIR)/flight.def
 
-# The check must fail on the flight layout against a bound of 0.1%, and on
-# the base layout with the change's list of used spares.
+# The check must fail on the flight layout against a bound of 0.1%.
 check-hold-share-fails: $(ECO_DIR)/flight.def
 	$(HOLD_SHARE_RUN) --def $(ECO_DIR)/flight.def --max-pct 0.1 > $(ECO_DIR)/hold_share_bad.log; test $$? -eq 1
 	grep '^FAIL .* hold cells' $(ECO_DIR)/hold_share_bad.log
-	$(HOLD_SHARE_RUN) --def $(ECO_METAL_DIR)/base.def > $(ECO_DIR)/hold_share_base_listed.log; test $$? -eq 1
-	grep '^FAIL .* spares where the layout and the used list disagree' $(ECO_DIR)/hold_share_base_listed.log
 
 .PHONY: check-hold-share check-hold-share-fails
 
@@ -1015,7 +727,7 @@ check-hold-share-fails: $(ECO_DIR)/flight.def
 SLEW_RC    := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 SLEW_MODES := func shift capture
 
-# The level's layout: revision A1 for dfb, the final layout for dfb32
+# The level's layout: revision B0 for dfb, the final layout for dfb32
 SLEW_LAYOUT := $($(LEVEL)_LAYOUT)
 
 $(foreach rc,max nom min,$(SLEW_DIR)/$(LEVEL)_$(rc).spef): $(SLEW_DIR)/$(LEVEL)_%.spef: $(call hash,$(SLEW_LAYOUT).def flow/extract.tcl flow/config.tcl $(VIEW_SOURCE)) | $(VIEWS)
@@ -1070,62 +782,6 @@ check-sram-slew-fails: $(SLEW_DIR)/$(LEVEL)_max.spef
 .PHONY: check-sram-slew check-sram-slew-flight check-sram-slew-90 check-sram-slew-fails
 
 # ============================================================================
-# Rebuild of the base layout
-# ============================================================================
-BASE_FILE  ?= flow/base.txt
-BASE_CHECK := python3 scripts/check_base.py
-
-# The inner make gets none of this make's flags or overrides, so that the
-# base tree runs with its own settings. Only the CPUs are handed down.
-BASE_MAKE   = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(BASE_DIR)/src
-
-# The commit of flow/base.txt is exported into an empty folder and built
-# there to GDS by its own Makefile, with its own build folder. The tools
-# and the kit are compared first, because any other version gives other
-# files, then the SHA-256 of the DEF and the GDS.
-base:
-	@mkdir -p $(BASE_DIR)
-	commit=$$($(BASE_CHECK) commit --base $(BASE_FILE)) || { echo "$$commit"; exit 1; }; echo $$commit > $(BASE_DIR)/commit.txt
-	rm -rf $(BASE_DIR)/src $(BASE_DIR)/build
-	mkdir -p $(BASE_DIR)/src $(BASE_DIR)/build
-	git archive --format=tar $$(cat $(BASE_DIR)/commit.txt) | tar -x -C $(BASE_DIR)/src
-	ln -s $$(realpath $(BASE_DIR)/build) $(BASE_DIR)/src/build
-	$(BASE_MAKE) -s tool-versions > $(BASE_DIR)/tools.txt
-	$(BASE_CHECK) environment --base $(BASE_FILE) --tools $(BASE_DIR)/tools.txt
-	$(BASE_MAKE) gds CPUS=$(CPUS) > $(BASE_DIR)/gds.log 2>&1 || { tail -20 $(BASE_DIR)/gds.log; exit 1; }
-	$(BASE_CHECK) compare --base $(BASE_FILE) --tools $(BASE_DIR)/tools.txt \
-	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds
-
-# The metal-only change starts from the rebuilt base, made once when it is
-# missing and never remade from here.
-$(BASE_FLOW)/11_finish.def $(BASE_FLOW)/dfb.gds &:
-	$(MAKE) base
-
-# flow/base.txt from the release build, for the commit that it was made at
-base-record: $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/dfb.gds
-	@test -n "$(BASE_COMMIT)" || { echo "base-record: give BASE_COMMIT, the commit of the release build"; exit 1; }
-	@mkdir -p $(BASE_DIR)
-	$(MAKE) -s --no-print-directory tool-versions > $(BASE_DIR)/tools_record.txt
-	$(BASE_CHECK) record --commit $$(git rev-parse --verify $(BASE_COMMIT)^{commit}) --tools $(BASE_DIR)/tools_record.txt \
-	  --def $(FLOW_DIR)/11_finish.def --gds $(FLOW_DIR)/dfb.gds > flow/base.txt.new
-	mv flow/base.txt.new flow/base.txt
-
-# The comparison must pass on a record of the rebuilt files and fail once
-# the GDS hash of that record is changed.
-base-fails:
-	@test -f $(BASE_FLOW)/dfb.gds || { echo "base-fails: no rebuilt base, run make base first"; exit 1; }
-	$(BASE_CHECK) record --commit $$(cat $(BASE_DIR)/commit.txt) --tools $(BASE_DIR)/tools.txt \
-	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds > $(BASE_DIR)/right_base.txt
-	$(BASE_CHECK) compare --base $(BASE_DIR)/right_base.txt --tools $(BASE_DIR)/tools.txt \
-	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds
-	awk '$$1 == "gds" { $$2 = substr($$2, 2) substr($$2, 1, 1) } 1' $(BASE_DIR)/right_base.txt > $(BASE_DIR)/wrong_base.txt
-	! $(BASE_CHECK) compare --base $(BASE_DIR)/wrong_base.txt --tools $(BASE_DIR)/tools.txt \
-	  --def $(BASE_FLOW)/11_finish.def --gds $(BASE_FLOW)/dfb.gds > $(BASE_DIR)/wrong_base.log
-	grep '^FAIL gds: ' $(BASE_DIR)/wrong_base.log
-
-.PHONY: base base-record base-fails
-
-# ============================================================================
 # Spare cells
 # ============================================================================
 SPARE_DEF   ?= $($(LEVEL)_LAYOUT).def
@@ -1140,21 +796,21 @@ SPARE_OUT   := $(patsubst %/,%,$(dir $($(LEVEL)_SPARES)))
 spare_run    = python3 scripts/report_spares.py --limit $(SPARE_LIMIT)$(if $(1), --spares-used $(1)) \
                  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                  $(foreach lef,$(filter %.lef,$(VIEWS)),--lef $(lef))
-SPARE_RUN    = $(call spare_run,$(ECO_USED))
+SPARE_RUN    = $(call spare_run,)
 
 # inventory by kind and cluster, reach from the registers and area share:
 # for dfb of the engineering and the flight revision, for dfb32 of its
-# final layout, which no change has used
+# final layout. No change has used a spare of these layouts.
 ifeq ($(LEVEL),dfb)
 spare-report: $(SPARE_DIR)/spares.rpt $(SPARE_DIR)/flight/spares.rpt
 else
 spare-report: $($(LEVEL)_SPARES)
 endif
 
-$(SPARE_DIR)/spares.rpt: $(DFB_LAYOUT).def $(ECO_USED) scripts/report_spares.py | $(VIEWS)
+$(SPARE_DIR)/spares.rpt: $(DFB_LAYOUT).def scripts/report_spares.py | $(VIEWS)
 	$(SPARE_RUN) --def $(DFB_LAYOUT).def --out $@
 
-$(SPARE_DIR)/flight/spares.rpt: $(ECO_DIR)/flight.def $(ECO_USED) scripts/report_spares.py | $(VIEWS)
+$(SPARE_DIR)/flight/spares.rpt: $(ECO_DIR)/flight.def scripts/report_spares.py | $(VIEWS)
 	$(SPARE_RUN) --def $(ECO_DIR)/flight.def --out $@
 
 $(dfb32_SPARES): $(dfb32_LAYOUT).def scripts/report_spares.py | $(VIEWS)
@@ -1179,17 +835,11 @@ spare-report-fails: $(SPARE_DEF) | $(VIEWS)
 	  > $(SPARE_OUT)/inverters_moved.log
 	grep '^FAIL [0-9]* registers lie more than $(SPARE_LIMIT) um from a spare inv,' $(SPARE_OUT)/inverters_moved.log
 
-# The report must fail where the list and the layout disagree: for dfb the
-# base layout with the change's list, and for every level the layout with
-# one spare listed that it leaves tied.
+# The report must fail where the list and the layout disagree, on the
+# layout with one spare listed that it leaves tied.
 spare-report-list-fails: $(SPARE_DEF) $(SPARE_USED) | $(VIEWS)
 	@echo "spare-report-list-fails: level $(LEVEL), layout $(SPARE_DEF)"
 	@mkdir -p $(SPARE_OUT)
-ifneq ($(SPARE_USED),)
-	! $(call spare_run,$(SPARE_USED)) --def $(ECO_METAL_DIR)/base.def --out $(SPARE_OUT)/base_listed.rpt \
-	  > $(SPARE_OUT)/base_listed.log
-	grep -q '^FAIL used spare .* is still tied, every input on a tie net$$' $(SPARE_OUT)/base_listed.log
-endif
 	($(if $(SPARE_USED),cat $(SPARE_USED);) echo 'spare_c00_inv_0  listed but left tied') > $(SPARE_OUT)/extra.used
 	! $(call spare_run,$(SPARE_OUT)/extra.used) --def $(SPARE_DEF) --out $(SPARE_OUT)/extra.rpt > $(SPARE_OUT)/extra.log
 	grep '^FAIL used spare spare_c00_inv_0 is still tied, every input on a tie net$$' $(SPARE_OUT)/extra.log

@@ -132,7 +132,9 @@ if {$dfb_mode eq "flow"} {
 if {$dfb_mode ne "shift"} {
   # Both resets are asserted asynchronously and released through the
   # synchronizer of each domain (or, in test mode, by the tester with the
-  # clocks stopped), so the ports keep a bound and no hold check.
+  # clocks stopped), so the ports keep a bound and no hold check. The APB
+  # slave's synchronizer of the core reset is cleared by apb_presetn
+  # itself, and its release only starts the sampling of core_rst_n.
   set_max_delay $crossing_max -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
   set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 }

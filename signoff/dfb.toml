@@ -6,25 +6,11 @@ include = "signoff/dfb.limits.toml"
 design  = "design.json"
 
 # The routed design is read as DEF, since the layout databases are the
-# router's own format. The layout is revision A1, and the reference for
-# equivalence is the new RTL synthesized.
+# router's own format. The layout is revision B0.
 [files]
 synth = "build/synth/dfb.v"
-def   = "build/eco_metal/dfb.def"
-gds   = "build/eco_metal/dfb.gds"
-
-# ============================================================================
-# Metal-only change against the base
-# ============================================================================
-# Revision A1 is the base A0 with STATUS.saturated wired on spare cells.
-# li1 and mcon are left out of the layers, because the check counts every
-# new li1-to-met1 via as a change on both. make eco-metal-masks holds li1
-# to the base on the flat GDS.
-[frozen]
-start  = "build/eco_metal/base.def"
-keep   = ["base_layers", "pins", "outline"]
-layers = ["met4", "via3", "via4", "met5"]
-reason = "A1 is made after tape-out of A0 by a change of wires and vias from mcon to met3 only, on spare cells that A0 already holds, so every cell, fill cell and place, the pins, the outline, and the met4, via3, via4 and met5 masks stay as in A0"
+def   = "build/flow/11_finish.def"
+gds   = "build/flow/dfb.gds"
 
 # ============================================================================
 # Modes
@@ -88,26 +74,26 @@ reason = "core acknowledge level, synchronized in the APB domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
-reason = "held stable from the request until the acknowledge, and read only after the synchronized request"
+reason = "loaded only at the edge that raises the request and held until the next request, which follows the synchronized fall of the acknowledge, and read only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.ack_rdata"]
-reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge"
+reason = "not reset, loaded with the acknowledge and held until the next read, which follows the synchronized fall of the request, and read only after the synchronized acknowledge"
 
 # core reset into the APB domain
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n"]
 to     = ["u_apb.u_core_reset.stage1"]
-reason = "core reset state, synchronized on both edges in the APB domain"
+reason = "core reset state, synchronized on both edges in the APB domain by a synchronizer that apb_presetn clears to core in reset"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its own domain's synchronizer"
+reason = "each reset is asserted asynchronously and released through its own domain's synchronizer, except at the APB slave's core reset synchronizer, which apb_presetn clears directly and whose release only starts its sampling of core_rst_n"
 
 [[crossing]]
 scheme = "other"

@@ -70,26 +70,26 @@ reason = "core acknowledge level, synchronized in the APB domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_dfb.u_apb.req_addr", "u_dfb.u_apb.req_write", "u_dfb.u_apb.req_wdata"]
-reason = "held stable from the request until the acknowledge, and read only after the synchronized request"
+reason = "loaded only at the edge that raises the request and held until the next request, which follows the synchronized fall of the acknowledge, and read only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_dfb.u_regs.ack_rdata"]
-reason = "held from the acknowledge until the request falls, and read only after the synchronized acknowledge"
+reason = "not reset, loaded with the acknowledge and held until the next read, which follows the synchronized fall of the request, and read only after the synchronized acknowledge"
 
 # core reset into the APB domain
 [[crossing]]
 scheme = "synchroniser"
 from   = ["core_rst_n"]
 to     = ["u_dfb.u_apb.u_core_reset.stage1"]
-reason = "core reset state, synchronized on both edges in the APB domain"
+reason = "core reset state, synchronized on both edges in the APB domain by a synchronizer that apb_presetn clears to core in reset"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its own domain's synchronizer"
+reason = "each reset is asserted asynchronously and released through its own domain's synchronizer, except at the APB slave's core reset synchronizer, which apb_presetn clears directly and whose release only starts its sampling of core_rst_n"
 
 [[crossing]]
 scheme = "other"

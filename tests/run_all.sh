@@ -68,17 +68,8 @@ lane_layout() {
   step floorplan32-bad make check-floorplan-fails LEVEL=dfb32
 }
 
-# revision A1: the base rebuilt from its commit, the metal-only change on
-# it, its masks against the base and its netlist against the RTL, proved
-# in a folder of its own beside the placed netlist's proof, then the
-# mutants of STATUS.saturated, which the change added
-lane_a1() {
-  step base         make base
-  step eco-metal    make eco-metal
-  step eco-check    make eco-metal-check
-  step eco-check-bad make eco-metal-check-fails
-  step eco-masks    make eco-metal-masks
-  step eco-equiv    make equiv EQUIV_NETLIST=build/eco_metal/dfb.v EQUIV_DIR=build/eco_metal/eqcheck
+# mutants of STATUS.saturated
+lane_checks() {
   step mutants-sat  make mutants-saturated
 }
 
@@ -102,12 +93,12 @@ make views > "$LANE_DIR/views.log" 2>&1 || { cat "$LANE_DIR/views.log"; echo "vi
 # With 15 cores or more the three lanes run side by side, each on its own
 # cores. The flow keeps its fixed thread count, so its results do not
 # depend on the lanes.
-lanes="function layout a1"
+lanes="function layout checks"
 if [ "$(nproc)" -ge 15 ]; then
-  echo "lanes side by side: function on 11-14, layout on 6-10, a1 on 0-5"
+  echo "lanes side by side: function on 11-14, layout on 6-10, checks on 0-5"
   run_lane function 11-14 4 &
   run_lane layout 6-10 5 &
-  run_lane a1 0-5 6 &
+  run_lane checks 0-5 6 &
   wait
 else
   cores="0-$(($(nproc) - 1))"
@@ -126,9 +117,9 @@ for lane in $lanes; do
   cat "$LANE_DIR/$lane.log"
 done
 
-passed=$(cat "$LANE_DIR"/{function,layout,a1}.results | grep -c '^pass ')
-failed=$(cat "$LANE_DIR"/{function,layout,a1}.results | grep -c '^FAIL ')
-failures=$(cat "$LANE_DIR"/{function,layout,a1}.results | awk '$1 == "FAIL" { printf " %s", $2 }')
+passed=$(cat "$LANE_DIR"/{function,layout,checks}.results | grep -c '^pass ')
+failed=$(cat "$LANE_DIR"/{function,layout,checks}.results | grep -c '^FAIL ')
+failures=$(cat "$LANE_DIR"/{function,layout,checks}.results | awk '$1 == "FAIL" { printf " %s", $2 }')
 
 echo
 if [ -n "$failures" ]; then
@@ -136,7 +127,7 @@ if [ -n "$failures" ]; then
 fi
 echo "$passed passed, $failed failed in $SECONDS s"
 # A lane that stopped early leaves steps without a verdict.
-expected=$(declare -f lane_function lane_layout lane_a1 | grep -c '^ *step ')
+expected=$(declare -f lane_function lane_layout lane_checks | grep -c '^ *step ')
 if [ "$((passed + failed))" -ne "$expected" ]; then
   echo "FAIL $((passed + failed)) verdicts for $expected steps"
   exit 1
