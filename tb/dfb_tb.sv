@@ -109,6 +109,7 @@ module dfb_tb_bench #(
   } log_entry_t;
 
   log_entry_t   write_log [$];
+  bit           unsettled [logic [11:0]];
   dfb_tb_config base_config;
   dfb_tb_config current_config;
   int           core_resets          = 0;
@@ -247,6 +248,7 @@ module dfb_tb_bench #(
       entry.done    = done;
       write_log.push_back(entry);
       current_config.write(address, data);
+      unsettled.delete(address);
     endfunction
 
     static function void apply_entry(dfb_tb_config state, log_entry_t entry);
@@ -343,6 +345,41 @@ module dfb_tb_bench #(
       apb_check(address, register_value(address));
     endtask
 
+    // A read that the core performs before a core reset returns the word
+    // at its issue, and one that it performs after the reset has reached
+    // the registers returns their reset value. STATUS, INTEGRATIONS and a
+    // word whose last write was cut by a reset are not known.
+    static function bit read_words(logic [11:0] address, output logic [31:0] word, output logic [31:0] reset_word);
+      dfb_tb_config reset_state = new;
+      bit           mirrored;
+      mirrored = address[1:0] == 0 && (address == CTRL || address == PARAMS ||
+                 (address >= NOISE_SCALE && address <= NOISE_SCALE + 12'h014) || (address >= TABLE && address < 12'hC00));
+      reset_state.reset_registers();
+      word       = register_value(address);
+      reset_word = word;
+      if (address == CTRL) begin
+        reset_word = reset_state.ctrl;
+      end else if (address >= NOISE_SCALE && address <= NOISE_SCALE + 12'h014) begin
+        reset_word = {16'h0, reset_state.scale[(address - NOISE_SCALE) >> 2]};
+      end
+      return mirrored && !$isunknown(word) && !unsettled.exists(address);
+    endfunction
+
+    static function void check_cut_read(dfb_tb_transfer request, logic [31:0] word, logic [31:0] reset_word);
+      string note   = "";
+      string either = "";
+      if (request.label != "") begin
+        note = {" (", request.label, ")"};
+      end
+      if (reset_word != word) begin
+        either = $sformatf(" or the reset value 0x%08h", reset_word);
+      end
+      if (request.rdata != word && request.rdata != reset_word) begin
+        fail($sformatf("read of 0x%03h met by a core reset%s completed OKAY with 0x%08h, expected 0x%08h%s",
+                       request.address, note, request.rdata, word, either));
+      end
+    endfunction
+
     // A transfer cut by a reset leaves the old or the new contents; the read
     // back value, which must be one of them, becomes the model's.
     static task resolve(logic [11:0] address, logic [31:0] old_value, logic [31:0] new_value);
@@ -362,6 +399,7 @@ module dfb_tb_bench #(
       end else if (data != register_value(address)) begin
         log_write(address, data, core_cycle, core_cycle);
       end
+      unsettled.delete(address);
     endtask
 
     // ==========================================================================
@@ -1823,6 +1861,84 @@ module dfb_tb_bench #(
       apb_write(CTRL, 32'h1 | 32'(det_shift << 4));
     endtask
 
+    // The read is pushed just after an APB edge, so the master sets it up at
+    // the next one, and the core reset starts offset ns after that setup
+    // phase. A refusal must come within 4 APB cycles of the reset, and an
+    // OKAY after 3 to 5 wait states.
+    static task read_against_core_reset(logic [11:0] address, int offset, output int outcome, output int edges);
+      dfb_tb_transfer request = new;
+      real            period  = apb_period + apb_drift;
+      logic [31:0]    word    = register_value(address);
+      real            setup;
+      real            reset_time;
+      string          label;
+
+      request.address = address;
+      request.label   = $sformatf("reset %0d ns after the setup phase", offset);
+      @(posedge apb_pclk);
+      #0.5;
+      apb_queue.push_back(request);
+      @(posedge apb_pclk);
+      setup = $realtime;
+      fork
+        begin
+          #(offset);
+          reset_time = $realtime;
+          reset_pulse(1, 0, RESET_CYCLES);
+        end
+        while (!request.done) begin
+          @(apb_done);
+        end
+      join
+      repeat (3) begin
+        @(posedge apb_pclk);
+      end
+
+      label = $sformatf("read of 0x%03h with a core reset %0d ns after its setup phase", address, offset);
+      if (request.setup_time != setup) begin
+        fail($sformatf("%s: set up at %0.3f ns, not at the planned edge", label, request.setup_time));
+      end
+      edges = 0;
+      if (request.slverr) begin
+        outcome = 2;
+        edges   = int'($ceil((request.done_time - reset_time) / period - 0.001));
+        if (edges < 1 || edges > 4) begin
+          fail($sformatf("%s: pslverr at the APB edge %0d after the reset, expected 1 to 4", label, edges));
+        end
+      end else begin
+        outcome = request.disturbed ? 0 : 1;
+        if (request.cycles - 2 < 3 || request.cycles - 2 > 5) begin
+          fail($sformatf("%s: OKAY after %0d wait states, expected 3 to 5", label, request.cycles - 2));
+        end
+        if (!request.disturbed && request.rdata != word) begin
+          fail($sformatf("%s: OKAY before the reset with 0x%08h, expected 0x%08h", label, request.rdata, word));
+        end
+      end
+    endtask
+
+    // The reset start is swept in 1 ns steps over the whole transfer, and
+    // the master checks the word of every read that completes OKAY across
+    // the reset.
+    static task core_reset_read_sweep(logic [11:0] address, string name);
+      int count [3] = '{0, 0, 0};
+      int slowest   = 0;
+      for (int offset = 10; offset <= 200; offset++) begin
+        int outcome;
+        int edges;
+        if (address >= NOISE_SCALE && address <= NOISE_SCALE + 12'h014) begin
+          apb_write(address, 32'h0200 + 32'(offset));
+        end
+        read_against_core_reset(address, offset, outcome, edges);
+        count[outcome]++;
+        slowest = edges > slowest ? edges : slowest;
+      end
+      $display("core reset against a read of %s: %0d OKAY across the reset, %0d OKAY before it, %0d pslverr within %0d APB edges",
+               name, count[0], count[1], count[2], slowest);
+      if (count[0] == 0 || count[2] == 0) begin
+        fail($sformatf("the reads of %s did not meet the reset both before and after the acknowledge", name));
+      end
+    endtask
+
     static task test_core_reset();
       start_block();
       configure(2);
@@ -1914,6 +2030,14 @@ module dfb_tb_bench #(
         clear_all_status();
         restore_settings();
       end
+
+      // reads met by a core reset
+      core_reset_read_sweep(PARAMS, "PARAMS");
+      core_reset_read_sweep(table_address(1, 3), "TABLE word 35");
+      core_reset_read_sweep(NOISE_SCALE + 12'h4, "NOISE_SCALE1");
+      check_status();
+      restore_settings();
+
       send_pulse(3 * N, 1, 3, 0, 2 * N, 0);
       send_pulse(2 * N, 2, 11, 0, 2 * N, 1);
       drain();
@@ -2558,16 +2682,21 @@ module dfb_tb_bench #(
       int             waits;
       int             core_mark;
       int             apb_mark;
+      real            edge_time;
+      bit             word_known;
+      logic [31:0]    word;
+      logic [31:0]    reset_word;
 
       @(posedge apb_pclk);
       #1;
       if (apb_queue.size() == 0 || !apb_presetn) begin
         continue;
       end
-      request   = apb_queue.pop_front();
-      issue     = core_cycle;
-      core_mark = core_resets;
-      apb_mark  = apb_resets;
+      request    = apb_queue.pop_front();
+      issue      = core_cycle;
+      core_mark  = core_resets;
+      apb_mark   = apb_resets;
+      word_known = steps::read_words(request.address, word, reset_word);
       apb_psel    <= 1;
       apb_penable <= 0;
       apb_pwrite  <= request.write;
@@ -2584,6 +2713,7 @@ module dfb_tb_bench #(
         waits = 1;
         forever begin
           @(posedge apb_pclk);
+          edge_time = $realtime;
           #1;
           if (apb_resets != apb_mark) begin
             request.disturbed = 1;
@@ -2606,9 +2736,14 @@ module dfb_tb_bench #(
         apb_penable <= 0;
       end
       if (!request.disturbed) begin
-        request.rdata  = apb_prdata_seen;
-        request.slverr = apb_pslverr_seen;
+        request.rdata     = apb_prdata_seen;
+        request.slverr    = apb_pslverr_seen;
+        request.done_time = edge_time;
+        request.cycles    = waits + 1;
         last_transfer_cycles = waits + 1;
+        if (core_resets != core_mark && !request.write && !request.slverr && word_known) begin
+          steps::check_cut_read(request, word, reset_word);
+        end
         request.disturbed = core_resets != core_mark;
         if (!request.disturbed && !request.slverr && request.write) begin
           if (request.address == STATUS) begin
@@ -2617,6 +2752,9 @@ module dfb_tb_bench #(
             steps::log_write(request.address, request.wdata, issue, core_cycle);
           end
         end
+      end
+      if (request.write && (request.disturbed || request.slverr)) begin
+        unsettled[request.address] = 1;
       end
       request.done = 1;
       ->apb_done;
@@ -2729,7 +2867,7 @@ module dfb_tb_bench #(
       "config":     begin watchdog_us = 900.0;  steps::test_config();     end
       "coef":       begin watchdog_us = 900.0;  steps::test_coef();       end
       "registers":  begin watchdog_us = 900.0;  steps::test_registers();  end
-      "core_reset": begin watchdog_us = 600.0;  steps::test_core_reset(); end
+      "core_reset": begin watchdog_us = 1200.0; steps::test_core_reset(); end
       "apb_reset":  begin watchdog_us = 600.0;  steps::test_apb_reset();  end
       "min_reset":  begin watchdog_us = 900.0;  steps::test_min_reset();  end
       "random":     begin watchdog_us = 900.0;  steps::test_random();     end

@@ -398,13 +398,18 @@ package dfb_tb_model;
     bit          disturbed;
     bit          done;
     real         setup_time;
+    real         done_time;
     int          setup_edge;
+    int          cycles;
+    string       label;
 
     function new();
-      rdata     = 0;
-      slverr    = 0;
-      disturbed = 0;
-      done      = 0;
+      rdata        = 0;
+      slverr       = 0;
+      disturbed    = 0;
+      done         = 0;
+      cycles       = 0;
+      label        = "";
     endfunction
   endclass
 
