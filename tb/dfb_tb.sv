@@ -2151,6 +2151,142 @@ module dfb_tb_bench #(
     // --------------------------------------------------------------------------
     // Minimum-length resets in each cycle of a transfer
     // --------------------------------------------------------------------------
+    // The APB reset starts 13 ns after an APB edge and is held 8 cycles, and
+    // the core reset starts 30 ns into it, so that the earliest core release
+    // of the sweep still gives the core reset more than its minimum length.
+    // The slave leaves reset at the second APB edge after apb_presetn rises
+    // and serves from the next one, at which the transfer is set up or,
+    // held from the reset, seen. It must then end at once with pslverr if
+    // core_rst_n was still low at the first of these edges, or else within
+    // the wait states of a register or TABLE access.
+    static task first_after_both_resets(int offset, bit write, bit held, output int outcome, output int waits);
+      dfb_tb_transfer request = new;
+      logic [11:0]    address = write ? table_address(7, 29) : CTRL;
+      real            period;
+      real            start;
+      real            apb_release;
+      real            first_edge;
+      real            leave_edge;
+      real            serve_edge;
+      real            core_release;
+      string          side     = offset < 0 ? "before" : "after";
+      string          kind     = write ? "write" : "read";
+      string          schedule = held ? "held from the APB reset" : "set up at the first serving edge";
+      string          label;
+
+      @(posedge apb_pclk);
+      start = $realtime;
+      @(posedge apb_pclk);
+      period       = $realtime - start;
+      start        = $realtime;
+      apb_release  = start + 13.0 + 8 * apb_period;
+      first_edge   = start + ($floor((apb_release - start) / period) + 1.0) * period;
+      leave_edge   = first_edge + period;
+      serve_edge   = leave_edge + period;
+      core_release = leave_edge + offset;
+      label = $sformatf("both resets, core_rst_n rising %0d ns %s the slave leaves reset, %s of 0x%03h %s",
+                        offset < 0 ? -offset : offset, side, kind, address, schedule);
+
+      request.write        = write;
+      request.address      = address;
+      request.wdata        = 32'hC000_0000 | 32'((offset + 60) << 4) | 32'(held);
+      request.during_reset = held;
+      request.label        = label;
+      #13;
+      assert_resets(0, 1);
+      #30;
+      assert_resets(1, 0);
+      fork
+        begin
+          #(apb_release - $realtime);
+          apb_presetn = 1;
+        end
+        begin
+          #(core_release - $realtime);
+          core_rst_n = 1;
+        end
+        begin
+          #((held ? start + 4 * period : leave_edge) + 0.5 - $realtime);
+          apb_queue.push_back(request);
+          #(serve_edge + 6 * period + 2.0 - $realtime);
+          if (!request.done) begin
+            fail($sformatf("%s: no response 6 APB cycles after the first serving edge", label));
+            request.abandon = 1;
+          end
+          while (!request.done) begin
+            @(apb_done);
+          end
+        end
+      join
+      outcome = 2;
+      waits   = 0;
+      if (request.abandon) begin
+        return;
+      end
+
+      waits = int'($floor((request.done_time - serve_edge) / period + 0.5)) - 1;
+      if (request.disturbed) begin
+        fail($sformatf("%s: ended by a reset", label));
+        return;
+      end
+      if (!held && (request.setup_time < serve_edge - 0.01 || request.setup_time > serve_edge + 0.01)) begin
+        fail($sformatf("%s: set up at %0.3f ns, not at the first serving edge %0.3f ns", label, request.setup_time,
+                       serve_edge));
+      end
+      if (held && request.setup_time > apb_release) begin
+        fail($sformatf("%s: set up at %0.3f ns, after the APB reset", label, request.setup_time));
+      end
+      if (request.slverr) begin
+        outcome = 1;
+        if (waits != 0) begin
+          fail($sformatf("%s: pslverr after %0d wait states, expected none", label, waits));
+        end
+      end else begin
+        outcome = 0;
+        if (core_release > first_edge + 0.5) begin
+          fail($sformatf("%s: served, though core_rst_n was low at the first APB edge after apb_presetn rose", label));
+        end
+        if (waits < 3 || waits > 5) begin
+          fail($sformatf("%s: OKAY after %0d wait states, expected 3 to 5", label, waits));
+        end
+        if (!write && request.rdata != register_value(CTRL)) begin
+          fail($sformatf("%s: OKAY with 0x%08h, expected the reset value 0x%08h", label, request.rdata,
+                         register_value(CTRL)));
+        end
+      end
+      access_after_release(0, address, 0);
+    endtask
+
+    // The core is released from 60 ns before to 60 ns after the slave
+    // leaves reset, in 2 ns steps taken outward from the slave's release,
+    // once for each kind of first transfer.
+    static task both_reset_sweep();
+      apb_write(table_address(7, 29), 32'h2900_0000);
+      for (int variant = 0; variant < 4; variant++) begin
+        int    count [3] = '{0, 0, 0};
+        int    fewest    = 99;
+        int    most      = -1;
+        string kind      = variant[0] ? "TABLE write" : "CTRL read";
+        string start     = variant[1] ? "held from the reset" : "set up at the first serving edge";
+        for (int step = 0; step <= 60; step++) begin
+          int offset = (step % 2 == 1 ? 2 : -2) * ((step + 1) / 2);
+          int outcome;
+          int waits;
+          first_after_both_resets(offset, variant[0], variant[1], outcome, waits);
+          count[outcome]++;
+          if (outcome == 0) begin
+            fewest = waits < fewest ? waits : fewest;
+            most   = waits > most ? waits : most;
+          end
+        end
+        $display("both resets, %s %s: %0d served after %0d to %0d wait states, %0d pslverr at once, %0d hung", kind, start,
+                 count[0], fewest, most, count[1], count[2]);
+        if (count[0] == 0 || count[1] == 0) begin
+          fail("the first transfers after both resets were not both served and refused");
+        end
+      end
+    endtask
+
     static task test_min_reset();
       int          length;
       logic [11:0] spare = table_address(7, 30);
@@ -2254,6 +2390,10 @@ module dfb_tb_bench #(
       #2.2;
       reset_pulse(1, 1, RESET_CYCLES);
       idle(16);
+
+      // first transfer after both resets
+      both_reset_sweep();
+      check_status();
       restore_settings();
       send_pulse(3 * N, 3, 20, 0, 2 * N, 0);
       send_pulse(2 * N, 1, 29, 0, N, 1);
@@ -2689,7 +2829,7 @@ module dfb_tb_bench #(
 
       @(posedge apb_pclk);
       #1;
-      if (apb_queue.size() == 0 || !apb_presetn) begin
+      if (apb_queue.size() == 0 || (!apb_presetn && !apb_queue[0].during_reset)) begin
         continue;
       end
       request    = apb_queue.pop_front();
@@ -2715,7 +2855,7 @@ module dfb_tb_bench #(
           @(posedge apb_pclk);
           edge_time = $realtime;
           #1;
-          if (apb_resets != apb_mark) begin
+          if (apb_resets != apb_mark || request.abandon) begin
             request.disturbed = 1;
             break;
           end
@@ -2869,7 +3009,7 @@ module dfb_tb_bench #(
       "registers":  begin watchdog_us = 900.0;  steps::test_registers();  end
       "core_reset": begin watchdog_us = 1200.0; steps::test_core_reset(); end
       "apb_reset":  begin watchdog_us = 600.0;  steps::test_apb_reset();  end
-      "min_reset":  begin watchdog_us = 900.0;  steps::test_min_reset();  end
+      "min_reset":  begin watchdog_us = 1200.0; steps::test_min_reset();  end
       "random":     begin watchdog_us = 900.0;  steps::test_random();     end
       "saturate":   begin watchdog_us = 1500.0; steps::test_saturate();   end
       default: begin

@@ -397,6 +397,8 @@ package dfb_tb_model;
     bit          slverr;
     bit          disturbed;
     bit          done;
+    bit          during_reset;
+    bit          abandon;
     real         setup_time;
     real         done_time;
     int          setup_edge;
@@ -408,6 +410,8 @@ package dfb_tb_model;
       slverr       = 0;
       disturbed    = 0;
       done         = 0;
+      during_reset = 0;
+      abandon      = 0;
       cycles       = 0;
       label        = "";
     endfunction
