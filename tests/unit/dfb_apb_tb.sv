@@ -77,6 +77,8 @@ module dfb_apb_tb;
   logic        err_disabled = 1'b0;
   logic        err_partial  = 1'b0;
   logic        err_overrun  = 1'b0;
+  logic        acc_clamp    = 1'b0;
+  logic        rd_clamp     = 1'b0;
   logic        rd_busy      = 1'b0;
   logic        rd_done      = 1'b0;
 
@@ -118,6 +120,7 @@ module dfb_apb_tb;
   dfb_apb u_apb (
     .clk         (apb_pclk),
     .rst_n       (apb_rst_n),
+    .port_rst_n  (apb_presetn),
     .core_rst_n  (core_rst_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -155,6 +158,8 @@ module dfb_apb_tb;
     .err_disabled   (err_disabled),
     .err_partial    (err_partial),
     .err_overrun    (err_overrun),
+    .acc_clamp      (acc_clamp),
+    .rd_clamp       (rd_clamp),
     .rd_busy        (rd_busy),
     .rd_done        (rd_done),
     .lookup_next    (lookup_next),
@@ -373,11 +378,13 @@ module dfb_apb_tb;
       2:       err_disabled = 1'b1;
       3:       err_partial  = 1'b1;
       4:       err_overrun  = 1'b1;
+      5:       acc_clamp    = 1'b1;
+      6:       rd_clamp     = 1'b1;
       default: rd_done      = 1'b1;
     endcase
     @(posedge core_clk);
     #1ns;
-    {err_gap, err_beam, err_disabled, err_partial, err_overrun, rd_done} = '0;
+    {err_gap, err_beam, err_disabled, err_partial, err_overrun, acc_clamp, rd_clamp, rd_done} = '0;
   endtask
 
   // ==========================================================================
@@ -434,15 +441,24 @@ module dfb_apb_tb;
     read_expect(PARAMS, 32'(N));
 
     // sticky status and write 1 to clear
-    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
       core_pulse(bit_index);
       idle(2);
       read_expect(STATUS, 32'((1 << (bit_index + 1)) - 1));
     end
-    read_expect(STATUS, 32'h1F);
+    read_expect(STATUS, 32'h3F);
     write_ok(STATUS, 32'h0000_0005);
-    read_expect(STATUS, 32'h1A);
+    read_expect(STATUS, 32'h3A);
+    write_ok(STATUS, 32'h0000_001F);
+    read_expect(STATUS, 32'h20);
     write_ok(STATUS, 32'hFFFF_FFFF);
+    read_expect(STATUS, 32'h0);
+
+    // saturated from a readout clamp
+    core_pulse(6);
+    idle(2);
+    read_expect(STATUS, 32'h20);
+    write_ok(STATUS, 32'h0000_0020);
     read_expect(STATUS, 32'h0);
 
     // an event during the clear wins
@@ -468,7 +484,7 @@ module dfb_apb_tb;
     // completed integrations
     expected_count = 0;
     for (int pulse = 0; pulse < 7; pulse++) begin
-      core_pulse(5);
+      core_pulse(7);
       expected_count++;
     end
     idle(1);
