@@ -1,5 +1,5 @@
 # ============================================================================
-# poppy.mk : gate-level simulations of the netlist with Poppy
+# poppy.mk : netlist and unit bench simulations with Poppy
 # ============================================================================
 
 SIM_CPUS     ?= 8-11
@@ -107,3 +107,20 @@ xcheck-fails: $(XSIM_DIR)/xcheck_design.svh
 	@echo "xcheck-fails: the flop without reset was found, as expected"
 
 .PHONY: xcheck xcheck-fails
+
+# ============================================================================
+# Unit bench of the APB slave and register block
+# ============================================================================
+
+UNIT_DIR     := build/unit
+
+# RTL runs take the kit's cell models from the bench's own file list.
+RTL_SIM      = taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
+
+unit-apb:
+	@mkdir -p $(UNIT_DIR)
+	status=0; $(RTL_SIM) -f tests/unit/dfb_apb_tb.f --top dfb_apb_tb > $(UNIT_DIR)/dfb_apb_tb.log 2>&1 || status=$$?; \
+	  grep -E 'FAIL|FATAL|error|^PASS' $(UNIT_DIR)/dfb_apb_tb.log | head -40; \
+	  [ $$status -eq 0 ] && grep -q '^PASS dfb_apb_tb$$' $(UNIT_DIR)/dfb_apb_tb.log
+
+.PHONY: unit-apb
