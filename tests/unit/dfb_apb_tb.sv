@@ -14,7 +14,9 @@ module dfb_apb_tb;
   // Clocks and resets
   // ==========================================================================
   // The APB half period wanders by up to 0.3 ns, so the phase between the
-  // two clocks drifts through every value during the run.
+  // two clocks drifts through every value during the run. With
+  // clocks_locked set, the APB clock is divided from the core clock by 3
+  // instead, and each rising APB edge falls on a rising core edge.
 
   localparam realtime CORE_HALF   = 6.6665ns;
   localparam realtime APB_HALF    = 20ns;
@@ -27,6 +29,9 @@ module dfb_apb_tb;
   logic scan_en     = 1'b0;
   logic test_mode   = 1'b0;
 
+  bit      clocks_locked  = 1'b0;
+  realtime last_core_edge = 0;
+
   initial begin
     forever begin
       #(CORE_HALF);
@@ -37,9 +42,20 @@ module dfb_apb_tb;
   initial begin
     #3.1ns;
     forever begin
-      #(APB_HALF + 1ps * $urandom_range(0, 600) - 300ps);
+      if (clocks_locked) begin
+        repeat (3) @(core_clk);
+        if (!apb_pclk && !core_clk) begin
+          @(core_clk);
+        end
+      end else begin
+        #(APB_HALF + 1ps * $urandom_range(0, 600) - 300ps);
+      end
       apb_pclk = ~apb_pclk;
     end
+  end
+
+  always @(posedge core_clk) begin
+    last_core_edge = $realtime;
   end
 
   // ==========================================================================
@@ -782,6 +798,183 @@ module dfb_apb_tb;
   endtask
 
   // ==========================================================================
+  // APB reset while the core acts on a request
+  // ==========================================================================
+  // Every access that the core performs is logged with the fields that it
+  // takes from the request.
+
+  typedef struct {
+    realtime     at;
+    logic [11:0] address;
+    logic        write;
+    logic [31:0] data;
+  } access_t;
+
+  access_t core_accesses [$];
+
+  always @(posedge core_clk) begin
+    if (u_regs.register_access || u_regs.memory_start) begin
+      core_accesses.push_back('{$realtime, req_addr, req_write, req_wdata});
+    end
+  end
+
+  // A CTRL write has its setup phase at APB edge A0. When lose_edge is
+  // set, the first stage of the core's request synchronizer keeps its old
+  // value through the first core edge after A0, as a flop that went
+  // metastable and settled back, so the core sees the request one edge
+  // late. The APB reset falls 5 ns after core edge reset_edge (1 or 2)
+  // after A0, before the next APB edge A1, and is held 300 ns. The master
+  // sets up a NOISE_SCALE0 write at once and holds apb_psel high through
+  // the reset. The core must perform the CTRL write with its own fields or
+  // not at all, and the NOISE_SCALE0 write once, after the release.
+  task automatic reset_against_request(input bit lose_edge, input int reset_edge, input string name);
+    localparam logic [31:0] CTRL_OLD  = 32'h0000_0002;
+    localparam logic [31:0] CTRL_NEW  = 32'h0000_0031;
+    localparam logic [31:0] SCALE_NEW = 32'h0000_ABCD;
+    realtime     setup_time;
+    realtime     first_edge;
+    realtime     reset_time;
+    realtime     second_edge;
+    realtime     release_time;
+    logic        held;
+    int          cycles;
+    int          ctrl_writes;
+    int          scale_writes;
+    bit          ctrl_written;
+
+    write_ok(CTRL, CTRL_OLD);
+    write_ok(NOISE_SCALE, 32'h0000_0155);
+    idle(4);
+
+    // Free clocks: start where A0 falls 4 to 6 ns before a core edge, so
+    // that A1 comes well before the core's late access.
+    if (!clocks_locked) begin
+      cycles = 0;
+      forever begin
+        real since;
+        real lead;
+        @(posedge apb_pclk);
+        since = ($realtime + 2 * APB_HALF - last_core_edge) / (2 * CORE_HALF);
+        lead  = (1.0 - (since - $floor(since))) * 2 * CORE_HALF;
+        if ((lead >= 4ns && lead <= 6ns) || cycles > 20000) begin
+          break;
+        end
+        cycles++;
+      end
+      $display("%t %s: %0d APB cycles to the wanted phase", $realtime, name, cycles);
+      check(cycles <= 20000, {name, ": no APB edge at the wanted phase"});
+    end else begin
+      @(posedge apb_pclk);
+    end
+    #1ns;
+    core_accesses.delete();
+
+    // CTRL write, and the lost core edge
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = CTRL;
+    apb_pwdata  = CTRL_NEW;
+    @(posedge apb_pclk);
+    setup_time = $realtime;
+    #100ps;
+    apb_penable = 1'b1;
+    check(req, {name, ": no request at the setup phase"});
+    if (lose_edge) begin
+      held = u_regs.u_req.stage1;
+      force u_regs.u_req.stage1 = held;
+    end
+    @(posedge core_clk);
+    first_edge = $realtime;
+    #1ns;
+    if (lose_edge) begin
+      release u_regs.u_req.stage1;
+    end
+
+    // APB reset, and the second transfer set up in it
+    #(first_edge + (reset_edge - 1) * 2 * CORE_HALF + 5ns - $realtime);
+    apb_presetn = 1'b0;
+    reset_time  = $realtime;
+    apb_penable = 1'b0;
+    apb_paddr   = NOISE_SCALE;
+    apb_pwdata  = SCALE_NEW;
+    @(posedge apb_pclk);
+    second_edge = $realtime;
+    #1ns;
+    apb_penable = 1'b1;
+    #(reset_time + 300ns - $realtime);
+    apb_presetn  = 1'b1;
+    release_time = $realtime;
+
+    // served once after the release
+    cycles = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready || cycles > 40) begin
+        break;
+      end
+      cycles++;
+    end
+    check(apb_pready && !apb_pslverr, $sformatf("%s: NOISE_SCALE0 write held through the APB reset: pready %b pslverr %b",
+                                              name, apb_pready, apb_pslverr));
+    @(posedge apb_pclk);
+    #1ns;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    idle(4);
+
+    $display("%t %s: first core edge %0.2f ns after A0, APB reset at A0 + %0.2f ns, A1 at A0 + %0.2f ns",
+             $realtime, name, (first_edge - setup_time) / 1ns, (reset_time - setup_time) / 1ns,
+             (second_edge - setup_time) / 1ns);
+    check(reset_time > first_edge && reset_time < second_edge, {name, ": APB reset not between the core edge and A1"});
+
+    // Before the release only the CTRL write with its own fields may be
+    // performed, and after it only the NOISE_SCALE0 write.
+    ctrl_writes  = 0;
+    scale_writes = 0;
+    foreach (core_accesses[index]) begin
+      access_t access = core_accesses[index];
+      bit      early  = access.at < release_time;
+      $display("%t %s: core access at A0 + %0.2f ns, %s 0x%03h data 0x%08h", $realtime, name,
+               (access.at - setup_time) / 1ns, access.write ? "write" : "read", access.address, access.data);
+      ctrl_writes  += access.address == CTRL && access.write;
+      scale_writes += access.address == NOISE_SCALE && access.write;
+      if (early) begin
+        check(access.address == CTRL && access.write && access.data == CTRL_NEW,
+              $sformatf("%s: core access to 0x%03h with data 0x%08h while the slave is in reset, not the CTRL write",
+                        name, access.address, access.data));
+      end else begin
+        check(access.address == NOISE_SCALE && access.write && access.data == SCALE_NEW,
+              $sformatf("%s: core access to 0x%03h with data 0x%08h after the release, not the NOISE_SCALE0 write",
+                        name, access.address, access.data));
+      end
+    end
+    ctrl_written = ctrl_writes > 0;
+    check(ctrl_writes <= 1, $sformatf("%s: CTRL write performed %0d times", name, ctrl_writes));
+    check(scale_writes == 1, $sformatf("%s: NOISE_SCALE0 write performed %0d times", name, scale_writes));
+    if (lose_edge) begin
+      check(ctrl_written, {name, ": the core saw the request but did not perform the CTRL write"});
+    end
+    read_expect(CTRL, ctrl_written ? CTRL_NEW : CTRL_OLD);
+    read_expect(NOISE_SCALE, SCALE_NEW);
+  endtask
+
+  task automatic test_reset_against_request;
+    $display("%t APB reset while the core acts on a request", $realtime);
+    reset_against_request(1'b1, 2, "lost core edge");
+
+    // both clocks from one source, 3:1
+    clocks_locked = 1'b1;
+    idle(4);
+    @(posedge apb_pclk);
+    check(core_clk, "APB edge not on a rising core edge with the clocks locked");
+    reset_against_request(1'b1, 2, "3:1, lost core edge, core sees the request at A1");
+    reset_against_request(1'b0, 1, "3:1, core acts at A1");
+    clocks_locked = 1'b0;
+    idle(4);
+  endtask
+
+  // ==========================================================================
   // Both resets together
   // ==========================================================================
 
@@ -828,6 +1021,7 @@ module dfb_apb_tb;
     test_coef();
     test_core_reset();
     test_apb_reset();
+    test_reset_against_request();
     test_both_resets();
 
     if (failures != 0) begin
