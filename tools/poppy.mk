@@ -124,3 +124,60 @@ unit-apb:
 	  [ $$status -eq 0 ] && grep -q '^PASS dfb_apb_tb$$' $(UNIT_DIR)/dfb_apb_tb.log
 
 .PHONY: unit-apb
+
+# ============================================================================
+# Crossing faults
+# ============================================================================
+# Each patch of tests/cases puts one mended fault of the APB crossing back
+# into a copy of rtl/. The test written for that fault must pass on an
+# intact copy and fail on the patched one with its own message.
+
+FAULT_DIR     := build/crossing_faults
+FAULTS        := 1 2 3
+
+# plusargs of the testbench run of design.json with the named test
+bench_run     = $(shell python3 -c 'import json; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"))')
+
+FAULT_1_LIST  := tb/dfb_tb.f
+FAULT_1_TOP   := dfb_tb
+FAULT_1_ARGS   = $(call bench_run,core_reset)
+FAULT_1_PASS  := ^BENCH PASS$$
+FAULT_1_FAIL  := ^BENCH FAIL core_reset: read of 0x[0-9a-f]* met by a core reset
+
+FAULT_2_LIST  := tb/dfb_tb.f
+FAULT_2_TOP   := dfb_tb
+FAULT_2_ARGS   = $(call bench_run,min_reset)
+FAULT_2_PASS  := ^BENCH PASS$$
+FAULT_2_FAIL  := ^BENCH FAIL min_reset: both resets, .*: no response
+
+FAULT_3_LIST  := tests/unit/dfb_apb_tb.f
+FAULT_3_TOP   := dfb_apb_tb
+FAULT_3_ARGS   =
+FAULT_3_PASS  := ^PASS dfb_apb_tb$$
+FAULT_3_FAIL  := FAIL lost core edge:
+
+# $(call fault_run,N,COPY): the test of fault N on the rtl/ of COPY, log in FAULT_DIR/N/COPY.log
+fault_run = $(RTL_SIM) -f $(FAULT_DIR)/$(1)/$(2).f --top $(FAULT_$(1)_TOP) $(FAULT_$(1)_ARGS) \
+              > $(FAULT_DIR)/$(1)/$(2).log 2>&1
+
+crossing-faults: $(addprefix crossing-fault-,$(FAULTS))
+	@echo "crossing-faults: every test passed on its intact copy and failed on its patched copy, as expected"
+
+$(addprefix crossing-fault-,$(FAULTS)): crossing-fault-%:
+	@echo "crossing-fault-$*: tests/cases/crossing_fault_$*.patch, $(FAULT_$*_TOP) $(FAULT_$*_ARGS)"
+	rm -rf $(FAULT_DIR)/$*
+	mkdir -p $(FAULT_DIR)/$*/intact $(FAULT_DIR)/$*/patched
+	cp -r rtl $(FAULT_DIR)/$*/intact/
+	cp -r rtl $(FAULT_DIR)/$*/patched/
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(FAULT_DIR)/$*/patched < tests/cases/crossing_fault_$*.patch
+	for copy in intact patched; do sed "s|^rtl/|$(FAULT_DIR)/$*/$$copy/rtl/|" $(FAULT_$*_LIST) > $(FAULT_DIR)/$*/$$copy.f; done
+	status=0; $(call fault_run,$*,intact) || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '$(FAULT_$*_PASS)' $(FAULT_DIR)/$*/intact.log; then \
+	    grep -E 'FAIL|FATAL|error' $(FAULT_DIR)/$*/intact.log | head -12; \
+	    echo "crossing-fault-$*: the test does not pass on the intact copy"; exit 1; \
+	  fi
+	status=0; $(call fault_run,$*,patched) || status=$$?; \
+	  grep -E 'FAIL|FATAL|error' $(FAULT_DIR)/$*/patched.log | head -16; \
+	  [ $$status -ne 0 ] && grep -q '$(FAULT_$*_FAIL)' $(FAULT_DIR)/$*/patched.log
+
+.PHONY: crossing-faults $(addprefix crossing-fault-,$(FAULTS))
