@@ -2241,6 +2241,10 @@ module dfb_tb_bench #(
         if (waits != 0) begin
           fail($sformatf("%s: pslverr after %0d wait states, expected none", label, waits));
         end
+        if (core_release < serve_edge - 3 * period - 0.5) begin
+          fail($sformatf("%s: pslverr, though core_rst_n rose more than 3 APB edges before the first serving edge",
+                         label));
+        end
       end else begin
         outcome = 0;
         if (core_release > first_edge + 0.5) begin
@@ -2257,9 +2261,10 @@ module dfb_tb_bench #(
       access_after_release(0, address, 0);
     endtask
 
-    // The core is released from 60 ns before to 60 ns after the slave
+    // The core is released from 100 ns before to 60 ns after the slave
     // leaves reset, in 2 ns steps taken outward from the slave's release,
-    // once for each kind of first transfer.
+    // once for each kind of first transfer. From 68 ns before on, the core
+    // is released before apb_presetn rises.
     static task both_reset_sweep();
       apb_write(table_address(7, 29), 32'h2900_0000);
       for (int variant = 0; variant < 4; variant++) begin
@@ -2268,8 +2273,8 @@ module dfb_tb_bench #(
         int    most      = -1;
         string kind      = variant[0] ? "TABLE write" : "CTRL read";
         string start     = variant[1] ? "held from the reset" : "set up at the first serving edge";
-        for (int step = 0; step <= 60; step++) begin
-          int offset = (step % 2 == 1 ? 2 : -2) * ((step + 1) / 2);
+        for (int step = 0; step <= 80; step++) begin
+          int offset = step > 60 ? 2 * (30 - step) : (step % 2 == 1 ? 2 : -2) * ((step + 1) / 2);
           int outcome;
           int waits;
           first_after_both_resets(offset, variant[0], variant[1], outcome, waits);
