@@ -397,14 +397,23 @@ package dfb_tb_model;
     bit          slverr;
     bit          disturbed;
     bit          done;
+    bit          during_reset;
+    bit          abandon;
     real         setup_time;
+    real         done_time;
     int          setup_edge;
+    int          cycles;
+    string       label;
 
     function new();
-      rdata     = 0;
-      slverr    = 0;
-      disturbed = 0;
-      done      = 0;
+      rdata        = 0;
+      slverr       = 0;
+      disturbed    = 0;
+      done         = 0;
+      during_reset = 0;
+      abandon      = 0;
+      cycles       = 0;
+      label        = "";
     endfunction
   endclass
 
