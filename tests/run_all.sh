@@ -39,9 +39,8 @@ signoff_step() {
 # Lanes
 # ============================================================================
 
-# reference model, documents, the testbenches with coverage and mutants,
-# the 90 MHz grade's at its own clock, the unit bench of the APB slave and
-# the crossing tests on faulty copies of the RTL
+# reference model, documents, and the testbenches with coverage and
+# mutants, the 90 MHz grade's at its own clock
 lane_function() {
   step model        python3 -m unittest discover -s model -p 'test_*.py'
   step vectors      python3 scripts/gen_cases.py --check
@@ -50,8 +49,6 @@ lane_function() {
   step signoff-bench signoff_step signoff/dfb.toml build/signoff/ci --only lock,design,bench,coverage,mutants
   step grade-bench   signoff_step signoff/dfb_90.toml build/signoff/ci-90 --only lock,design,bench
   step bench32       signoff_step signoff/dfb32.toml build/signoff/ci-32 --only lock,design,bench,coverage,mutants
-  step unit-apb      make unit-apb
-  step crossing-bad  make crossing-faults
 }
 
 # dfb and then dfb32 through placement, with equivalence, early sign-off
@@ -71,9 +68,12 @@ lane_layout() {
   step floorplan32-bad make check-floorplan-fails LEVEL=dfb32
 }
 
-# mutants of STATUS.saturated
+# mutants of STATUS.saturated, the unit bench of the APB slave and the
+# crossing tests on faulty copies of the RTL
 lane_checks() {
   step mutants-sat  make mutants-saturated
+  step unit-apb     make unit-apb
+  step crossing-bad make crossing-faults
 }
 
 # $1 lane, $2 cores it is pinned to, $3 their count
