@@ -1939,6 +1939,70 @@ module dfb_tb_bench #(
       end
     endtask
 
+    // A read of PARAMS waits for ack when the core reset falls, offset ns
+    // after its setup phase, and a read of CTRL is set up at the edge right
+    // after its refusal. The slave still reads the core as in reset then,
+    // so the second read must be refused in its first access cycle.
+    static task refusal_back_to_back(int offset, output bit refused);
+      dfb_tb_transfer waiting = new;
+      dfb_tb_transfer next    = new;
+      real            period  = apb_period + apb_drift;
+      real            reset_time;
+      string          label   = $sformatf("core reset %0d ns after the setup phase of a PARAMS read", offset);
+
+      waiting.address   = PARAMS;
+      next.address      = CTRL;
+      next.back_to_back = 1;
+      @(posedge apb_pclk);
+      #0.5;
+      apb_queue.push_back(waiting);
+      apb_queue.push_back(next);
+      @(posedge apb_pclk);
+      fork
+        begin
+          #(offset);
+          reset_time = $realtime;
+          reset_pulse(1, 0, RESET_CYCLES);
+        end
+        while (!next.done) begin
+          @(apb_done);
+        end
+      join
+      repeat (3) begin
+        @(posedge apb_pclk);
+      end
+
+      refused = waiting.slverr;
+      if (!refused) begin
+        return;
+      end
+      if (waiting.done_time - reset_time > 4 * period) begin
+        fail($sformatf("%s: pslverr %0.1f ns after the reset, expected within 4 APB cycles", label,
+                       waiting.done_time - reset_time));
+      end
+      if (next.setup_time - waiting.done_time > period + 1.0) begin
+        fail($sformatf("%s: CTRL read set up %0.1f ns after the refusal, not at the next edge", label,
+                       next.setup_time - waiting.done_time));
+      end else if (!next.slverr || next.cycles != 2) begin
+        fail($sformatf("%s: CTRL read set up right after the refusal ended with pslverr %0d after %0d wait states, expected pslverr and 0",
+                       label, next.slverr, next.cycles - 2));
+      end
+    endtask
+
+    static task refusal_sweep();
+      int refusals = 0;
+      for (int offset = 2; offset <= 38; offset += 4) begin
+        bit refused;
+        refusal_back_to_back(offset, refused);
+        refusals += refused;
+      end
+      $display("core reset against a waiting read: %0d of 10 refused, each followed by a refusal with 0 wait states",
+               refusals);
+      if (refusals < 5) begin
+        fail($sformatf("only %0d of 10 waiting reads were refused by the core reset", refusals));
+      end
+    endtask
+
     static task test_core_reset();
       start_block();
       configure(2);
@@ -2035,6 +2099,9 @@ module dfb_tb_bench #(
       core_reset_read_sweep(PARAMS, "PARAMS");
       core_reset_read_sweep(table_address(1, 3), "TABLE word 35");
       core_reset_read_sweep(NOISE_SCALE + 12'h4, "NOISE_SCALE1");
+
+      // refusal followed at once by another transfer
+      refusal_sweep();
       check_status();
       restore_settings();
 
@@ -2819,8 +2886,11 @@ module dfb_tb_bench #(
   end
 
   // The master drives 1 ns after each rising edge, so the block never
-  // takes a new value at the edge that launched it.
+  // takes a new value at the edge that launched it. A queued transfer marked
+  // back_to_back is set up at the edge right after the completing one,
+  // without the idle cycle that the master otherwise leaves.
   initial begin
+    bit chained = 0;
     forever begin
       dfb_tb_transfer request;
       int             issue;
@@ -2832,8 +2902,11 @@ module dfb_tb_bench #(
       logic [31:0]    word;
       logic [31:0]    reset_word;
 
-      @(posedge apb_pclk);
-      #1;
+      if (!chained) begin
+        @(posedge apb_pclk);
+        #1;
+      end
+      chained = 0;
       if (apb_queue.size() == 0 || (!apb_presetn && !apb_queue[0].during_reset)) begin
         continue;
       end
@@ -2901,6 +2974,7 @@ module dfb_tb_bench #(
       if (request.write && (request.disturbed || request.slverr)) begin
         unsettled[request.address] = 1;
       end
+      chained = apb_resets == apb_mark && apb_queue.size() > 0 && apb_queue[0].back_to_back;
       request.done = 1;
       ->apb_done;
     end

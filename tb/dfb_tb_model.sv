@@ -399,6 +399,7 @@ package dfb_tb_model;
     bit          done;
     bit          during_reset;
     bit          abandon;
+    bit          back_to_back;
     real         setup_time;
     real         done_time;
     int          setup_edge;
@@ -412,6 +413,7 @@ package dfb_tb_model;
       done         = 0;
       during_reset = 0;
       abandon      = 0;
+      back_to_back = 0;
       cycles       = 0;
       label        = "";
     endfunction
