@@ -562,6 +562,81 @@ covers each.
      - testbench vectors ``n32_set1`` (CTRL.coef_set = 1, another filter in
        the words after the set), model self-tests, run 027
 
+2.7 Release 1.5 Review
+----------------------
+
+The request and acknowledge crossing was worked through again at the resets
+that the interface allows, and the flight revision's limits were read
+against the requirements. The cases are listed in the next table. The RTL
+is shared by ``dfb`` and ``dfb32``, so every case holds at N = 64 and N = 32,
+and run 030 lays out and signs off every level with the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A read of PARAMS whose ``ack`` rises 32 ns after the setup phase,
+       with ``core_rst_n`` falling 13 ns later, completes OKAY with
+       ``apb_prdata`` 0, because the core's synchronous reset clears
+       ``ack_rdata`` after the slave has taken ``ack`` high. Swept from 10 to
+       200 ns after the setup phase, 63 of 160 OKAY reads returned 0.
+     - serious
+     - ``ack_rdata`` is not reset. It is loaded with ``ack`` and held until
+       the next read.
+     - ``+test=core_reset`` (every OKAY read met by a core reset checked
+       against its word, the reset swept from 10 to 200 ns over reads of
+       PARAMS, TABLE word 35 and NOISE_SCALE1), ``make crossing-faults``,
+       run 030
+   * - N2
+     - Both resets, ``apb_presetn`` released first and ``core_rst_n`` 2 to
+       38 ns after the slave's release edge E: the slave's view of the core
+       reset was cleared to "running" by the APB reset and never sees the
+       core reset, raises ``req`` at E + 40 ns, and the core's request
+       synchronizer, which leaves reset reading ``req`` high, never sees it
+       low. ``apb_pready`` never rises (16 of 61 releases).
+     - serious
+     - The slave's synchronizer of the core reset is cleared to "core in
+       reset" by ``apb_presetn`` itself, so it samples ``core_rst_n`` while
+       the slave leaves reset.
+     - ``+test=min_reset`` (both resets, ``core_rst_n`` released from 100 ns
+       before to 60 ns after the slave's release in 2 ns steps, four kinds
+       of first transfer, a missing response fails at once),
+       ``make crossing-faults``, run 030
+   * - N3
+     - A CTRL write whose first core synchronizer edge is lost, with
+       ``apb_presetn`` falling 24 ns after the setup phase and a write to
+       NOISE_SCALE0 set up during the reset: the slave in IDLE reloads the
+       request fields at the next APB edge, so the core writes NOISE_SCALE0
+       while the slave is in reset, and the write is served again after
+       the release.
+     - serious
+     - The slave loads the request fields only at the edge that raises
+       ``req``, which no edge of its reset is.
+     - unit bench ``tests/unit/dfb_apb_tb.sv`` (``make unit-apb``), the
+       first synchronizer stage held for one core edge, on free clocks and
+       at 3:1 from one source, ``make crossing-faults``, run 030
+   * - N4
+     - The flight revision's configuration includes the base limits, so a
+       flight SDC with 40 ps of hold uncertainty or a 1.5 ns transition
+       limit would still agree with its limits.
+     - minor
+     - ``dfb_flight.toml`` includes ``dfb_flight.limits.toml``, with 60 ps
+       of hold uncertainty on every clock and 1.0 ns of transition.
+     - sign-off ``sdc`` and ``lock`` checks of ``dfb-flight``, run 030
+   * - N5
+     - The comment on the COEF port 0 flops of ``dfb_pfb`` said that no
+       flop with an asynchronous reset feeds them, while ``filter_select``
+       follows ``valid[READ_STAGE-1]``, which is reset asynchronously.
+     - minor
+     - The comment states what feeds them.
+     - none (a comment)
+
 3 Notes
 =======
 

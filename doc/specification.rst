@@ -1001,8 +1001,8 @@ are review cases R3 and R10 in ``doc/design_review.rst``.
 ----------------
 
 The engineering revision carries spare cells, so that a functional fix after
-tape-out can be made in metal and vias alone. Release 1.3 uses 13 of them for
-STATUS.saturated (section 16). A fix of that kind changes a few
+tape-out can be made in metal and vias alone. A fix of that kind, such as
+STATUS.saturated (section 16), changes a few
 control or status registers with their reset, their next-state logic, a bit
 of a read multiplexer and a wire across the spine. The mix follows the
 netlist, in which the registers with a reset (``sdfrtp``) hold the control
@@ -1220,14 +1220,14 @@ hold buffers stays near zero and free.
 ==================
 
 The engineering revision signs off on the base limits. The flight revision is
-an ECO on its signed-off routed database, revision A1 from release 1.3, with
+an ECO on its signed-off routed database, revision B0 from release 1.5, with
 60 ps hold uncertainty and a 1.0 ns maximum transition. It changes no logic,
 clock tree, macro, flop or pin, adds or resizes at most 1,500 cells and moves
 at most 500, keeps setup WNS at zero or better at the slow corner, and keeps
 hold buffers under 8% of cell area. It is proved equivalent to the RTL of
-that revision, STATUS.saturated included, and has its own sign-off
-configuration with the same locked limits, its own constraints for the tighter
-figures, a frozen table against the base database and its own targets. The
+that revision and has its own sign-off configuration with its own locked
+limits (the base limits with the flight figures), its own constraints for the
+tighter figures, a frozen table against the base database and its own targets. The
 long channel routes are where the tighter transition limit applies, and the
 FFT delay lines are where the raised hold margin applies (section 13.6).
 
@@ -1291,11 +1291,10 @@ Release 1.3 of the engineering revision adds STATUS.saturated (bit 5) and
 changes the RTL of the detector, the accumulator, the readout and the
 registers to set it. The flight revision and the 90 MHz grade carry the bit
 as well. Every other register, field, port, timing figure and latency is
-unchanged, and STATUS bits [7:6] stay reserved. The layout of release 1.2 has
-taped out, so the bit is added in metal only on that layout with its spare
-cells (section 11.5), as revision A1, and the RTL change is written so that
-each of its terms is a net that the base netlist already computes or a
-spare cell of one of the kinds of section 11.5.
+unchanged, and STATUS bits [7:6] stay reserved. The RTL change is written so
+that each of its terms is a net that the netlist of release 1.2 already
+computes or a spare cell of one of the kinds of section 11.5, so that it can
+also be made in metal only on that layout.
 
 The change is made because a clamp left no trace before it. The detector
 clamps P at 2^31 - 1 (section 5.4), the accumulator clamps its sum at
@@ -1422,9 +1421,9 @@ The accumulator banks are addressed by {beam[2:0], bin[LOG2N - 1:0]},
 padded to 6 bits would put beams 4 and 5 on words 256 and up, which a
 256-word part reads as beams 0 and 1. The bank part is chosen by N. Each
 bank, its macro and its read capture register are written out in a generate
-block named as the instance, because the synthesized names of a wrapper
-inside a generate block would gain a level, and revision A1 of ``dfb`` is
-matched register by register against the RTL.
+block named as the instance, so the synthesized names of the banks are those
+of the releases before N became a parameter. A wrapper inside a generate
+block would add a level to them.
 
 Coefficient set s takes words s x 2N to s x 2N + 2N - 1, so set 1 of the
 derivative is at APB 0x900 to 0x9FC. A COEF access at 0xA00 to 0xBFC reaches
@@ -1549,7 +1548,7 @@ its logic without moving the table or growing the outline.
 
 The core clock tree's sink clusters span 160 um instead of the 80 um of
 ``dfb``, so that a register-bank clock gate drives two leaves over about
-75 um instead of a deeper branch (integration notes, section 4). The eight
+75 um instead of a deeper branch (run 021). The eight
 scan chains follow section 10, with chains 0 to 6 at 826 or 827 flops and
 chain 7 at 86 APB flops. The spare cells follow section 11.5 at the
-derivative's flop count: 564 spares in 33 clusters.
+derivative's flop count: 588 spares in 33 clusters.

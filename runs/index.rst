@@ -43,6 +43,7 @@ Run    Record                            Stage       Setup WNS    Setup TNS   Ho
 027    027_derivative_dfb32.rst          sign-off    +3.043 ns    0           +0.130 ns   13 tracks  0      398,883
 028    028_release.rst                   release     +3.384 ns    0           +0.132 ns   -          0      486,373
 029    029_release_repeat.rst            release     +3.384 ns    0           +0.132 ns   -          0      486,373
+030    030_release.rst                   release     +3.318 ns    0           +0.143 ns   20 tracks  0      489,672
 =====  ================================  ==========  ===========  ==========  ==========  =========  =====  ==========
 
 From run 011 on, setup is that of the 90 MHz grade at 11.111 ns. Run 012
@@ -58,7 +59,8 @@ corrects documents and adds their rendering check. Run 027 is the
 derivative ``dfb32``, whose figures are its own level's, and run 028 the
 release 1.4 build, whose row gives ``dfb`` (``dfb32`` as in run 027), and
 run 029 repeats it at the final commit of release 1.4 with the same
-files. Cell area is the standard-cell area in
+files. Run 030 is the release 1.5 build, whose row gives revision B0 of
+``dfb``, a new layout of the RTL with the crossing's reset rules. Cell area is the standard-cell area in
 um2, without macros. Run 002
 counts taps and runs 001, 004, 005 and 007 to 010 do not. Runs 009 and
 010 give the engineering revision, and their flight figures are in their
