@@ -139,9 +139,9 @@ a trial on the placement of release 1.2 and 0.32 ns less setup slack at
 through a synchronizer in each domain. The APB slave's synchronizer of the
 core reset is the one flop pair that ``apb_presetn`` clears directly, so
 that it samples ``core_rst_n`` while the slave leaves reset (specification,
-section 3.2). Each reset must be held low for at least
-six ``apb_pclk`` cycles (240 ns). ``test_mode`` is static: 0 in mission
-operation and 1 throughout a test, where it bypasses the reset
+section 3.2). Each reset must be held low for at least six ``apb_pclk``
+cycles (240 ns) with both clocks running. ``test_mode`` is static: 0 in
+mission operation and 1 throughout a test, where it bypasses the reset
 synchronizers so that the reset pins drive the flops directly.
 
 5 Port Timing

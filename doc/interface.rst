@@ -28,7 +28,8 @@ this revision (section 2 of ``doc/specification.rst``).
      - in
      - 1
      - asynchronous
-     - Core reset, active low. Held low for at least 240 ns.
+     - Core reset, active low. Held low for at least 240 ns with both
+       clocks running (section 7.1).
    * - ``smp_valid``
      - in
      - 1
@@ -93,7 +94,8 @@ this revision (section 2 of ``doc/specification.rst``).
      - in
      - 1
      - asynchronous
-     - APB reset, active low. Held low for at least 240 ns.
+     - APB reset, active low. Held low for at least 240 ns with both
+       clocks running (section 7.1).
    * - ``apb_psel``
      - in
      - 1
@@ -214,11 +216,12 @@ belongs to, so the order need not be inferred. Beams 0 to 5 are each sent
 once. Within a beam the channels come in FFT output order, that is channel
 bitrev(j) for j = 0 to N - 1 (0, 32, 16, 48 and so on for N = 64). The beams
 come in ascending order, except that the beam of a cut-through spectrum comes
-first (section 7.1 of ``doc/specification.rst``). The first word is at the
-east pins at most 96 core clocks after the last sample of the flagged pulse
-is at the west pins. The word is sat32(S - ((scale x Nz) >> 8)) as defined in
-section 5.6 of ``doc/specification.rst``, and a word that sat32 clamps sets
-STATUS.saturated. Only the negative bound can be reached.
+first (section 7.1 of ``doc/specification.rst``). The east neighbour takes
+the first word at most 96 core clocks after the edge that takes the last
+sample of the flagged pulse at the west pins (section 7.2 of
+``doc/specification.rst``). The word is sat32(S - ((scale x Nz) >> 8)) as
+defined in section 5.6 of ``doc/specification.rst``, and a word that sat32
+clamps sets STATUS.saturated. Only the negative bound can be reached.
 
 4 APB Transfers
 ===============
@@ -229,7 +232,7 @@ STATUS.saturated. Only the negative bound can be reached.
 The slave is APB3 with wait states and error responses. The setup phase is
 the ``apb_pclk`` edge that samples ``apb_psel`` high. The slave starts a
 transfer on ``apb_psel`` high whether or not ``apb_penable`` is already high,
-so a transfer whose setup phase it missed in reset is still served. The
+so a transfer whose setup phase it missed in reset is still started. The
 transfer completes at the first edge in the access phase that samples
 ``apb_pready`` high. ``apb_pslverr`` is valid only at that edge.
 
@@ -430,7 +433,8 @@ the APB reset leaves them. The fields are given in the next table.
      - overrun
      - RW1C
      - 0
-     - a flag is honoured while the readout is busy
+     - a flag arrives at the end of its pulse while the readout is busy,
+       and is ignored
    * - [5]
      - saturated
      - RW1C
@@ -537,14 +541,21 @@ With N = 32 the sets are words 64 s + p and 64 s + 32 + p, and words 128 to
 before the first pulse.
 
 The filter owns port 0 of ``u_coef`` while it reads coefficients, which is in
-every cycle of a pulse and for at most 8 cycles after its last sample. An APB
-access to COEF waits with ``apb_pready`` low until the first cycle without a
-filter read, and is then performed in that cycle. With legal traffic every
-gap between pulses is at least 2N cycles, so a COEF access completes within
-the first gap after it starts. No APB write to COEF happens while a pulse is
-being filtered, so a pulse sees each word either old or new. To change a
-filter without a pulse seeing a mix of old and new words, write the inactive
-set and then switch CTRL.coef_set.
+every cycle of an accepted pulse and for at most 8 cycles after its last
+sample. It sets up the read for a sample at the fourth ``core_clk`` edge
+after the edge that takes the sample at the west pins. A dropped pulse is not
+filtered and holds no filter read. The core sets up an APB access to COEF at
+the fourth ``core_clk`` edge after ``req`` rises, or at the fifth if the
+synchronizer loses the first, and while the filter sets up reads the access
+waits with ``apb_pready`` low for the first edge without one. An access
+therefore also waits for an accepted pulse whose first sample is taken at
+the first ``core_clk`` edge after ``req`` rises if that edge is lost, and
+never for a later pulse. With legal traffic every gap between pulses is at
+least 2N cycles, so a COEF access completes within the first gap after it
+starts. No APB write to COEF happens while a pulse is being filtered, so a
+pulse sees each word either old or new. To change a filter without a pulse
+seeing a mix of old and new words, write the inactive set and then switch
+CTRL.coef_set.
 
 7 Resets
 ========
@@ -553,7 +564,9 @@ set and then switch CTRL.coef_set.
 -----------------------------
 
 Each reset must be held low for at least 6 ``apb_pclk`` cycles (240 ns, 18
-core cycles). Section 3.2 of ``doc/specification.rst`` derives this length.
+core cycles). Both clocks must run at their rated frequencies while a reset
+is held, for at least this length. Section 3.2 of ``doc/specification.rst``
+derives it.
 Each reset is released through a two-flop synchronizer, so its domain leaves
 reset at the second edge of its clock after the port rises. With
 ``test_mode`` high the synchronizers are bypassed. No port accepts a transfer
@@ -577,11 +590,13 @@ are given in the next table.
        From the fourth edge on it is served. At the third edge either outcome
        is allowed.
    * - ``apb_presetn`` rises
-     - The slave leaves reset at the second ``apb_pclk`` edge. A transfer
-       that starts earlier is held with ``apb_pready`` low and then served.
+     - The slave leaves reset at the second ``apb_pclk`` edge and acts from
+       the third. A transfer whose setup phase is at the second edge or
+       earlier is held with ``apb_pready`` low and started at the third
+       edge, with the wait states of section 4.3 counted from that edge.
        The slave's view of the core reset samples ``core_rst_n`` from the
        first edge, so at the third edge it reads the core as in reset if
-       ``core_rst_n`` was low at the first.
+       ``core_rst_n`` was low at the first. Section 7.2 gives the outcome.
 
 7.2 Resets against Transfers
 ----------------------------
@@ -628,9 +643,12 @@ value, never a mix.
    * - Both
      - any
      - no response. Registers return to their reset values, and a TABLE or
-       COEF word is old or new. The release order is free. While the slave
-       reads the core as in reset, core transfers complete with
-       ``apb_pslverr`` high.
+       COEF word is old or new. The release order is free. A transfer held
+       across both resets, or set up at the third ``apb_pclk`` edge after
+       ``apb_presetn`` rises, always completes. It is served if
+       ``core_rst_n`` was high at the first edge after ``apb_presetn``
+       rose, and completes with ``apb_pslverr`` high if it was low. Either
+       outcome is allowed if ``core_rst_n`` rises at that edge.
 
 A core reset also stops a readout. ``cel_valid`` goes low at once, the
 readout is not resumed, and INTEGRATIONS returns to 0. An APB reset does not
@@ -662,6 +680,11 @@ resource, with the outcome or the statement that the order is free.
    * - COEF read in the last cycle of a gap, then the next pulse's reads
      - The read word is held in the core's read-data register until ``req``
        falls, so the pulse's reads cannot replace it.
+   * - COEF write and a pulse start
+     - A pulse whose first sample is at the west pins before the setup phase
+       of the write uses the old word, and one whose first sample comes after
+       the transfer completes uses the new word. Which pulse in between first
+       uses it is free (section 6.2 gives the RTL's edges).
    * - CTRL write and a pulse start
      - A pulse whose first sample is at the west pins before the setup phase
        of the write uses the old value, and one whose first sample comes after
@@ -686,11 +709,12 @@ resource, with the outcome or the statement that the order is free.
    * - Flag and a busy readout
      - The flag is ignored, STATUS.overrun is set, and the integration goes
        on in the same pair. Flags at least 8N clocks apart never meet a busy
-       readout. Within 3 clocks of the readout's last word either outcome is
-       allowed.
+       readout. When the flagged pulse's last sample is taken at the west pins
+       within 3 clocks of the edge at which the east neighbour takes the
+       readout's last word, either outcome is allowed.
    * - Flag on a dropped pulse
-     - The flag is honoured at the end of the pulse, and the readout follows
-       within the 96-clock bound.
+     - The flag is taken at the end of the pulse as for an accepted pulse,
+       and an honoured flag starts a readout within the 96-clock bound.
    * - Accumulator and readout on the SRAM banks
      - The accumulator writes port 0 and reads port 1 of the active pair. The
        readout reads port 1 of the finished pair, after the accumulator's
@@ -705,7 +729,7 @@ resource, with the outcome or the statement that the order is free.
 
 Errors never stop the block. A pulse that breaks a rule of section 2 is
 handled as given in the next table, and its integration-end flag is still
-honoured.
+taken.
 
 .. list-table::
    :header-rows: 1

@@ -161,9 +161,10 @@ completes entirely. A write aborted by either reset therefore takes effect
 completely or not at all, and a memory word is old or new, never mixed.
 
 Each reset must be held low for at least 6 ``apb_pclk`` cycles (240 ns, which
-is 18 core cycles). The next table lists what each reset must clear and the
-time that it takes, with a reset that starts at an arbitrary phase of both
-clocks.
+is 18 core cycles), with both clocks running at their rated frequencies. The
+flops that reset synchronously take their reset values only at clock edges.
+The next table lists what each reset must clear and the time that it takes,
+with a reset that starts at an arbitrary phase of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +551,7 @@ Each spectrum carries a 9-bit tag with the beam in bits [8:6], rxonly in bit
 5, the pair in bit 4 and det_shift in bits [3:0].
 
 An integration-end flag on any valid sample of a pulse, accepted or dropped,
-is honoured at the end of that pulse, in the first cycle after its last
+is taken at the end of that pulse, in the first cycle after its last
 sample. If the readout is busy then, the flag is ignored, STATUS.overrun is
 set and the integration goes on in the same pair. Otherwise the active pair
 toggles, later pulses are tagged with the other pair, the first-touch flags of
@@ -590,13 +591,13 @@ INTEGRATIONS counts readouts whose last word has been sent.
 The first cell word must reach the east pins at most 96 core clocks after the
 last sample of the flagged pulse is at the west pins, for every honoured flag,
 legal or not. For legal input that sample carries the flag. The east
-neighbor slots cell data into telemetry frames at a fixed offset from the
+neighbour slots cell data into telemetry frames at a fixed offset from the
 flag, so the data path may not gain stages beyond the budgets of section 4.
-Latency is counted from the clock edge at which that sample is at the west
-pins to the edge at which the first word with ``cel_valid`` high is at the
-east pins.
+Latency is counted from the ``core_clk`` edge that takes that sample at the
+west pins to the edge at which the east neighbour takes the first word with
+``cel_valid`` high.
 
-Let edge 0 carry the pulse's last sample at the west pins. The sequencer
+Let edge 0 take the pulse's last sample at the west pins. The sequencer
 honours the flag by edge 3. A complete frame whose last sample is at the
 west pins at edge L has its first bin at the detector by L + 37
 (1 + 6 + 6 + 24), its bin j summed by L + 43 + j, and its cut-through word j
@@ -692,8 +693,11 @@ A readout is busy from the flag until its last word, at most
 81 + 6N - 1 = 464 clocks for N = 64 and 49 + 6N - 1 = 240 clocks for N = 32.
 Flags at least 8N clocks apart (512 and 256) therefore never meet a busy
 readout. A flag whose pulse ends while the readout is busy is an overrun.
-Within 3 clocks of the readout's last word either outcome is allowed, because
-the exact boundary depends on the pipeline alignment.
+When the flagged pulse's last sample is taken at the west pins within 3
+clocks of the edge at which the east neighbour takes the readout's last
+word, either outcome is allowed, because the exact boundary depends on the
+pipeline alignment. The RTL honours the flag if that sample is taken no
+earlier than one clock before the readout's last word is taken.
 
 8 Memories
 ==========
@@ -913,7 +917,7 @@ placement is given in the next table, west to east.
      - MX
      - ``u_hist1``, ``u_hist2``, ``u_sig1``, ``u_noise1``
 
-A row with 60 um channels at both ends and between neighbors is
+A row with 60 um channels at both ends and between neighbours is
 2 x 479.78 + 2 x 683.1 + 5 x 60 = 2,626 um long, which fits the core width of
 3,004 um. The rows stand flush with the core's west and east edges instead,
 because only the control pins of one port face those edges and the die margin

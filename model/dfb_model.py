@@ -294,13 +294,13 @@ class Timing:
     * A pulse is accepted only when at least 2N idle cycles precede its
       first sample (2N - 1 is a gap error). Before the first pulse, the
       cycles from cycle 0 count as idle.
-    * A flag is honoured in cycle h, the first cycle after the flagged
+    * A flag is taken in cycle h, the first cycle after the flagged
       pulse's last sample. CTRL is taken at a pulse's first sample and
       NOISE_SCALE at h.
     * C > 0 (cut-through beam first) when the newest complete spectrum of the
       finished pair has its frame's last sample at cycle t and
       t + adder_delay > h.
-    * A flag honoured at h is an overrun when an earlier readout is busy at h,
+    * A flag taken at h is an overrun when an earlier readout is busy at h,
       busy meaning from its honour cycle to its last word.
     * A clamp sets STATUS.saturated in its own cycle, and a STATUS write of
       bit 5 at cycle w clears it unless a clamp falls at cycle w or later.
@@ -318,7 +318,7 @@ class Timing:
     Decisions that an RTL within those latencies could take the other way
     are reported in Result.sensitive: a C decision that flips when
     adder_delay moves by `uncertainty` and changes the beam order, an
-    overrun decision for a flag honoured later than 6N cycles after the
+    overrun decision for a flag taken later than 6N cycles after the
     previous honour but not later than the last word that the 96-cycle
     bound allows, and a STATUS.saturated clear that flips when every clamp
     moves by `uncertainty`.
