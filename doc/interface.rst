@@ -620,8 +620,9 @@ value, never a mix.
    * - Core alone
      - waiting for ``ack``
      - completes with ``apb_pslverr`` high within 4 ``apb_pclk`` cycles of
-       the reset. A register write has no lasting effect, because the
-       register returns to its reset value.
+       the reset, or 5 if the slave's core reset synchronizer loses its
+       first edge (specification, section 3.2). A register write has no
+       lasting effect, because the register returns to its reset value.
    * - Core alone
      - TABLE or COEF write waiting or issued
      - the word is old if the write was not issued before the write side
